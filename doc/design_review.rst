@@ -1,0 +1,159 @@
+==========================
+Wanaka-CABAC design review
+==========================
+
+Before design work the plan was reviewed against the requirements by working
+concrete cases through it by hand, with no flow or simulation run. Rows DR1 to
+DR11 come from that review and rows SR1 to SR4 from a second review. The fixes
+are part of the specification and the interface specification, and each row
+names the testbench run, sign-off check or estimate that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - The bus has one ready, so one engine with a full buffer stalls all
+       four. Sending a whole 64x64 CTU (780 records) to E0 leaves E1 to E3
+       idle for about 22,000 cycles, and a neighbour that holds
+       ``ss1_ready`` until substream 0 reaches its row end deadlocks the
+       block.
+     - serious
+     - The pipeline serves engines in turns of at most one TU and keeps the
+       substream readies independent. The hub gives ``coef_room``.
+     - one_engine (figure recorded), stalls (one substream held not ready
+       while the others flow)
+   * - DR2
+     - The 36-cycle budget counted only a group's own bins. 4x4 TUs in NxN
+       intra CUs with transform skip take about 42 cycles a group at
+       ``RAW_BITS`` 32 once TU and CU bins are counted, above the 41.1 that
+       2160p50 4:4:4 allows. Restarting each picture at E0 leaves 6% of the
+       cycles idle.
+     - serious
+     - The workload counts all bins of its stream, a second run measures
+       the 4x4 case, the specification derives the claim for each TU size,
+       and row numbers run on across pictures.
+     - workload, small_tu
+   * - DR3
+     - Saves carried no row. The last row of a 2160p picture leaves a save
+       that nobody reads, and in the next picture an engine starting row 2
+       loads it, so its substream does not decode. A producer that waited
+       for its save to be read would deadlock there.
+     - serious
+     - Row start carries the row, the source engine and whether the row's
+       save will be read. Saves are tagged, a consumer loads only the row it
+       asks for, and a save that nobody will read is not written.
+     - picture, against the model
+   * - DR4
+     - Engine set and ring changed by a register write at no fixed point in
+       the stream. Going from four engines to two makes E0 read a stale save
+       of E3 or wait forever, and going back loses a slice start for E2.
+     - serious
+     - The wavefront source comes from the row start record. An enable
+       changes only while its engine is idle with nothing pending.
+     - engines (four to two and back at a picture boundary, no gap in
+       ``coef_valid``)
+   * - DR5
+     - A circular coefficient buffer frees nothing of a 32x32 TU until its
+       group 0, coded last, is read, and a second scan pass reads the TU
+       again. Back-to-back 32x32 TUs stall 107 to 344 cycles each, or 36.9
+       to 40.6 cycles a group.
+     - serious
+     - Records go into free slots with a slot map. Intake notes flags,
+       significance and last position as groups arrive, and scan frees each
+       slot as it reads it.
+     - back_to_back, within the workload figure
+   * - DR6
+     - The switched engines never reset at power-up. Their clock gate
+       followed the enable, which is 0 through the sequence, so the
+       synchronous reset saw no edge and random state reached the hub when
+       isolation fell.
+     - serious
+     - Each engine's clock gate is open in reset, the hub holds the switched
+       reset 16 cycles, and isolation stays on 22 cycles after
+       ``pwr_sw_rst_n`` rises.
+     - power (random state in E2 and E3, no valid before the first record,
+       first rows against the model)
+   * - DR7
+     - The hub did not see isolation. A record for an isolated E2 was taken
+       and lost, BIST read the clamped fail flags of unpowered SRAMs as a
+       pass, and a ``clk`` reset with VDD_SW off restored four engines.
+     - serious
+     - A ``clk`` copy of ``pwr_iso_en`` makes the hub drop and count records
+       for E2 and E3, skip them as sources and mark their BIST as not run.
+       Every output clamps to 0, and a reset enables only powered engines.
+     - power, resets (``clk`` reset alone with VDD_SW off), four-state
+       isolation simulation of the final netlist
+   * - DR8
+     - ``pwr_sw_rst_n`` was listed on ``reg_clk`` and would have released
+       ``clk`` logic at a random phase through an unlisted crossing.
+     - moderate
+     - It is an asynchronous input with a separate ``clk`` synchronizer, a
+       maximum delay bound and a crossing entry.
+     - sign-off crossing and timing checks, resets
+   * - DR9
+     - VDD_SW reaches each switched engine from one bump, with cells up to
+       90 um away on M8 and M9 of 0.4 ohm a square. With the SRAM clock
+       energy charged on each cycle an engine draws about 10 mW, which gives
+       1.8% on the densest mesh and several times the 2.0% share on an
+       ordinary one.
+     - serious
+     - SRAM clocks gated by their enable, wide VDD_SW and VSS straps over E2
+       and E3, feed points over whole pads, bump rows over the switched
+       load, and the share set at 2.1% for the top and 0.3% for the engine.
+     - IR estimate on the first floorplan, then sign-off IR at both levels
+       with maps of both rails
+   * - DR10
+     - The planned cell counts were read as the sign-off limit, which is 1.5
+       times the locked setting.
+     - not a fault
+     - None. The locked settings are twice the estimates (20,000 and
+       16,000), so synthesis fails only above 30,000 and 24,000.
+     - size check at each level
+   * - DR11
+     - The platform's 10 um macro halo leaves the engine's cells at 82%
+       placement density, and each SRAM input needs about five hold buffers.
+     - moderate
+     - 2 um halos (49% density) and a strip for hold buffers along each SRAM
+       pin edge.
+     - first engine placement and its density, floorplan check
+   * - SR1
+     - The bus can deadlock while an engine waits for a save. E1 waits for
+       row 0's save and the pipeline keeps sending it records, so a record
+       for E1 holds the bus while E0 still lacks the records that take row 0
+       to its second CTU.
+     - serious
+     - The pipeline sends a record for engine k only while ``coef_room[k]``
+       is high, and room falls at 4 free slots, early enough for the records
+       still in flight.
+     - mixed (rows waiting on saves under the room rule), stalls
+   * - SR2
+     - A save could be overwritten before it was read. E2 starts the next
+       picture's first row early and at its second CTU end overwrites the
+       save of row 30, which E3 has not yet read for row 31.
+     - serious
+     - At the second CTU end an engine waits until its previous save, if it
+       is to be read, has been read completely.
+     - picture
+   * - SR3
+     - The hub took records for E2 and E3 while they were in reset, and
+       ``pwr_sw_rst_n`` alone in the middle of a record left the serializer
+       out of step with the engine, so later beats were shifted.
+     - serious
+     - ``coef_ready`` is low while an enabled, unisolated engine is in
+       reset, and the serializers, output stages and wavefront links of E2
+       and E3 reset with the engines' extended reset.
+     - resets (``pwr_sw_rst_n`` alone in mid-record), power
+   * - SR4
+     - With 32 raw bits a cycle, 4x4 TUs with their CU bins need about 41.9
+       cycles a group, above 41.1. Counting the intra mode's bypass bins
+       too, the specification gives 42.3.
+     - serious
+     - ``RAW_BITS`` is chosen at the first synthesis with the small-TU figure
+       in view. It meets 41.1 from 39 up (38.3 at 64).
+     - small_tu, which fails above 41.1 cycles a group
