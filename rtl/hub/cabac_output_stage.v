@@ -1,0 +1,60 @@
+// Register stage with a skid entry, so that ready is a flop and the rate is one word a cycle.
+// A word taken while the output is stalled waits in the skid entry, and the input
+// ready falls until the skid entry has moved into the main register.
+module cabac_output_stage #(
+  parameter WIDTH = 68
+) (
+  input  wire             clk,
+  input  wire             reset_n,
+
+  input  wire             in_valid,
+  output wire             in_ready,
+  input  wire [WIDTH-1:0] in_data,
+
+  output wire             out_valid,
+  input  wire             out_ready,
+  output wire [WIDTH-1:0] out_data
+);
+
+  reg             main_valid;
+  reg [WIDTH-1:0] main_data;
+  reg             skid_valid;
+  reg [WIDTH-1:0] skid_data;
+
+  wire main_free;
+  wire take;
+
+  assign main_free = ~main_valid | out_ready;
+  assign take = in_valid & ~skid_valid;
+
+  // valid flags
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (main_free) begin
+      main_valid <= skid_valid | take;
+      skid_valid <= 1'b0;
+    end else if (take) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  // data
+  always @(posedge clk) begin
+    if (main_free) begin
+      if (skid_valid) begin
+        main_data <= skid_data;
+      end else if (take) begin
+        main_data <= in_data;
+      end
+    end else if (take) begin
+      skid_data <= in_data;
+    end
+  end
+
+  assign in_ready = ~skid_valid;
+  assign out_valid = main_valid;
+  assign out_data = main_data;
+
+endmodule
