@@ -1,0 +1,148 @@
+# Top level, modes func, func_sw_off and scan_shift (times in ps, loads in fF)
+
+if {[info exists SIGNOFF_MODE]} {
+  set mode $SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+if {$mode ni {func func_sw_off scan_shift}} {
+  error "wanaka_cabac.sdc: unknown mode $mode"
+}
+
+# clk
+if {$mode eq "scan_shift"} {
+  set clock_period 10000
+} else {
+  set clock_period 1250
+}
+create_clock -name clk -period $clock_period [get_ports clk]
+
+# reg_clk
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Engines read as logic rather than by their own views still hold SRAMs with a typical view only.
+if {[llength [get_lib_cells -quiet */fakeram*]]} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+}
+
+# Test mode, scan enable and isolation
+switch $mode {
+  func {
+    # Functional mode: scan muxes select functional data and clock gates follow their enables.
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+  }
+  func_sw_off {
+    # VDD_SW is off: scan is idle as in func, and the clamps hold every output of
+    # engines 2 and 3, so nothing launched there is timed.
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 1 [get_ports pwr_iso_en]
+  }
+  scan_shift {
+    # Shift mode: every chain shifts and every clock gate is held open.
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+  }
+}
+
+# Neighbour drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+# Coefficient bus
+set coef_inputs [get_ports {coef_valid coef_data* coef_engine* coef_kind*}]
+set coef_outputs [get_ports {coef_ready coef_room*}]
+set_input_delay {*}$clk_outside -max 500 $coef_inputs
+set_input_delay {*}$clk_outside -min 0 $coef_inputs
+set_output_delay {*}$clk_outside -max 500 $coef_outputs
+set_output_delay {*}$clk_outside -min 0 $coef_outputs
+
+# Substreams
+set ss_inputs [get_ports {ss0_ready ss1_ready ss2_ready ss3_ready}]
+set ss_outputs [get_ports {ss*_valid ss*_data* ss*_last ss*_bytes*}]
+set_input_delay {*}$clk_outside -max 560 $ss_inputs
+set_input_delay {*}$clk_outside -min 0 $ss_inputs
+set_output_delay {*}$clk_outside -max 560 $ss_outputs
+set_output_delay {*}$clk_outside -min 0 $ss_outputs
+
+# Register port
+set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set reg_outputs [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$reg_outside -max 4500 $reg_inputs
+set_input_delay {*}$reg_outside -min 0 $reg_inputs
+set_output_delay {*}$reg_outside -max 4500 $reg_outputs
+set_output_delay {*}$reg_outside -min 0 $reg_outputs
+
+# Power control
+# The power controller gives these the register port's budget, counted against clk, whose
+# synchronizer and isolation copy read them.
+set power_inputs [get_ports {pwr_iso_en pwr_sw_rst_n}]
+set_input_delay {*}$clk_outside -max 4500 $power_inputs
+set_input_delay {*}$clk_outside -min 0 $power_inputs
+
+# Scan ports
+# Chains 0 to 10 shift on clk and chain 11 on reg_clk. The tester gets 40% of the period at
+# each end, which in the functional modes only bounds the last flop of each chain.
+set clk_scan_inputs {}
+set clk_scan_outputs {}
+foreach chain {0 1 2 3 4 5 6 7 8 9 10} {
+  lappend clk_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend clk_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set scan_budget [expr {0.4 * $clock_period}]
+set_input_delay {*}$clk_outside -max $scan_budget $clk_scan_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_outside -max $scan_budget $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
+set_input_delay {*}$reg_outside -max 4000 [get_ports {scan_in[11]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[11]}]
+set_output_delay {*}$reg_outside -max 4000 [get_ports {scan_out[11]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[11]}]
+
+# Asynchronous inputs
+# Each reset enters a two-flop synchronizer of its own clock. The bound keeps the
+# synchronizer's first stage near the west pins, and hold means nothing there.
+set_input_delay {*}$clk_outside 0 [get_ports rst_n]
+set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# pwr_sw_rst_n has its own clk synchronizer beside that of rst_n. The bound holds the
+# controller's 4.5 ns and the wire to the west edge, and hold means nothing there.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports pwr_sw_rst_n]
+set_false_path -hold -from [get_ports pwr_sw_rst_n]
+
+# pwr_iso_en drives the clamps at the pins of engines 2 and 3 and its two-flop clk copy
+# without a flop, and changes only while both engines are disabled and idle. The bound
+# holds the controller's 4.5 ns and the clamp net across the hub, and hold means nothing.
+set_max_delay 5500 -ignore_clock_latency -from [get_ports pwr_iso_en]
+set_false_path -hold -from [get_ports pwr_iso_en]
+
+# Clock crossings
+# The register bridge holds address, data and request in reg_clk and hands the request to
+# clk through a two-flop synchronizer, and the acknowledge and read data come back the same
+# way. The bound of one clk period keeps the held words valid when the synchronized request
+# samples them, and hold means nothing across the crossing.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,103 @@
+# Implementation through global placement: the engine partition, then the top
+
+BUILD ?= build
+ENGINE_DIR := $(BUILD)/cabac_engine
+TOP_DIR := $(BUILD)/wanaka_cabac
+
+# The hub's cell area (um2) sizes the band under the lanes, and with it the engine lane
+# width. The first hub netlist, with the engines as black boxes, had 1,680 um2 of cells.
+HUB_CELL_AREA ?= 2000
+# Placement density over the free sites: the SRAM halos and pin-edge room leave the
+# engine's cells about 60% of them at 52% core utilization.
+PLACE_DENSITY ?= 0.68
+
+ENGINE_RTL ?= $(wildcard rtl/engine/*.v) $(wildcard rtl/common/*.v)
+TOP_RTL ?= rtl/wanaka_cabac.v $(wildcard rtl/hub/*.v) $(sort $(wildcard rtl/common/*.v) $(ENGINE_RTL))
+
+SRAMS := fakeram_256x128 fakeram7_64x28
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+# The top is placed against early views of the placed engine until the routed engine's
+# views replace them.
+ENGINE_LEF ?= $(ENGINE_DIR)/early/cabac_engine.lef
+ENGINE_LIB ?= $(ENGINE_DIR)/early/cabac_engine_slow.lib
+
+FLOW_SETUP := flow/read_design.tcl flow/sizes.tcl
+stamp = echo "$(1) $$(( $$(date +%s) - $(2) )) s" >> $(BUILD)/run_times.txt
+
+.PHONY: synth-engine place-engine synth-top place-top ir-estimate
+
+synth-engine: $(ENGINE_DIR)/synth/cabac_engine.v
+place-engine: $(ENGINE_DIR)/place.def $(ENGINE_DIR)/place.png $(ENGINE_DIR)/early/cabac_engine.lef
+synth-top: $(TOP_DIR)/synth/wanaka_cabac.v
+place-top: $(TOP_DIR)/place.def $(TOP_DIR)/place.png
+
+# Engine
+$(ENGINE_DIR)/synth/cabac_engine.v: $(ENGINE_RTL) constraints/cabac_engine.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	start=$$(date +%s); \
+	SYNTH_FILES="$(ENGINE_RTL)" SYNTH_BLACKBOXES="$(SRAMS)" SYNTH_SDC=constraints/cabac_engine.sdc \
+	SYNTH_MACRO_LIBS="$(SRAM_LIBS)" SYNTH_MACRO_LEFS="$(SRAM_LEFS)" \
+	$(call synthesize,cabac_engine,$(@D)) && \
+	$(call stamp,synth-engine,$$start)
+
+ENGINE_LAYOUT = FLOW_DIR=flow FLOW_OUT=$(ENGINE_DIR) FLOW_TOP=cabac_engine \
+	FLOW_NETLIST=$(ENGINE_DIR)/synth/cabac_engine.v FLOW_SDC=constraints/cabac_engine.sdc \
+	FLOW_MACRO_LEFS="$(SRAM_LEFS)" FLOW_MACRO_LIBS="$(SRAM_LIBS)" \
+	HUB_CELL_AREA=$(HUB_CELL_AREA) PLACE_DENSITY=$(PLACE_DENSITY)
+
+$(ENGINE_DIR)/floorplan.def: $(ENGINE_DIR)/synth/cabac_engine.v flow/engine/floorplan.tcl flow/engine/power.tcl $(FLOW_SETUP)
+	start=$$(date +%s); \
+	$(ENGINE_LAYOUT) $(call layout,flow/engine/floorplan.tcl,$(ENGINE_DIR)/floorplan.log) && \
+	$(call stamp,floorplan-engine,$$start)
+
+$(ENGINE_DIR)/place.def: $(ENGINE_DIR)/floorplan.def flow/place.tcl
+	start=$$(date +%s); \
+	$(ENGINE_LAYOUT) FLOW_DB=$(ENGINE_DIR)/floorplan.odb $(call layout,flow/place.tcl,$(ENGINE_DIR)/place.log) && \
+	$(call stamp,place-engine,$$start)
+
+$(ENGINE_DIR)/early/cabac_engine.lef $(ENGINE_DIR)/early/cabac_engine_slow.lib &: $(ENGINE_DIR)/place.def flow/engine/abstract.tcl
+	mkdir -p $(ENGINE_DIR)/early
+	$(ENGINE_LAYOUT) FLOW_DB=$(ENGINE_DIR)/place.odb $(call layout,flow/engine/abstract.tcl,$(ENGINE_DIR)/abstract.log)
+
+# Top, with each engine as a macro by the partition's views
+$(TOP_DIR)/synth/wanaka_cabac.v: $(TOP_RTL) $(ENGINE_LEF) $(ENGINE_LIB) constraints/wanaka_cabac.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	start=$$(date +%s); \
+	SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES="cabac_engine" SYNTH_SDC=constraints/wanaka_cabac.sdc \
+	SYNTH_MACRO_LIBS="$(ENGINE_LIB)" SYNTH_MACRO_LEFS="$(ENGINE_LEF)" \
+	$(call synthesize,wanaka_cabac,$(@D)) && \
+	$(call stamp,synth-top,$$start)
+
+TOP_LAYOUT = FLOW_DIR=flow FLOW_OUT=$(TOP_DIR) FLOW_TOP=wanaka_cabac \
+	FLOW_NETLIST=$(TOP_DIR)/synth/wanaka_cabac.v FLOW_SDC=constraints/wanaka_cabac.sdc \
+	FLOW_MACRO_LEFS="$(ENGINE_LEF)" FLOW_MACRO_LIBS="$(ENGINE_LIB)" PLACE_DENSITY=$(PLACE_DENSITY)
+
+$(TOP_DIR)/floorplan.def: $(TOP_DIR)/synth/wanaka_cabac.v $(wildcard flow/top/*.tcl) $(FLOW_SETUP)
+	start=$$(date +%s); \
+	$(TOP_LAYOUT) $(call layout,flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log) && \
+	$(call stamp,floorplan-top,$$start)
+
+$(TOP_DIR)/place.def: $(TOP_DIR)/floorplan.def flow/place.tcl
+	start=$$(date +%s); \
+	$(TOP_LAYOUT) FLOW_DB=$(TOP_DIR)/floorplan.odb $(call layout,flow/place.tcl,$(TOP_DIR)/place.log) && \
+	$(call stamp,place-top,$$start)
+
+# Pictures
+$(BUILD)/%/place.png: $(BUILD)/%/place.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ \
+	FLOW_MACRO_LEFS="$(if $(filter wanaka_cabac,$*),$(ENGINE_LEF),$(SRAM_LEFS))" \
+	$(call picture,flow/picture.tcl,$(BUILD)/$*/picture.log)
+
+# Static drop on the top's M8 and M9 grid from estimated currents
+ir-estimate: $(TOP_DIR)/floorplan.def
+	python3 scripts/ir_estimate.py --def $(TOP_DIR)/floorplan.def --engine-lef $(ENGINE_LEF) \
+	  --bumps $(TOP_DIR)/bumps.tsv > $(TOP_DIR)/ir_estimate.txt
+	cat $(TOP_DIR)/ir_estimate.txt
+
+# Scan shift through every chain of the placed netlists
+.PHONY: scan-check-engine scan-check-top
+scan-check-engine: $(ENGINE_DIR)/place.def
+	scripts/scan_shift_check cabac_engine --build $(BUILD)
+scan-check-top: $(TOP_DIR)/place.def $(ENGINE_DIR)/place.def
+	scripts/scan_shift_check wanaka_cabac --build $(BUILD)
