@@ -5,7 +5,7 @@
 // context store and the wavefront save, and the BIST collar takes over all three SRAMs
 // while the hub runs its march.
 module cabac_engine #(
-  parameter RAW_BITS = 32
+  parameter RAW_BITS = 64
 ) (
   input  wire         clk,
   input  wire         rst_n,
