@@ -323,10 +323,16 @@ has ``save_read`` set saves its working set and tags the save with the row. A
 row without ``save_read`` writes no save, and a row of one CTU must not set it.
 
 An engine holds one save. Before it writes a new one, it waits until its
-previous save, if that was marked to be read, has been read completely. A save
-is offered only to a request for the row it is tagged with, and once its last
-word has been taken it is read and is not offered again. An engine with a save
-waiting to be read is not idle.
+previous save, if that was marked to be read, has been read completely. While
+the save waits to be read, the engine offers it to the hub with its row tag.
+Once its last word has been taken it is read and is no longer offered. An
+engine with a save waiting to be read is not idle.
+
+The hub grants a source to a consumer only when the consumer asks that source
+for the row of the save it offers. The grant lasts until the save's last word
+has passed, and no other consumer is granted that source meanwhile. A consumer
+that asks for a row the source does not offer holds nothing and waits until the
+row is offered. A disabled, isolated or resetting source is never granted.
 
 The pipeline must give every save exactly one reader. The row ``row + 1`` that
 follows a row with ``save_read`` names that row's engine as ``src`` with
@@ -341,8 +347,19 @@ overwrite that of row 30, and row 31 would load the wrong contexts. With it,
 E2 stops at its second ``CTU_END`` until E3 has read the save of row 30, and
 E3 does not depend on E2 to get there.
 
-When two engines ask one source at once, the lower-numbered engine is granted
-first and keeps the grant until the save's last word. The other waits.
+The row match keeps an early request from blocking an older save. As an
+example, E0 holds the save of row 0 for E1, which is still coding a long row,
+and E2 starts row 3 and asks E0 for the save of row 2. E0 cannot write that
+save until E1 has read row 0. If E2 held E0's link, E1 could never read row 0
+and the three engines would wait on each other. Because E0 offers row 0, E2
+holds nothing, E1 is granted when it asks, and E2 is granted once E0 offers
+row 2.
+
+When two engines ask one source at once, only the one that asks for the
+offered row is granted, whatever the engine numbers, and the other waits for
+its row. If both ask for the offered row, which the pipeline's rules exclude,
+the lower-numbered engine is granted and the other waits for the next save of
+that row.
 
 Engines
 =======
@@ -502,8 +519,9 @@ record and enable      The enable and isolation state in the cycle the hub
                        takes the record decides whether it is dropped.
 record and isolation   A record for engine 2 or 3 taken within three cycles of
                        ``pwr_iso_en`` rising may be lost without a count.
-wavefront source       Two consumers at once are granted lower engine first,
-                       for a whole save.
+wavefront source       Granted for a whole save to the consumer that asks for
+                       the offered row, the lower engine if both do. A
+                       consumer asking for another row waits.
 register port          One access at a time by the protocol, in the order the
                        requester makes them.
 register and BIST      Registers stay accessible during a run. ``CONTROL``

@@ -162,7 +162,9 @@ substream  ``ss_valid``, ``ss_ready``, ``ss_data[63:0]``, ``ss_last``,
 save in    ``wf_in_req``, ``wf_in_row[11:0]`` (own row - 1, modulo 4096) and
            ``wf_in_src[1:0]`` ask for a save, and ``wf_in_valid``,
            ``wf_in_ready``, ``wf_in_data[27:0]``, ``wf_in_last`` bring it
-save out   ``wf_out_req`` and ``wf_out_row[11:0]`` from the granted
+save out   ``wf_out_offer`` (registered, a save waits to be read) and
+           ``wf_out_tag[11:0]`` (its row) offer the save to the hub,
+           ``wf_out_req`` and ``wf_out_row[11:0]`` come from the granted
            consumer, and ``wf_out_valid``, ``wf_out_ready``,
            ``wf_out_data[27:0]``, ``wf_out_last`` take the save to it
 status     ``cfg_enable`` (static while busy), ``sts_idle`` (nothing
@@ -232,9 +234,10 @@ distributor      input register at the bus pins, a three-beat serializer for
                  engine is in reset
 output stages    one register stage per substream, at its pins
 wavefront links  route each consumer's request to the engine its row start
-                 names, grant a source to the lowest requesting engine, and
-                 carry the save words with a register stage on the long
-                 links. A disabled or isolated engine is not a source
+                 names, grant a source to the lowest engine that asks for
+                 the row it offers, and carry the save words with a register
+                 stage on the long links. A disabled or isolated engine is
+                 not a source
 register bridge  the four-phase port on ``reg_clk``, the crossing, and the
                  registers in ``clk``
 memory BIST      a March C- sequencer for all twelve SRAMs, broadcast to the

@@ -52,8 +52,8 @@ module wanaka_cabac (
   output wire [11:0]  scan_out
 );
 
-  // Outputs of engines 2 and 3 go through the isolation clamps, packed 139 bits an engine.
-  localparam ENGINE_OUTPUT_BITS = 139;
+  // Outputs of engines 2 and 3 go through the isolation clamps, packed 152 bits an engine.
+  localparam ENGINE_OUTPUT_BITS = 152;
   localparam SWITCHED_WIDTH = 2 * ENGINE_OUTPUT_BITS;
 
   // engine outputs before the clamps
@@ -70,6 +70,8 @@ module wanaka_cabac (
   wire [3:0]   raw_wf_out_valid;
   wire [111:0] raw_wf_out_data;
   wire [3:0]   raw_wf_out_last;
+  wire [3:0]   raw_wf_out_offer;
+  wire [47:0]  raw_wf_out_tag;
   wire [3:0]   raw_sts_idle;
   wire [63:0]  raw_sts_rows;
   wire [11:0]  raw_bist_fail;
@@ -89,6 +91,8 @@ module wanaka_cabac (
   wire [3:0]   engine_wf_out_valid;
   wire [111:0] engine_wf_out_data;
   wire [3:0]   engine_wf_out_last;
+  wire [3:0]   engine_wf_out_offer;
+  wire [47:0]  engine_wf_out_tag;
   wire [3:0]   engine_idle;
   wire [63:0]  engine_rows;
   wire [11:0]  engine_fail;
@@ -161,6 +165,8 @@ module wanaka_cabac (
     .wf_out_ready (wf_out_ready[0]),
     .wf_out_data  (raw_wf_out_data[27:0]),
     .wf_out_last  (raw_wf_out_last[0]),
+    .wf_out_offer (raw_wf_out_offer[0]),
+    .wf_out_tag   (raw_wf_out_tag[11:0]),
     .cfg_enable   (engine_enable[0]),
     .sts_idle     (raw_sts_idle[0]),
     .sts_rows     (raw_sts_rows[15:0]),
@@ -202,6 +208,8 @@ module wanaka_cabac (
     .wf_out_ready (wf_out_ready[1]),
     .wf_out_data  (raw_wf_out_data[55:28]),
     .wf_out_last  (raw_wf_out_last[1]),
+    .wf_out_offer (raw_wf_out_offer[1]),
+    .wf_out_tag   (raw_wf_out_tag[23:12]),
     .cfg_enable   (engine_enable[1]),
     .sts_idle     (raw_sts_idle[1]),
     .sts_rows     (raw_sts_rows[31:16]),
@@ -243,6 +251,8 @@ module wanaka_cabac (
     .wf_out_ready (wf_out_ready[2]),
     .wf_out_data  (raw_wf_out_data[83:56]),
     .wf_out_last  (raw_wf_out_last[2]),
+    .wf_out_offer (raw_wf_out_offer[2]),
+    .wf_out_tag   (raw_wf_out_tag[35:24]),
     .cfg_enable   (engine_enable[2]),
     .sts_idle     (raw_sts_idle[2]),
     .sts_rows     (raw_sts_rows[47:32]),
@@ -284,6 +294,8 @@ module wanaka_cabac (
     .wf_out_ready (wf_out_ready[3]),
     .wf_out_data  (raw_wf_out_data[111:84]),
     .wf_out_last  (raw_wf_out_last[3]),
+    .wf_out_offer (raw_wf_out_offer[3]),
+    .wf_out_tag   (raw_wf_out_tag[47:36]),
     .cfg_enable   (engine_enable[3]),
     .sts_idle     (raw_sts_idle[3]),
     .sts_rows     (raw_sts_rows[63:48]),
@@ -313,6 +325,8 @@ module wanaka_cabac (
   assign engine_wf_out_valid[1:0] = raw_wf_out_valid[1:0];
   assign engine_wf_out_data[55:0] = raw_wf_out_data[55:0];
   assign engine_wf_out_last[1:0] = raw_wf_out_last[1:0];
+  assign engine_wf_out_offer[1:0] = raw_wf_out_offer[1:0];
+  assign engine_wf_out_tag[23:0] = raw_wf_out_tag[23:0];
   assign engine_idle[1:0] = raw_sts_idle[1:0];
   assign engine_rows[31:0] = raw_sts_rows[31:0];
   assign engine_fail[5:0] = raw_bist_fail[5:0];
@@ -330,6 +344,8 @@ module wanaka_cabac (
         raw_bist_fail[3*engine+:3],
         raw_sts_rows[16*engine+:16],
         raw_sts_idle[engine],
+        raw_wf_out_tag[12*engine+:12],
+        raw_wf_out_offer[engine],
         raw_wf_out_last[engine],
         raw_wf_out_data[28*engine+:28],
         raw_wf_out_valid[engine],
@@ -350,6 +366,8 @@ module wanaka_cabac (
         engine_fail[3*engine+:3],
         engine_rows[16*engine+:16],
         engine_idle[engine],
+        engine_wf_out_tag[12*engine+:12],
+        engine_wf_out_offer[engine],
         engine_wf_out_last[engine],
         engine_wf_out_data[28*engine+:28],
         engine_wf_out_valid[engine],
@@ -480,7 +498,9 @@ module wanaka_cabac (
     .wf_out_valid    (engine_wf_out_valid),
     .wf_out_ready    (wf_out_ready),
     .wf_out_data     (engine_wf_out_data),
-    .wf_out_last     (engine_wf_out_last)
+    .wf_out_last     (engine_wf_out_last),
+    .wf_out_offer    (engine_wf_out_offer),
+    .wf_out_tag      (engine_wf_out_tag)
   );
 
   // register port

@@ -40,6 +40,8 @@ module cabac_engine #(
   input  wire         wf_out_ready,
   output wire [27:0]  wf_out_data,
   output wire         wf_out_last,
+  output wire         wf_out_offer,
+  output wire [11:0]  wf_out_tag,
 
   // configuration and status
   input  wire         cfg_enable,
@@ -322,6 +324,8 @@ module cabac_engine #(
     .wf_out_ready     (wf_out_ready),
     .wf_out_data      (wf_out_data),
     .wf_out_last      (wf_out_last),
+    .wf_out_offer     (wf_out_offer),
+    .wf_out_tag       (wf_out_tag),
     .init_idle        (init_idle),
     .save_unread      (save_unread)
   );

@@ -2,8 +2,8 @@
 // SLICE_INIT runs the 192 init values through a four-stage pipeline and writes each
 // finished word into the context store and the working set at once, then clears the
 // Rice statistics word. ROW_LOAD fills the working set from the context store or from
-// the wavefront input, and CTU_SAVE copies it into the wavefront save, which is then
-// streamed out once to the engine that asks for its row.
+// the wavefront input, and CTU_SAVE copies it into the wavefront save. The save offers its
+// row tag to the hub until it has been streamed out once to the engine that asks for that row.
 module cabac_init (
   input  wire        clk,
   input  wire        rst_n,
@@ -53,6 +53,8 @@ module cabac_init (
   input  wire        wf_out_ready,
   output reg  [27:0] wf_out_data,
   output reg         wf_out_last,
+  output wire        wf_out_offer,
+  output wire [11:0] wf_out_tag,
 
   // status
   output wire        init_idle,
@@ -496,6 +498,9 @@ module cabac_init (
       request_row <= wf_out_row;
     end
   end
+
+  assign wf_out_offer = save_unread;
+  assign wf_out_tag = save_tag;
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -4,7 +4,7 @@
 // have risen. Their outputs are clamped to 0 by kit gates driven straight from pwr_iso_en, so
 // the clamps hold with or without a clock.
 module cabac_power_control #(
-  parameter SWITCHED_WIDTH = 278
+  parameter SWITCHED_WIDTH = 304
 ) (
   input  wire                      clk,
   input  wire                      rst_n,

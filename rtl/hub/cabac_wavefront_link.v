@@ -1,8 +1,8 @@
 // Carries wavefront saves between engines. Each consumer's request goes to the source engine
-// that it names, and only an enabled, powered source out of reset is granted, lower-numbered
-// consumers first. A grant holds until the source's last word has passed into the register
-// stage in front of the consumer. Words for a consumer in reset or isolation are dropped, so
-// a source never hangs.
+// that it names, and an enabled, powered source out of reset is granted only to a consumer
+// whose row matches the tag of the save it offers, lower-numbered consumers first. A grant
+// holds until the source's last word has passed into the register stage in front of the
+// consumer. Words for a consumer in reset or isolation are dropped, so a source never hangs.
 module cabac_wavefront_link (
   input  wire         clk,
   input  wire         reset_n,
@@ -23,7 +23,9 @@ module cabac_wavefront_link (
   input  wire [3:0]   wf_out_valid,
   output wire [3:0]   wf_out_ready,
   input  wire [111:0] wf_out_data,
-  input  wire [3:0]   wf_out_last
+  input  wire [3:0]   wf_out_last,
+  input  wire [3:0]   wf_out_offer,
+  input  wire [47:0]  wf_out_tag
 );
 
   genvar source;
@@ -46,17 +48,27 @@ module cabac_wavefront_link (
       reg        streaming;
       reg [1:0]  winner;
       wire [3:0] candidate;
+      wire [3:0] matching;
+      wire [11:0] tag;
       wire       transfer;
       wire       finished;
       wire       abandoned;
 
-      assign candidate[0] = asking[0] & (wf_in_src[1:0] == source);
-      assign candidate[1] = asking[1] & (wf_in_src[3:2] == source);
-      assign candidate[2] = asking[2] & (wf_in_src[5:4] == source);
-      assign candidate[3] = asking[3] & (wf_in_src[7:6] == source);
+      // A consumer that asks for a save not written yet must not hold the source, because
+      // the source may first have to wait for its older save to be read by someone else.
+      assign tag = wf_out_tag[12*source+11:12*source];
+      assign matching[0] = wf_out_offer[source] & (wf_in_row[11:0] == tag);
+      assign matching[1] = wf_out_offer[source] & (wf_in_row[23:12] == tag);
+      assign matching[2] = wf_out_offer[source] & (wf_in_row[35:24] == tag);
+      assign matching[3] = wf_out_offer[source] & (wf_in_row[47:36] == tag);
 
-      // Fixed priority, consumer 0 first. A consumer still asking just after its last word
-      // is granted again, which is harmless because a source never offers a save twice.
+      assign candidate[0] = asking[0] & (wf_in_src[1:0] == source) & matching[0];
+      assign candidate[1] = asking[1] & (wf_in_src[3:2] == source) & matching[1];
+      assign candidate[2] = asking[2] & (wf_in_src[5:4] == source) & matching[2];
+      assign candidate[3] = asking[3] & (wf_in_src[7:6] == source) & matching[3];
+
+      // Fixed priority, consumer 0 first. The offer falls with the last word, so a consumer
+      // that is still asking while that word waits in its stage is not granted again.
       always @(*) begin
         if (candidate[0]) begin
           winner = 2'd0;
