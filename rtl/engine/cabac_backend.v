@@ -6,7 +6,7 @@
 
 module cabac_backend #(
   parameter RAW_BITS = 32,
-  parameter BUFFER_DEPTH = 8
+  parameter BUFFER_DEPTH = 6
 ) (
   input  wire                clk,
   input  wire                rst_n,
@@ -46,6 +46,7 @@ module cabac_backend #(
   output wire                packer_idle
 );
 
+  wire                access_valid;
   wire [7:0]          access_index;
   wire [6:0]          access_state;
   wire                update_valid;
@@ -57,11 +58,14 @@ module cabac_backend #(
   wire                emit_flush;
   wire                emit_settled;
   wire [3:0]          packer_level;
+  wire                packer_pop;
+  wire                packer_push;
   wire                coder_idle;
 
   cabac_context u_context (
     .clk              (clk),
     .rst_n            (rst_n),
+    .access_valid     (access_valid),
     .access_index     (access_index),
     .access_state     (access_state),
     .update_valid     (update_valid),
@@ -92,6 +96,9 @@ module cabac_backend #(
     .item_count   (item_count),
     .item_bits    (item_bits),
     .packer_level (packer_level),
+    .packer_pop   (packer_pop),
+    .packer_push  (packer_push),
+    .access_valid (access_valid),
     .access_index (access_index),
     .access_state (access_state),
     .update_valid (update_valid),
@@ -118,6 +125,8 @@ module cabac_backend #(
     .emit_flush   (emit_flush),
     .emit_settled (emit_settled),
     .packer_level (packer_level),
+    .packer_pop   (packer_pop),
+    .packer_push  (packer_push),
     .ss_valid     (ss_valid),
     .ss_ready     (ss_ready),
     .ss_data      (ss_data),

@@ -1,12 +1,12 @@
 // Arithmetic coder of one engine: the standard's encoder, widened to a whole renormalisation or
 // bypass chunk per cycle. An item reads and updates its context in the cycle after the item
-// register, range and low change in the next cycle, and the cycle after that trims the bits
-// leaving low and drops the first bit of each substream. Items are taken only while the packer
-// buffer has room for everything in flight, so the pipeline itself never stalls.
+// register, range and low change in the next cycle, and the cycle after that hands the bits
+// leaving low to the packer. Items are taken only while the packer buffer has room for
+// everything in flight, so the pipeline itself never stalls.
 
 module cabac_coder #(
   parameter RAW_BITS = 32,
-  parameter BUFFER_DEPTH = 8
+  parameter BUFFER_DEPTH = 6
 ) (
   input  wire                clk,
   input  wire                rst_n,
@@ -21,8 +21,11 @@ module cabac_coder #(
   input  wire [6:0]          item_count,
   input  wire [RAW_BITS-1:0] item_bits,
   input  wire [3:0]          packer_level,
+  input  wire                packer_pop,
+  input  wire                packer_push,
 
   // context access
+  output wire                access_valid,
   output wire [7:0]          access_index,
   input  wire [6:0]          access_state,
   output wire                update_valid,
@@ -44,6 +47,7 @@ module cabac_coder #(
   localparam KIND_TERMINATE = 3'd2;
   localparam KIND_FLUSH = 3'd3;
   localparam REST_BITS = RAW_BITS - 10;
+  localparam [6:0] SHIFT_ALL = RAW_BITS;
 
   // range table row {q3, q2, q1, q0}
   function [31:0] lps_row;
@@ -209,24 +213,30 @@ module cabac_coder #(
   reg                hold_bin;
   reg                hold_align;
   reg [6:0]          hold_count;
+  reg [6:0]          hold_shift;
   reg [RAW_BITS-1:0] hold_bits;
 
   reg                bin_valid;
   reg                raw_valid;
-  reg                out_valid;
   reg                room;
   wire [3:0]         in_flight;
   wire               take_item;
 
   // Admission against packer buffer room. The count of items in flight can only grow by
   // the item taken now, so a registered ready from this cycle's count is safe for the next.
-  assign in_flight = {3'd0, hold_valid} + {3'd0, bin_valid} + {3'd0, raw_valid} + {3'd0, out_valid} + packer_level + {3'd0, take_item};
+  // The buffer counts as it will stand after this cycle's push and pop, which come late in
+  // the cycle, so they only pick between finished compares.
+  assign in_flight = {3'd0, hold_valid} + {3'd0, bin_valid} + packer_level + {3'd0, take_item};
   assign item_ready = room;
   assign take_item = item_valid & room;
 
   always @(posedge clk) begin
     if (!rst_n)
       room <= 1'b0;
+    else if (packer_pop && !packer_push)
+      room <= (in_flight <= BUFFER_DEPTH);
+    else if (packer_push && !packer_pop)
+      room <= (in_flight < BUFFER_DEPTH - 1);
     else
       room <= (in_flight < BUFFER_DEPTH);
   end
@@ -238,15 +248,16 @@ module cabac_coder #(
       hold_valid <= take_item;
   end
 
+  // The data registers of every stage load each cycle, and the valid bits alone say
+  // whether they hold an item.
   always @(posedge clk) begin
-    if (take_item) begin
-      hold_kind <= item_kind;
-      hold_ctx <= item_ctx;
-      hold_bin <= item_bin;
-      hold_align <= item_align;
-      hold_count <= item_count;
-      hold_bits <= item_bits;
-    end
+    hold_kind <= item_kind;
+    hold_ctx <= item_ctx;
+    hold_bin <= item_bin;
+    hold_align <= item_align;
+    hold_count <= item_count;
+    hold_shift <= (item_kind == KIND_BYPASS) ? SHIFT_ALL - item_count : SHIFT_ALL;
+    hold_bits <= item_bits;
   end
 
   // context fetch and update
@@ -260,6 +271,7 @@ module cabac_coder #(
   wire [RAW_BITS-1:0] fetch_bits;
   wire [1:0]          fetch_low_bits;
 
+  assign access_valid = hold_valid;
   assign access_index = hold_ctx;
   assign context_mps = access_state[6];
   assign context_pstate = access_state[5:0];
@@ -275,8 +287,9 @@ module cabac_coder #(
   assign update_valid = hold_valid & (hold_kind == KIND_REGULAR);
   assign update_state = {next_mps, next_pstate};
 
-  // bypass bits, first bin at the top
-  assign fetch_bits = hold_bits << (RAW_BITS - hold_count);
+  // Bypass bits, first bin at the top. Other items shift all their bits out, so that the
+  // flush reaches the packer with zeros below its last bits.
+  assign fetch_bits = hold_bits << hold_shift;
   assign fetch_low_bits[0] = hold_bits[0];
   assign fetch_low_bits[1] = (hold_count > 7'd1) ? hold_bits[1] : 1'b0;
 
@@ -298,16 +311,14 @@ module cabac_coder #(
   end
 
   always @(posedge clk) begin
-    if (hold_valid) begin
-      bin_kind <= hold_kind;
-      bin_lps <= fetch_lps;
-      bin_range <= fetch_range;
-      bin_shift <= fetch_shift;
-      bin_align <= hold_align;
-      bin_count <= hold_count;
-      bin_low_bits <= fetch_low_bits;
-      bin_bits <= fetch_bits[RAW_BITS-1:2];
-    end
+    bin_kind <= hold_kind;
+    bin_lps <= fetch_lps;
+    bin_range <= fetch_range;
+    bin_shift <= fetch_shift;
+    bin_align <= hold_align;
+    bin_count <= hold_count;
+    bin_low_bits <= fetch_low_bits;
+    bin_bits <= fetch_bits[RAW_BITS-1:2];
   end
 
   // coder state
@@ -424,65 +435,21 @@ module cabac_coder #(
   end
 
   always @(posedge clk) begin
-    if (bin_valid) begin
-      raw_top <= step_top;
-      raw_rest <= (bin_kind == KIND_BYPASS) ? bin_bits[RAW_BITS-11:0] : {REST_BITS{1'b0}};
-      raw_count <= step_count;
-      raw_flush <= (bin_kind == KIND_FLUSH);
-    end
+    raw_top <= step_top;
+    raw_rest <= bin_bits[RAW_BITS-11:0];
+    raw_count <= step_count;
+    raw_flush <= (bin_kind == KIND_FLUSH);
   end
 
-  // Trim and first bit. When low + range no longer reaches 1024 no carry can follow, so
-  // every bit sent so far is final and the packer may release its held bytes.
-  reg                  first_bit;
-  wire [RAW_BITS:0]    raw_word;
-  wire [RAW_BITS:0]    keep_mask;
-  wire [RAW_BITS:0]    kept_word;
-  wire                 drop_first;
-
-  assign raw_word = {raw_top, raw_rest};
-  assign keep_mask = ~({(RAW_BITS + 1){1'b1}} >> (raw_count + 7'd1));
-  assign kept_word = raw_word & keep_mask;
-  assign drop_first = first_bit & (raw_count != 7'd0);
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      first_bit <= 1'b1;
-    else if (raw_valid && raw_flush)
-      first_bit <= 1'b1;
-    else if (raw_valid && (raw_count != 7'd0))
-      first_bit <= 1'b0;
-  end
-
-  reg                out_carry;
-  reg [6:0]          out_count;
-  reg [RAW_BITS-1:0] out_bits;
-  reg                out_flush;
-  reg                out_settled;
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      out_valid <= 1'b0;
-    else
-      out_valid <= raw_valid;
-  end
-
-  always @(posedge clk) begin
-    if (raw_valid) begin
-      out_carry <= kept_word[RAW_BITS];
-      out_count <= raw_count - {6'd0, drop_first};
-      out_bits <= drop_first ? {kept_word[RAW_BITS-2:0], 1'b0} : kept_word[RAW_BITS-1:0];
-      out_flush <= raw_flush;
-      out_settled <= ({2'd0, low} + {3'd0, range} <= 12'd1024);
-    end
-  end
-
-  assign emit_valid = out_valid;
-  assign emit_carry = out_carry;
-  assign emit_count = out_count;
-  assign emit_bits = out_bits;
-  assign emit_flush = out_flush;
-  assign emit_settled = out_settled;
-  assign coder_idle = ~(hold_valid | bin_valid | raw_valid | out_valid);
+  // Bits leaving low go out unmasked below their count. When low + range no longer
+  // reaches 1024 no carry can follow, so every bit sent so far is final and the packer may
+  // release its held bytes.
+  assign emit_valid = raw_valid;
+  assign emit_carry = raw_top[10];
+  assign emit_count = raw_count;
+  assign emit_bits = {raw_top[9:0], raw_rest};
+  assign emit_flush = raw_flush;
+  assign emit_settled = ({2'd0, low} + {3'd0, range} <= 12'd1024);
+  assign coder_idle = ~(hold_valid | bin_valid | raw_valid);
 
 endmodule

@@ -6,7 +6,7 @@
 
 module cabac_packer #(
   parameter RAW_BITS = 32,
-  parameter BUFFER_DEPTH = 8
+  parameter BUFFER_DEPTH = 6
 ) (
   input  wire                clk,
   input  wire                rst_n,
@@ -19,6 +19,8 @@ module cabac_packer #(
   input  wire                emit_flush,
   input  wire                emit_settled,
   output wire [3:0]          packer_level,
+  output wire                packer_pop,
+  output wire                packer_push,
 
   // substream words
   output wire                ss_valid,
@@ -37,64 +39,61 @@ module cabac_packer #(
   localparam RUN_BITS = 24;
   localparam [2:0] LAST_SLOT = BUFFER_DEPTH - 1;
 
-  // bytes from bits
+  // Bytes from bits. The first bit of every substream is dropped here: a tail count of -1
+  // shifts the next bits one place up instead of down, and stays until a bit arrives. That
+  // bit is always 0 and no carry can reach it, so the carry that the shift by 9 loses at -1
+  // never occurs. Bits past the count are cleared from the partial byte.
   reg  [7:0]            tail_bits;
-  reg  [2:0]            tail_count;
+  reg  [3:0]            tail_count;
   wire [8:0]            tail_sum;
+  wire [FRAME_BITS:0]   placed_bits;
   wire [FRAME_BITS-1:0] frame;
-  wire [6:0]            frame_bits;
-  wire [6:0]            padded_bits;
+  wire [7:0]            frame_bits;
+  wire [7:0]            padded_bits;
   wire [3:0]            done_lanes;
   wire [FRAME_BITS-1:0] frame_rest;
   wire                  push;
+  wire [7:0]            tail_mask;
 
   assign tail_sum = {1'b0, tail_bits} + ({8'd0, emit_carry} << (4'd8 - tail_count));
-  assign frame = {tail_sum[7:0], {(FRAME_BITS - 8){1'b0}}} | ({emit_bits, {(FRAME_BITS - RAW_BITS){1'b0}}} >> tail_count);
-  assign frame_bits = {4'd0, tail_count} + emit_count;
-  assign padded_bits = emit_flush ? frame_bits + 7'd7 : frame_bits;
-  assign done_lanes = padded_bits[6:3];
+  assign placed_bits = {emit_bits, {(FRAME_BITS + 1 - RAW_BITS){1'b0}}} >> (tail_count + 4'd1);
+  assign frame = {tail_sum[7:0], {(FRAME_BITS - 8){1'b0}}} | placed_bits[FRAME_BITS-1:0];
+  assign frame_bits = {{4{tail_count[3]}}, tail_count} + {1'b0, emit_count};
+  assign padded_bits = emit_flush ? frame_bits + 8'd7 : frame_bits;
+  assign done_lanes = frame_bits[7] ? 4'd0 : padded_bits[6:3];
   assign frame_rest = frame << (8 * done_lanes);
+  assign tail_mask = ~(8'hff >> frame_bits[2:0]);
   assign push = emit_valid & ((done_lanes != 4'd0) | tail_sum[8] | emit_flush);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       tail_bits <= 8'd0;
-      tail_count <= 3'd0;
+      tail_count <= 4'b1111;
     end
     else if (emit_valid && emit_flush) begin
       tail_bits <= 8'd0;
-      tail_count <= 3'd0;
+      tail_count <= 4'b1111;
     end
     else if (emit_valid) begin
-      tail_bits <= frame_rest[FRAME_BITS-1:FRAME_BITS-8];
-      tail_count <= frame_bits[2:0];
+      tail_bits <= frame_rest[FRAME_BITS-1:FRAME_BITS-8] & tail_mask;
+      tail_count <= {frame_bits[7], frame_bits[2:0]};
     end
   end
 
-  // whole bytes, one register stage before the buffer
-  reg                  stage_valid;
-  reg                  stage_flush;
-  reg                  stage_settled;
-  reg                  stage_carry;
-  reg  [3:0]           stage_count;
-  reg  [LIST_BITS-1:0] stage_list;
+  // whole bytes, straight into the buffer
+  wire                 stage_valid;
+  wire                 stage_flush;
+  wire                 stage_settled;
+  wire                 stage_carry;
+  wire [3:0]           stage_count;
+  wire [LIST_BITS-1:0] stage_list;
 
-  always @(posedge clk) begin
-    if (!rst_n)
-      stage_valid <= 1'b0;
-    else
-      stage_valid <= push;
-  end
-
-  always @(posedge clk) begin
-    if (push) begin
-      stage_flush <= emit_flush;
-      stage_settled <= emit_settled;
-      stage_carry <= tail_sum[8];
-      stage_count <= done_lanes;
-      stage_list <= frame[FRAME_BITS-1:8];
-    end
-  end
+  assign stage_valid = push;
+  assign stage_flush = emit_flush;
+  assign stage_settled = emit_settled;
+  assign stage_carry = tail_sum[8];
+  assign stage_count = done_lanes;
+  assign stage_list = frame[FRAME_BITS-1:8];
 
   // last byte that a carry can still reach
   reg  [LANES-1:0] lane_open;
@@ -115,8 +114,9 @@ module cabac_packer #(
   reg  [2:0]            write_slot;
   reg  [2:0]            read_slot;
   reg  [3:0]            level;
-  wire [ENTRY_BITS-1:0] head;
+  reg  [ENTRY_BITS-1:0] head;
   wire                  pop;
+  integer               slot_index;
 
   always @(posedge clk) begin
     if (stage_valid)
@@ -138,8 +138,19 @@ module cabac_packer #(
     end
   end
 
-  assign head = entry_store[read_slot];
-  assign packer_level = level + {3'd0, stage_valid};
+  // The head is read over the slots that exist, so that a depth below eight reads no
+  // missing slot.
+  always @(*) begin
+    head = {ENTRY_BITS{1'b0}};
+    for (slot_index = 0; slot_index < BUFFER_DEPTH; slot_index = slot_index + 1) begin
+      if (read_slot == slot_index)
+        head = head | entry_store[slot_index];
+    end
+  end
+
+  assign packer_level = level;
+  assign packer_pop = pop;
+  assign packer_push = stage_valid;
 
   // carry settling
   wire                 head_flush;
@@ -209,7 +220,7 @@ module cabac_packer #(
   reg                 batch_first;
   reg  [7:0]          batch_first_byte;
   reg  [RUN_BITS-1:0] batch_run;
-  reg  [7:0]          batch_fill;
+  reg                 batch_fill;
   reg [LIST_BITS-1:0] batch_list;
   reg  [3:0]          batch_count;
   reg                 batch_flush;
@@ -228,6 +239,7 @@ module cabac_packer #(
   wire [63:0]         placed_list;
   reg  [63:0]         group;
   reg  [63:0]         group_mask;
+  reg                 last_pending;
   wire [3:0]          group_count;
   wire                group_flush;
   integer             slot;
@@ -247,11 +259,11 @@ module cabac_packer #(
 
   always @(*) begin
     for (slot = 0; slot < 8; slot = slot + 1) begin
-      group_mask[63-8*slot -: 8] = (slot < group_count) ? 8'hff : 8'h00;
+      group_mask[63-8*slot -: 8] = ((slot < group_count) && !last_pending) ? 8'hff : 8'h00;
       if (batch_first && (slot == 0))
         group[63-8*slot -: 8] = batch_first_byte;
       else if (!lead_short || (slot < lead_lanes))
-        group[63-8*slot -: 8] = batch_fill;
+        group[63-8*slot -: 8] = {8{batch_fill}};
       else
         group[63-8*slot -: 8] = placed_list[63-8*slot -: 8];
     end
@@ -278,7 +290,7 @@ module cabac_packer #(
       batch_first <= held_valid & settle;
       batch_first_byte <= held_byte + {7'd0, head_carry};
       batch_run <= settle ? held_run : {RUN_BITS{1'b0}};
-      batch_fill <= head_carry ? 8'h00 : 8'hff;
+      batch_fill <= ~head_carry;
       batch_list <= head_list;
       batch_count <= settle_count;
       batch_flush <= head_flush;
@@ -298,7 +310,6 @@ module cabac_packer #(
   // word assembly
   reg  [63:0]  word_bits;
   reg  [2:0]   word_fill;
-  reg          last_pending;
   wire [127:0] joined;
   wire [4:0]   joined_count;
   wire         word_room;
@@ -313,13 +324,12 @@ module cabac_packer #(
   assign produce = (last_pending & word_room) | (expand & ((joined_count >= 5'd8) | group_flush));
 
   always @(*) begin
+    new_data = joined[127:64];
     if (last_pending) begin
-      new_data = word_bits;
       new_last = 1'b1;
       new_bytes = word_fill - 3'd1;
     end
     else begin
-      new_data = joined[127:64];
       new_last = group_flush & (joined_count <= 5'd8);
       new_bytes = (joined_count >= 5'd8) ? 3'd7 : joined_count[2:0] - 3'd1;
     end
@@ -405,6 +415,6 @@ module cabac_packer #(
   assign ss_last = out_last;
   assign ss_bytes = out_bytes;
 
-  assign packer_idle = (level == 4'd0) & ~stage_valid & ~batch_valid & (word_fill == 3'd0) & ~last_pending & ~out_valid & ~held_valid & (run_base == {RUN_BITS{1'b0}}) & (tail_count == 3'd0) & ~spare_valid;
+  assign packer_idle = (level == 4'd0) & ~batch_valid & (word_fill == 3'd0) & ~last_pending & ~out_valid & ~held_valid & (run_base == {RUN_BITS{1'b0}}) & ((tail_count == 4'd0) | tail_count[3]) & ~spare_valid;
 
 endmodule
