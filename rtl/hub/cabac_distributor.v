@@ -156,9 +156,13 @@ module cabac_distributor (
         end
       end
 
+      // The record shifts down a beat at a time, so the engine's pins are driven straight from
+      // flops: the engine's intake spends most of the cycle behind these pins.
       always @(posedge clk) begin
         if (load) begin
           record <= head_record;
+        end else if (beat_done) begin
+          record <= {128'd0, record[321:128]};
         end
       end
 
@@ -171,8 +175,8 @@ module cabac_distributor (
       end
 
       assign grp_valid[engine] = serializer_valid;
-      assign grp_last[engine] = (beat == 2'd2);
-      assign grp_data[128*engine+127:128*engine] = (beat == 2'd0) ? record[127:0] : (beat == 2'd1) ? record[255:128] : {62'd0, record[321:256]};
+      assign grp_last[engine] = beat[1];
+      assign grp_data[128*engine+127:128*engine] = record[127:0];
       assign dropped_count[16*engine+15:16*engine] = dropped;
     end
   endgenerate
