@@ -1,7 +1,7 @@
 // Binarization of one coeff_abs_level_remaining value with Rice parameter rice: a TR
 // prefix with cMax 4 << rice, then an EGk suffix of order rice + 1, or the limited EGk
-// escape when extended precision is on. Three register stages, and the code leaves
-// left-aligned in 48 bits with its length.
+// escape when extended precision is on. Two register stages, and the code leaves
+// left-aligned in 48 bits with its length, formed from the second stage.
 module cabac_bin_code (
   input  wire        clk,
   input  wire        rst_n,
@@ -14,16 +14,15 @@ module cabac_bin_code (
   input  wire        extended,
   input  wire [4:0]  transform_range,
 
-  output reg         out_valid,
+  output wire        out_valid,
   output wire [47:0] code,
-  output reg  [5:0]  length,
+  output wire [5:0]  length,
   output wire        busy
 );
 
   integer bit_index;
 
   // escape split
-  reg  [19:0] low_mask;
   reg  [19:0] above;
   reg  [19:0] at_rice;
   reg  [19:0] two_step;
@@ -33,7 +32,6 @@ module cabac_bin_code (
 
   always @* begin
     for (bit_index = 0; bit_index < 20; bit_index = bit_index + 1) begin
-      low_mask[bit_index] = bit_index < rice;
       above[bit_index] = bit_index >= rice + 2;
       at_rice[bit_index] = bit_index == rice;
       two_step[bit_index] = bit_index == rice + 1;
@@ -44,7 +42,6 @@ module cabac_bin_code (
   reg         split_escape;
   reg  [1:0]  split_quotient;
   reg  [19:0] split_offset;
-  reg  [19:0] split_low;
   reg  [4:0]  split_rice;
 
   always @(posedge clk) begin
@@ -53,7 +50,6 @@ module cabac_bin_code (
       split_escape <= 1'b0;
       split_quotient <= 2'd0;
       split_offset <= 20'd0;
-      split_low <= 20'd0;
       split_rice <= 5'd0;
     end else if (clear) begin
       split_valid <= 1'b0;
@@ -63,10 +59,21 @@ module cabac_bin_code (
       split_quotient[0] <= |(value & at_rice);
       split_quotient[1] <= |(value & two_step);
       split_offset <= value - two_step;
-      split_low <= value & low_mask;
       split_rice <= rice;
     end
   end
+
+  // The offset keeps the value's bits below rice + 1, so the TR suffix comes from it.
+  reg  [19:0] low_mask;
+  wire [19:0] split_low;
+
+  always @* begin
+    for (bit_index = 0; bit_index < 20; bit_index = bit_index + 1) begin
+      low_mask[bit_index] = bit_index < split_rice;
+    end
+  end
+
+  assign split_low = split_offset & low_mask;
 
   // limited escape: the offset less 2^(maxPrefixExtLen + rice + 1)
   reg  [20:0] limit_step;
@@ -145,9 +152,9 @@ module cabac_bin_code (
     end
   end
 
-  // right-aligned code
+  // code, right-aligned, then moved to the top
   reg  [47:0] ones;
-  reg  [47:0] code_right;
+  wire [47:0] code_right;
 
   always @* begin
     for (bit_index = 0; bit_index < 48; bit_index = bit_index + 1) begin
@@ -155,21 +162,10 @@ module cabac_bin_code (
     end
   end
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-      length <= 6'd0;
-      code_right <= 48'd0;
-    end else if (clear) begin
-      out_valid <= 1'b0;
-    end else if (enable) begin
-      out_valid <= field_valid;
-      length <= field_length;
-      code_right <= ones | {28'd0, field_tail};
-    end
-  end
-
-  assign code = code_right << (6'd48 - length);
-  assign busy = split_valid | field_valid | out_valid;
+  assign code_right = ones | {28'd0, field_tail};
+  assign out_valid = field_valid;
+  assign length = field_length;
+  assign code = code_right << (6'd48 - field_length);
+  assign busy = split_valid | field_valid;
 
 endmodule

@@ -2,14 +2,14 @@
 // order. Two coefficients a cycle pass a pipeline that steps the Rice parameter and
 // binarizes them, and the pair is appended to a bit queue from which the binarizer takes
 // left-aligned chunks of RAW_BITS bits, or single bins in an unaligned sub-block. The Rice
-// statistics are shadowed here and written back on the first remaining level of a sub-block.
+// statistic of the sub-block is written back on its first remaining level.
 module cabac_bin_level #(
   parameter RAW_BITS = 32
 ) (
   input  wire                clk,
   input  wire                rst_n,
 
-  // sub-block from the active job, held while the job runs
+  // sub-block from the active job, the coefficients held while pick_busy
   input  wire                start,
   input  wire                aligned,
   input  wire [319:0]        coefficients,
@@ -31,12 +31,12 @@ module cabac_bin_level #(
   input  wire                chunk_take,
 
   // rice statistics
-  input  wire                stat_reload,
   input  wire [27:0]         stat_value,
   output reg                 stat_write_valid,
   output reg  [1:0]          stat_write_idx,
   output reg  [6:0]          stat_write_data,
 
+  output wire                pick_busy,
   output wire                level_idle
 );
 
@@ -85,13 +85,9 @@ module cabac_bin_level #(
   wire [1:0]  base_first;
   wire [1:0]  base_second;
   wire        pick_fire;
-  reg         picked_valid;
-  reg         picked_pair;
-  reg  [15:0] picked_first;
-  reg  [15:0] picked_second;
 
   cabac_bin_select u_select_first (
-    .pick           (picked_first),
+    .pick           (pick_first),
     .coefficients   (coefficients),
     .base_two       (base_two),
     .base_three     (base_three),
@@ -101,7 +97,7 @@ module cabac_bin_level #(
   );
 
   cabac_bin_select u_select_second (
-    .pick           (picked_second),
+    .pick           (pick_second),
     .coefficients   (coefficients),
     .base_two       (base_two),
     .base_three     (base_three),
@@ -115,21 +111,10 @@ module cabac_bin_level #(
   always @(posedge clk) begin
     if (!rst_n) begin
       left <= 16'd0;
-      picked_valid <= 1'b0;
-      picked_pair <= 1'b0;
-      picked_first <= 16'd0;
-      picked_second <= 16'd0;
     end else if (start) begin
       left <= remaining;
-      picked_valid <= 1'b0;
-    end else if (advance) begin
-      picked_valid <= pick_fire;
-      picked_pair <= pick_second != 16'd0;
-      picked_first <= pick_first;
-      picked_second <= pick_second;
-      if (pick_fire) begin
-        left <= left_after_first & ~pick_second;
-      end
+    end else if (pick_fire) begin
+      left <= left_after_first & ~pick_second;
     end
   end
 
@@ -154,7 +139,6 @@ module cabac_bin_level #(
   wire        large_second;
   wire [19:0] value_first;
   wire [19:0] value_second;
-  reg  [6:0]  stat [0:3];
   wire [6:0]  stat_current;
 
   assign rice_limit = persistent ? 5'd31 : 5'd4;
@@ -191,7 +175,10 @@ module cabac_bin_level #(
   assign rice_next = (rice_valid_second & large_second) ? rice_middle_plus : rice_middle;
   assign value_first = rice_magnitude_first - ({18'd0, rice_base_first} + {19'd0, ~rice_negative_first});
   assign value_second = rice_magnitude_second - ({18'd0, rice_base_second} + {19'd0, ~rice_negative_second});
-  assign stat_current = stat[stat_index];
+  // The context unit's copy is read directly. It takes an update two cycles after
+  // stat_update, and the next sub-block cannot start until this one has left the
+  // pipeline, at least four cycles later.
+  assign stat_current = (stat_index == 2'd0) ? stat_value[6:0] : ((stat_index == 2'd1) ? stat_value[13:7] : ((stat_index == 2'd2) ? stat_value[20:14] : stat_value[27:21]));
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -209,8 +196,8 @@ module cabac_bin_level #(
       rice_valid_first <= 1'b0;
       rice_valid_second <= 1'b0;
     end else if (advance) begin
-      rice_valid_first <= picked_valid;
-      rice_valid_second <= picked_valid & picked_pair;
+      rice_valid_first <= pick_fire;
+      rice_valid_second <= pick_fire & (pick_second != 16'd0);
       rice_magnitude_first <= magnitude_first;
       rice_magnitude_second <= magnitude_second;
       rice_negative_first <= negative_first;
@@ -272,10 +259,6 @@ module cabac_bin_level #(
   always @(posedge clk) begin
     if (!rst_n) begin
       first_pending <= 1'b0;
-      stat[0] <= 7'd0;
-      stat[1] <= 7'd0;
-      stat[2] <= 7'd0;
-      stat[3] <= 7'd0;
       stat_write_valid <= 1'b0;
       stat_write_idx <= 2'd0;
       stat_write_data <= 7'd0;
@@ -283,14 +266,6 @@ module cabac_bin_level #(
       stat_write_valid <= stat_update;
       stat_write_idx <= stat_index;
       stat_write_data <= stat_next;
-      if (stat_reload) begin
-        stat[0] <= stat_value[6:0];
-        stat[1] <= stat_value[13:7];
-        stat[2] <= stat_value[20:14];
-        stat[3] <= stat_value[27:21];
-      end else if (stat_update) begin
-        stat[stat_index] <= stat_next;
-      end
       if (start) begin
         first_pending <= persistent;
       end else if (stat_update) begin
@@ -340,33 +315,14 @@ module cabac_bin_level #(
     .busy            ()
   );
 
-  // pair merge
-  reg                  pair_valid;
-  reg  [47:0]          pair_first;
-  reg  [47:0]          pair_second;
-  reg  [5:0]           pair_first_length;
-  reg  [5:0]           pair_second_length;
+  // pair merge, straight from the code units
+  wire [47:0]          merge_second;
+  wire [5:0]           merge_second_length;
   wire [PAIR_BITS-1:0] pair_code;
 
-  assign pair_code = {pair_first, 48'd0} | ({pair_second, 48'd0} >> pair_first_length);
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      pair_valid <= 1'b0;
-      pair_first <= 48'd0;
-      pair_second <= 48'd0;
-      pair_first_length <= 6'd0;
-      pair_second_length <= 6'd0;
-    end else if (start) begin
-      pair_valid <= 1'b0;
-    end else if (advance) begin
-      pair_valid <= code_valid_first;
-      pair_first <= code_first;
-      pair_second <= code_valid_second ? code_second : 48'd0;
-      pair_first_length <= length_first;
-      pair_second_length <= code_valid_second ? length_second : 6'd0;
-    end
-  end
+  assign merge_second = code_valid_second ? code_second : 48'd0;
+  assign merge_second_length = code_valid_second ? length_second : 6'd0;
+  assign pair_code = {code_first, 48'd0} | ({merge_second, 48'd0} >> length_first);
 
   reg                  append_valid;
   reg  [PAIR_BITS-1:0] append_code;
@@ -380,9 +336,9 @@ module cabac_bin_level #(
     end else if (start) begin
       append_valid <= 1'b0;
     end else if (advance) begin
-      append_valid <= pair_valid;
+      append_valid <= code_valid_first;
       append_code <= pair_code;
-      append_length <= {1'b0, pair_first_length} + {1'b0, pair_second_length};
+      append_length <= {1'b0, length_first} + {1'b0, merge_second_length};
     end
   end
 
@@ -395,6 +351,9 @@ module cabac_bin_level #(
   wire                  source_fits;
   wire                  source_take;
   wire [8:0]            chunk_size;
+  wire [8:0]            fit_room;
+  wire [8:0]            count_after;
+  wire [QUEUE_BITS-1:0] queue_after;
   wire [QUEUE_BITS-1:0] source_wide;
   wire [QUEUE_BITS-1:0] source_placed;
   wire [QUEUE_BITS-1:0] queue_merged;
@@ -404,22 +363,25 @@ module cabac_bin_level #(
   assign source_length = sign_pending ? {2'd0, sign_count} : append_length;
   assign source_valid = sign_pending | append_valid;
 
-  // Appends are judged and placed on the count before this cycle's chunk leaves, which
-  // keeps the chunk handshake off the pipeline stall and off the placement shift.
-  assign source_fits = ({2'd0, source_length} + queue_count) <= QUEUE_BITS;
+  // Appends are judged and placed against the queue after this cycle's chunk leaves, so a
+  // pair can enter a full queue in the cycle a chunk leaves it.
+  assign fit_room = chunk_take ? QUEUE_BITS + chunk_size : QUEUE_BITS;
+  assign source_fits = ({2'd0, source_length} + queue_count) <= fit_room;
   assign source_take = source_valid & source_fits;
   assign advance = ~append_valid | (source_fits & ~sign_pending);
 
-  assign produce_done = active & ~sign_pending & (left == 16'd0) & ~picked_valid & ~rice_valid_first & ~coded_valid_first & ~code_busy & ~pair_valid & ~append_valid;
+  assign produce_done = active & ~sign_pending & (left == 16'd0) & ~rice_valid_first & ~coded_valid_first & ~code_busy & ~append_valid;
   assign chunk_size = aligned ? RAW_BITS : 9'd1;
   assign chunk_valid = active & ((queue_count >= chunk_size) | (produce_done & (queue_count != 9'd0)));
   assign chunk_last = produce_done & (queue_count <= chunk_size);
   assign chunk_count = (queue_count >= chunk_size) ? chunk_size[6:0] : queue_count[6:0];
   assign chunk_bits = aligned ? queue[QUEUE_BITS-1 -: RAW_BITS] : {queue[QUEUE_BITS-1], {(RAW_BITS-1){1'b0}}};
+  assign count_after = chunk_take ? queue_count - chunk_size : queue_count;
+  assign queue_after = chunk_take ? (aligned ? (queue << RAW_BITS) : (queue << 1)) : queue;
   assign source_wide = {source_code, {(QUEUE_BITS-PAIR_BITS){1'b0}}};
-  assign source_placed = source_take ? (source_wide >> queue_count) : {QUEUE_BITS{1'b0}};
-  assign queue_merged = queue | source_placed;
-  assign count_merged = queue_count + (source_take ? {2'd0, source_length} : 9'd0);
+  assign source_placed = source_wide >> count_after;
+  assign queue_merged = queue_after | (source_take ? source_placed : {QUEUE_BITS{1'b0}});
+  assign count_merged = count_after + (source_take ? {2'd0, source_length} : 9'd0);
 
   // A last chunk leaves only once the producer is done, so nothing is appended with it.
   always @(posedge clk) begin
@@ -441,9 +403,6 @@ module cabac_bin_level #(
         active <= 1'b0;
         queue <= {QUEUE_BITS{1'b0}};
         queue_count <= 9'd0;
-      end else if (chunk_take) begin
-        queue <= aligned ? (queue_merged << RAW_BITS) : (queue_merged << 1);
-        queue_count <= count_merged - chunk_size;
       end else begin
         queue <= queue_merged;
         queue_count <= count_merged;
@@ -451,6 +410,7 @@ module cabac_bin_level #(
     end
   end
 
+  assign pick_busy = left != 16'd0;
   assign level_idle = ~active;
 
 endmodule

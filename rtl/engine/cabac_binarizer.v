@@ -1,9 +1,10 @@
 // Binarizer: turns the scan's records into the item stream of one engine. A record is
-// planned as it is loaded into the active job register, and the TU state (coded sub-block
-// map, greater1 context state) is updated at the same time. The job then streams one item
-// a cycle: regular bins, bypass bins or aligned chunks from the level unit, terminate and
-// flush items. A control record waits until every earlier item has left, then runs its
-// operation in init and waits for ctl_done.
+// planned into the job registers, together with the TU state, as the previous job ends,
+// while its coefficients and syntax entries stay in the scan's output register until the
+// job no longer needs them. The job then streams one item a cycle (regular bins, bypass
+// bins or aligned chunks from the level unit, terminate and flush items), and a control
+// record first waits for every earlier item to leave, then runs its operation in init and
+// waits for ctl_done.
 module cabac_binarizer #(
   parameter RAW_BITS = 32
 ) (
@@ -76,6 +77,8 @@ module cabac_binarizer #(
   reg  [4:0] slice_range;
 
   // TU state
+  // The running job reads the TU and slice state directly. It changes only as a header or
+  // control record is planned, which happens after the job and its level work are done.
   reg  [2:0]  tu_log2;
   reg         tu_chroma;
   reg  [1:0]  tu_stat_index;
@@ -111,14 +114,6 @@ module cabac_binarizer #(
   assign below_slot = {block_y + 3'd1, block_x};
   assign right_coded = (block_x != grid_last) & tu_coded[right_slot];
   assign below_coded = (block_y != grid_last) & tu_coded[below_slot];
-
-  cabac_scan_position u_block_position (
-    .size     (grid),
-    .scan_idx (tu_scan),
-    .index    (rec_index),
-    .x        (block_x),
-    .y        (block_y)
-  );
 
   wire        plan_coded;
   wire        plan_any;
@@ -170,24 +165,6 @@ module cabac_binarizer #(
   assign plan_run_first = tu_previous - 6'd1;
   assign plan_run_count = tu_first ? 6'd0 : plan_run_first - rec_index;
 
-  // sig_coeff_flag context parts
-  wire [7:0] plan_sig_plain;
-  reg  [4:0] plan_sig_offset;
-  wire [1:0] plan_sig_mode;
-
-  assign plan_sig_plain = tu_chroma ? 8'd73 : 8'd46;
-  assign plan_sig_mode = tu_skip_context ? 2'd2 : ((tu_log2 == 3'd2) ? 2'd1 : 2'd0);
-
-  always @* begin
-    if (tu_chroma) begin
-      plan_sig_offset = (tu_log2 == 3'd3) ? 5'd9 : 5'd12;
-    end else if (tu_log2 == 3'd3) begin
-      plan_sig_offset = ((tu_scan == 2'd0) ? 5'd9 : 5'd15) + (first_block ? 5'd0 : 5'd3);
-    end else begin
-      plan_sig_offset = first_block ? 5'd21 : 5'd24;
-    end
-  end
-
   // header plan
   wire [13:0] header;
   wire [2:0]  header_log2;
@@ -212,12 +189,29 @@ module cabac_binarizer #(
   assign header_scan = header[6:5];
   assign header_chroma = header[4:3] != 2'd0;
 
-  cabac_scan_position u_last_block (
-    .size     (header_grid),
-    .scan_idx (header_scan),
-    .index    (rec_data[19:14]),
-    .x        (last_block_x),
-    .y        (last_block_y)
+  // One table serves both plans, a group's own sub-block and a header's last sub-block,
+  // whose number the scan also puts on rec_index. A group job's run of skipped groups
+  // uses it too, because no record is planned before that run ends.
+  wire [5:0] run_index;
+  wire       run_active;
+  wire       block_header;
+  wire [1:0] block_size;
+  wire [1:0] block_scan;
+  wire [5:0] block_index;
+
+  assign block_header = (rec_kind == RECORD_HEADER) & ~run_active;
+  assign block_size = block_header ? header_grid : grid;
+  assign block_scan = block_header ? header_scan : tu_scan;
+  assign block_index = run_active ? run_index : rec_index;
+  assign last_block_x = block_x;
+  assign last_block_y = block_y;
+
+  cabac_scan_position u_block_position (
+    .size     (block_size),
+    .scan_idx (block_scan),
+    .index    (block_index),
+    .x        (block_x),
+    .y        (block_y)
   );
 
   cabac_scan_position u_last_pos (
@@ -272,39 +266,27 @@ module cabac_binarizer #(
 
   // active job
   reg  [2:0]   job_kind;
-  reg  [1:0]   job_grid;
   reg  [5:0]   job_run_first;
   reg  [5:0]   job_run_last;
   reg  [6:0]   job_present;
-  reg  [319:0] job_data;
-  reg          job_chroma;
-  reg  [1:0]   job_scan;
+  reg  [23:0]  job_word;
+  reg          job_entry_final;
+  reg  [4:0]   job_entry_number;
   reg          job_csbf_bin;
-  reg  [7:0]   job_csbf_ctx;
+  reg          job_csbf_neighbour;
   reg  [3:0]   job_sig_first;
   reg  [3:0]   job_sig_last;
   reg  [15:0]  job_sig;
-  reg  [1:0]   job_sig_mode;
-  reg  [7:0]   job_sig_plain;
-  reg  [4:0]   job_sig_offset;
   reg  [1:0]   job_sig_previous;
   reg          job_sig_origin;
   reg  [2:0]   job_gt1_last;
   reg  [7:0]   job_gt1_bins;
   reg  [1:0]   job_ctx_set;
   reg          job_gt2_bin;
-  reg          job_align_enable;
   reg          job_many;
   reg          job_aligned;
-  reg  [15:0]  job_remaining;
-  reg  [15:0]  job_base_two;
-  reg  [15:0]  job_base_three;
   reg  [15:0]  job_sign_code;
   reg  [4:0]   job_sign_count;
-  reg  [1:0]   job_stat_index;
-  reg          job_persistent;
-  reg          job_extended;
-  reg  [4:0]   job_range;
   reg  [3:0]   job_x_prefix;
   reg  [3:0]   job_y_prefix;
   reg  [3:0]   job_x_last;
@@ -353,7 +335,7 @@ module cabac_binarizer #(
       default: begin
         plan_kind = JOB_CONTROL;
         if ((record_op == OP_SLICE_START) | (record_op == OP_ROW_START) | (record_op == OP_CTU_END)) begin
-          plan_present[3:0] = 4'b1111;
+          plan_present[2:0] = 3'b101;
         end
         plan_present[4] = record_op == OP_ROW_END;
       end
@@ -367,12 +349,20 @@ module cabac_binarizer #(
   reg        seen_one;
   reg        first_chunk;
   reg        level_start;
-  wire       stat_reload;
   wire       job_done;
   wire       load;
 
-  assign load = rec_valid & ((job_kind == JOB_NONE) | job_done);
-  assign rec_ready = load;
+  // The scan's output register keeps the record while the job still reads it: a group
+  // until the level unit has picked its coefficients, a syntax record until its last
+  // entry is current. Everything else is released as it is planned.
+  reg        record_held;
+  wire       release_at_load;
+  wire       release_later;
+  wire       level_picking;
+
+  assign load = rec_valid & ~record_held & ((job_kind == JOB_NONE) | job_done);
+  assign release_at_load = ((rec_kind == RECORD_GROUP) & ~plan_any) | (rec_kind == RECORD_HEADER) | (rec_kind == RECORD_CONTROL) | ((rec_kind == RECORD_SYNTAX) & ~(plan_present[0] & (rec_data[31:30] != 2'd0)));
+  assign rec_ready = (load & release_at_load) | (record_held & release_later);
 
   // first present phase
   reg  [2:0] plan_phase;
@@ -401,22 +391,9 @@ module cabac_binarizer #(
     end
   end
 
-  // output queue, bypass bits left-aligned
-  reg  [1:0]          out_count;
-  reg                 out_write;
-  reg                 out_read;
-  reg  [2:0]          out_kind [0:1];
-  reg  [7:0]          out_ctx [0:1];
-  reg                 out_bin [0:1];
-  reg                 out_align [0:1];
-  reg  [6:0]          out_number [0:1];
-  reg  [RAW_BITS-1:0] out_bits [0:1];
-  wire                out_space;
-  wire                out_pop;
-
-  assign out_space = out_count != 2'd2;
-
   // output register, bits right-aligned
+  // Pushes go straight into it. item_ready comes from a register in the back end, so the
+  // step logic can wait on it without a queue in between.
   reg                 item_held;
   reg  [2:0]          item_kind_held;
   reg  [7:0]          item_ctx_held;
@@ -424,12 +401,9 @@ module cabac_binarizer #(
   reg                 item_align_held;
   reg  [6:0]          item_count_held;
   reg  [RAW_BITS-1:0] item_bits_held;
-  wire [6:0]          head_number;
-  wire [RAW_BITS-1:0] head_bits;
+  wire                out_space;
 
-  assign out_pop = (out_count != 2'd0) & (~item_held | item_ready);
-  assign head_number = out_number[out_read];
-  assign head_bits = out_bits[out_read];
+  assign out_space = ~item_held | item_ready;
   assign item_valid = item_held;
   assign item_kind = item_kind_held;
   assign item_ctx = item_ctx_held;
@@ -437,28 +411,6 @@ module cabac_binarizer #(
   assign item_align = item_align_held;
   assign item_count = item_count_held;
   assign item_bits = item_bits_held;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      item_held <= 1'b0;
-      item_kind_held <= 3'd0;
-      item_ctx_held <= 8'd0;
-      item_bin_held <= 1'b0;
-      item_align_held <= 1'b0;
-      item_count_held <= 7'd0;
-      item_bits_held <= {RAW_BITS{1'b0}};
-    end else if (out_pop) begin
-      item_held <= 1'b1;
-      item_kind_held <= out_kind[out_read];
-      item_ctx_held <= out_ctx[out_read];
-      item_bin_held <= out_bin[out_read];
-      item_align_held <= out_align[out_read];
-      item_count_held <= head_number;
-      item_bits_held <= head_bits >> (RAW_BITS - head_number);
-    end else if (item_ready) begin
-      item_held <= 1'b0;
-    end
-  end
 
   // level unit
   wire                chunk_valid;
@@ -468,6 +420,8 @@ module cabac_binarizer #(
   wire                chunk_take;
   wire                level_idle;
 
+  // The level unit reads the coefficients, the remaining-level map and the base levels
+  // straight from the held record and its plan, which stay put until pick_busy falls.
   cabac_bin_level #(
     .RAW_BITS (RAW_BITS)
   ) u_level (
@@ -475,67 +429,70 @@ module cabac_binarizer #(
     .rst_n            (rst_n),
     .start            (level_start),
     .aligned          (job_aligned),
-    .coefficients     (job_data),
-    .remaining        (job_remaining),
-    .base_two         (job_base_two),
-    .base_three       (job_base_three),
+    .coefficients     (rec_data),
+    .remaining        (plan_remaining),
+    .base_two         (plan_base_two),
+    .base_three       (plan_base_three),
     .sign_code        (job_sign_code),
     .sign_count       (job_sign_count),
-    .stat_index       (job_stat_index),
-    .persistent       (job_persistent),
-    .extended         (job_extended),
-    .transform_range  (job_range),
+    .stat_index       (tu_stat_index),
+    .persistent       (slice_persistent),
+    .extended         (slice_extended),
+    .transform_range  (slice_range),
     .chunk_valid      (chunk_valid),
     .chunk_last       (chunk_last),
     .chunk_count      (chunk_count),
     .chunk_bits       (chunk_bits),
     .chunk_take       (chunk_take),
-    .stat_reload      (stat_reload),
     .stat_value       (stat_value),
     .stat_write_valid (stat_write_valid),
     .stat_write_idx   (stat_write_idx),
     .stat_write_data  (stat_write_data),
+    .pick_busy        (level_picking),
     .level_idle       (level_idle)
   );
 
-  // coded_sub_block_flag context of a skipped all-zero group
-  wire [5:0] run_index;
-  wire [2:0] run_x;
-  wire [2:0] run_y;
-  wire [2:0] run_grid_last;
-  wire       run_right;
-  wire       run_below;
+  // coded_sub_block_flag context of a skipped all-zero group, from the plan's position
+  // table, which is free while a group job runs through its run
   wire [7:0] run_context;
 
   assign run_index = job_run_first - counter;
-  assign run_grid_last = (3'd1 << job_grid) - 3'd1;
-  assign run_right = (run_x != run_grid_last) & tu_coded[{run_y, run_x + 3'd1}];
-  assign run_below = (run_y != run_grid_last) & tu_coded[{run_y + 3'd1, run_x}];
-  assign run_context = (job_chroma ? 8'd44 : 8'd42) + {7'd0, run_right | run_below};
+  assign run_active = (job_kind == JOB_GROUP) & (phase == 3'd0);
+  assign run_context = (tu_chroma ? 8'd44 : 8'd42) + {7'd0, right_coded | below_coded};
 
-  cabac_scan_position u_run_position (
-    .size     (job_grid),
-    .scan_idx (job_scan),
-    .index    (run_index),
-    .x        (run_x),
-    .y        (run_y)
-  );
+  // sig_coeff_flag context parts, from the TU state and whether this is sub-block 0
+  reg  [4:0] sig_offset;
+  wire [1:0] sig_mode;
+
+  assign sig_mode = tu_skip_context ? 2'd2 : ((tu_log2 == 3'd2) ? 2'd1 : 2'd0);
+
+  always @* begin
+    if (tu_chroma) begin
+      sig_offset = (tu_log2 == 3'd3) ? 5'd9 : 5'd12;
+    end else if (tu_log2 == 3'd3) begin
+      sig_offset = ((tu_scan == 2'd0) ? 5'd9 : 5'd15) + (job_sig_origin ? 5'd0 : 5'd3);
+    end else begin
+      sig_offset = job_sig_origin ? 5'd21 : 5'd24;
+    end
+  end
 
   // sig_coeff_flag context of the current position
   wire [3:0] sig_position;
   wire [2:0] position_x;
   wire [2:0] position_y;
   wire [2:0] position_sum;
+  wire [7:0] sig_plain;
   reg  [3:0] map_context;
   reg  [1:0] neighbour_context;
   reg  [7:0] sig_context;
 
   assign sig_position = job_sig_first - counter[3:0];
   assign position_sum = position_x + position_y;
+  assign sig_plain = tu_chroma ? 8'd73 : 8'd46;
 
   cabac_scan_position u_sig_position (
     .size     (2'd2),
-    .scan_idx (job_scan),
+    .scan_idx (tu_scan),
     .index    ({2'd0, sig_position}),
     .x        (position_x),
     .y        (position_y)
@@ -565,14 +522,14 @@ module cabac_binarizer #(
       2'd2: neighbour_context = (position_x == 3'd0) ? 2'd2 : ((position_x == 3'd1) ? 2'd1 : 2'd0);
       default: neighbour_context = 2'd2;
     endcase
-    if (job_sig_mode == 2'd2) begin
-      sig_context = job_chroma ? 8'd89 : 8'd88;
-    end else if (job_sig_mode == 2'd1) begin
-      sig_context = job_sig_plain + {4'd0, map_context};
+    if (sig_mode == 2'd2) begin
+      sig_context = tu_chroma ? 8'd89 : 8'd88;
+    end else if (sig_mode == 2'd1) begin
+      sig_context = sig_plain + {4'd0, map_context};
     end else if (job_sig_origin & (sig_position == 4'd0)) begin
-      sig_context = job_sig_plain;
+      sig_context = sig_plain;
     end else begin
-      sig_context = job_sig_plain + {3'd0, job_sig_offset} + {6'd0, neighbour_context};
+      sig_context = sig_plain + {3'd0, sig_offset} + {6'd0, neighbour_context};
     end
   end
 
@@ -582,10 +539,13 @@ module cabac_binarizer #(
   wire [7:0] gt2_context;
 
   assign greater1_context = seen_one ? 2'd0 : ((counter >= 6'd2) ? 2'd3 : counter[1:0] + 2'd1);
-  assign gt1_context = 8'd90 + (job_chroma ? 8'd16 : 8'd0) + {4'd0, job_ctx_set, greater1_context};
-  assign gt2_context = 8'd114 + (job_chroma ? 8'd4 : 8'd0) + {6'd0, job_ctx_set};
+  assign gt1_context = 8'd90 + (tu_chroma ? 8'd16 : 8'd0) + {4'd0, job_ctx_set, greater1_context};
+  assign gt2_context = 8'd114 + (tu_chroma ? 8'd4 : 8'd0) + {6'd0, job_ctx_set};
 
-  // syntax entry, the job data shifts down an entry at a time
+  // syntax entry, the current one in the job word and the next one from the held record
+  reg  [15:0] entry_fetch;
+  reg  [1:0]  entry_after;
+  wire        entry_fetch_final;
   wire [15:0] entry;
   wire [1:0]  entry_type;
   wire [2:0]  entry_last_bin;
@@ -593,11 +553,27 @@ module cabac_binarizer #(
   wire        entry_final;
   wire        entry_advance;
 
-  assign entry = job_data[15:0];
+  always @* begin
+    entry_fetch = 16'd0;
+    entry_after = 2'd0;
+    for (index = 0; index < 20; index = index + 1) begin
+      if (job_entry_number == index) begin
+        entry_fetch = rec_data[16*index +: 16];
+      end
+    end
+    for (index = 0; index < 19; index = index + 1) begin
+      if (job_entry_number == index) begin
+        entry_after = rec_data[16*index+30 +: 2];
+      end
+    end
+  end
+
+  assign entry_fetch_final = (job_entry_number == 5'd19) | (entry_after == 2'd0);
+  assign entry = job_word[15:0];
   assign entry_type = entry[15:14];
   assign entry_last_bin = entry[10:8];
   assign entry_bypass_bin = entry[{1'b0, entry_last_bin - sub}];
-  assign entry_final = job_data[31:30] == 2'd0;
+  assign entry_final = job_entry_final;
   assign entry_advance = (job_kind == JOB_SYNTAX) & step & ~step_end & ((entry_type != 2'd2) | (sub == entry_last_bin));
 
   // header prefix bins
@@ -607,20 +583,19 @@ module cabac_binarizer #(
   assign prefix_step = counter[3:0] >> job_prefix_shift;
   assign prefix_context = {1'b0, job_prefix_offset} + {1'b0, prefix_step};
 
-  // control phases: 0 drain, 1 request, 2 wait for done, 3 reload statistics, 4 flush
+  // control phases: 0 drain and request, 2 wait for done, 4 flush
+  // Init's last statistics write lands before ctl_done, so the next sub-block can start
+  // on the following cycle.
   // Every CTU_END goes to init as CTU_SAVE. Init counts them and saves after the second
   // one of the row when the row start asked for the save.
   wire       control_op_slice;
   wire       control_op_row;
 
-  assign control_op_slice = job_data[3:0] == OP_SLICE_START;
-  assign control_op_row = job_data[3:0] == OP_ROW_START;
-  assign ctl_valid = (job_kind == JOB_CONTROL) & (phase == 3'd1);
+  assign control_op_slice = job_word[3:0] == OP_SLICE_START;
+  assign control_op_row = job_word[3:0] == OP_ROW_START;
+  assign ctl_valid = (job_kind == JOB_CONTROL) & (phase == 3'd0) & ~item_held & level_idle;
   assign ctl_op = control_op_slice ? 2'd0 : (control_op_row ? 2'd1 : 2'd2);
-  assign ctl_data = job_data[23:4];
-
-  // The reload comes a cycle after ctl_done, when init's last statistics write has landed.
-  assign stat_reload = (job_kind == JOB_CONTROL) & (phase == 3'd3);
+  assign ctl_data = job_word[23:4];
 
   // one step of the active job
   reg                step;
@@ -655,7 +630,7 @@ module cabac_binarizer #(
           end
           3'd1: begin
             push = out_space;
-            push_ctx = job_csbf_ctx;
+            push_ctx = (tu_chroma ? 8'd44 : 8'd42) + {7'd0, job_csbf_neighbour};
             push_bin = job_csbf_bin;
             step_end = 1'b1;
           end
@@ -682,7 +657,7 @@ module cabac_binarizer #(
             push_kind = ITEM_BYPASS;
             push_align = job_aligned & first_chunk;
             push_count = chunk_count;
-            push_bits = chunk_bits;
+            push_bits = chunk_bits >> (RAW_BITS - chunk_count);
             step_end = chunk_last;
           end
         endcase
@@ -693,18 +668,18 @@ module cabac_binarizer #(
         step = out_space;
         case (phase)
           3'd0: begin
-            push_ctx = job_chroma ? 8'd1 : 8'd0;
-            push_bin = job_data[7];
+            push_ctx = tu_chroma ? 8'd1 : 8'd0;
+            push_bin = job_word[7];
             step_end = 1'b1;
           end
           3'd1: begin
-            push_ctx = job_chroma ? 8'd3 : 8'd2;
-            push_bin = job_data[11];
+            push_ctx = tu_chroma ? 8'd3 : 8'd2;
+            push_bin = job_word[11];
             step_end = 1'b1;
           end
           3'd2: begin
-            push_ctx = job_chroma ? 8'd5 : 8'd4;
-            push_bin = job_data[12];
+            push_ctx = tu_chroma ? 8'd5 : 8'd4;
+            push_bin = job_word[12];
             step_end = 1'b1;
           end
           3'd3: begin
@@ -719,12 +694,12 @@ module cabac_binarizer #(
           end
           3'd5: begin
             push_kind = ITEM_BYPASS;
-            push_bits[RAW_BITS-1] = job_x_suffix[job_x_suffix_length - 2'd1 - counter[1:0]];
+            push_bits[0] = job_x_suffix[job_x_suffix_length - 2'd1 - counter[1:0]];
             step_end = counter[1:0] == job_x_suffix_length - 2'd1;
           end
           default: begin
             push_kind = ITEM_BYPASS;
-            push_bits[RAW_BITS-1] = job_y_suffix[job_y_suffix_length - 2'd1 - counter[1:0]];
+            push_bits[0] = job_y_suffix[job_y_suffix_length - 2'd1 - counter[1:0]];
             step_end = counter[1:0] == job_y_suffix_length - 2'd1;
           end
         endcase
@@ -741,7 +716,7 @@ module cabac_binarizer #(
             end
             2'd2: begin
               push_kind = ITEM_BYPASS;
-              push_bits[RAW_BITS-1] = entry_bypass_bin;
+              push_bits[0] = entry_bypass_bin;
               step_end = entry_final & (sub == entry_last_bin);
             end
             default: begin
@@ -758,19 +733,11 @@ module cabac_binarizer #(
       JOB_CONTROL: begin
         case (phase)
           3'd0: begin
-            step = (out_count == 2'd0) & ~item_held & level_idle;
-            step_end = 1'b1;
-          end
-          3'd1: begin
-            step = ctl_ready;
+            step = ~item_held & level_idle & ctl_ready;
             step_end = 1'b1;
           end
           3'd2: begin
             step = ctl_done;
-            step_end = 1'b1;
-          end
-          3'd3: begin
-            step = 1'b1;
             step_end = 1'b1;
           end
           default: begin
@@ -793,6 +760,18 @@ module cabac_binarizer #(
 
   assign job_done = step & step_end & ~next_exists;
 
+  assign release_later = ((job_kind == JOB_GROUP) & ~level_start & ~level_picking) | (entry_advance & entry_fetch_final);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      record_held <= 1'b0;
+    end else if (load) begin
+      record_held <= ~release_at_load;
+    end else if (release_later) begin
+      record_held <= 1'b0;
+    end
+  end
+
   // escapeDataPresent, a cycle after the load since no chunk can leave before then
   reg  [3:0] gt1_ones;
   wire       escape;
@@ -810,7 +789,7 @@ module cabac_binarizer #(
     if (!rst_n) begin
       job_aligned <= 1'b0;
     end else begin
-      job_aligned <= job_align_enable & escape;
+      job_aligned <= slice_align & escape;
     end
   end
 
@@ -862,37 +841,25 @@ module cabac_binarizer #(
   // job fields
   always @(posedge clk) begin
     if (!rst_n) begin
-      job_data <= 320'd0;
-      job_grid <= 2'd0;
+      job_word <= 24'd0;
+      job_entry_final <= 1'b0;
+      job_entry_number <= 5'd0;
       job_run_first <= 6'd0;
       job_run_last <= 6'd0;
-      job_chroma <= 1'b0;
-      job_scan <= 2'd0;
       job_csbf_bin <= 1'b0;
-      job_csbf_ctx <= 8'd0;
+      job_csbf_neighbour <= 1'b0;
       job_sig_first <= 4'd0;
       job_sig_last <= 4'd0;
       job_sig <= 16'd0;
-      job_sig_mode <= 2'd0;
-      job_sig_plain <= 8'd0;
-      job_sig_offset <= 5'd0;
       job_sig_previous <= 2'd0;
       job_sig_origin <= 1'b0;
       job_gt1_last <= 3'd0;
       job_gt1_bins <= 8'd0;
       job_ctx_set <= 2'd0;
       job_gt2_bin <= 1'b0;
-      job_align_enable <= 1'b0;
       job_many <= 1'b0;
-      job_remaining <= 16'd0;
-      job_base_two <= 16'd0;
-      job_base_three <= 16'd0;
       job_sign_code <= 16'd0;
       job_sign_count <= 5'd0;
-      job_stat_index <= 2'd0;
-      job_persistent <= 1'b0;
-      job_extended <= 1'b0;
-      job_range <= 5'd15;
       job_x_prefix <= 4'd0;
       job_y_prefix <= 4'd0;
       job_x_last <= 4'd0;
@@ -904,41 +871,28 @@ module cabac_binarizer #(
       job_y_suffix <= 3'd0;
       job_y_suffix_length <= 2'd0;
     end else if (load) begin
-      job_data <= rec_data;
+      job_word <= rec_data[23:0];
+      job_entry_final <= rec_data[31:30] == 2'd0;
+      job_entry_number <= 5'd1;
       if (rec_kind == RECORD_GROUP) begin
-        job_grid <= grid;
         job_run_first <= plan_run_first;
         job_run_last <= plan_run_count - 6'd1;
-        job_chroma <= tu_chroma;
-        job_scan <= tu_scan;
         job_csbf_bin <= plan_any;
-        job_csbf_ctx <= (tu_chroma ? 8'd44 : 8'd42) + {7'd0, right_coded | below_coded};
+        job_csbf_neighbour <= right_coded | below_coded;
         job_sig_first <= plan_sig_first;
         job_sig_last <= plan_sig_count[3:0] - 4'd1;
         job_sig <= rec_sig;
-        job_sig_mode <= plan_sig_mode;
-        job_sig_plain <= plan_sig_plain;
-        job_sig_offset <= plan_sig_offset;
         job_sig_previous <= {below_coded, right_coded};
         job_sig_origin <= first_block;
         job_gt1_last <= plan_gt1_count[2:0] - 3'd1;
         job_gt1_bins <= plan_gt1_bins;
         job_ctx_set <= plan_ctx_set;
         job_gt2_bin <= plan_gt2_bin;
-        job_align_enable <= slice_align;
         job_many <= plan_many;
-        job_remaining <= plan_remaining;
-        job_base_two <= plan_base_two;
-        job_base_three <= plan_base_three;
         job_sign_code <= plan_sign_code;
         job_sign_count <= plan_sign_count;
-        job_stat_index <= tu_stat_index;
-        job_persistent <= slice_persistent;
-        job_extended <= slice_extended;
-        job_range <= slice_range;
       end
       if (rec_kind == RECORD_HEADER) begin
-        job_chroma <= header_chroma;
         job_x_prefix <= x_prefix;
         job_y_prefix <= y_prefix;
         job_x_last <= (x_prefix == prefix_max) ? x_prefix - 4'd1 : x_prefix;
@@ -951,7 +905,9 @@ module cabac_binarizer #(
         job_y_suffix_length <= y_suffix_length;
       end
     end else if (entry_advance) begin
-      job_data <= {16'd0, job_data[319:16]};
+      job_word[15:0] <= entry_fetch;
+      job_entry_final <= entry_fetch_final;
+      job_entry_number <= job_entry_number + 5'd1;
     end
   end
 
@@ -1009,38 +965,28 @@ module cabac_binarizer #(
     end
   end
 
-  // output queue
-  wire out_push;
-
-  assign out_push = push;
-
   always @(posedge clk) begin
     if (!rst_n) begin
-      out_count <= 2'd0;
-      out_write <= 1'b0;
-      out_read <= 1'b0;
-    end else begin
-      if (out_push) begin
-        out_write <= ~out_write;
-      end
-      if (out_pop) begin
-        out_read <= ~out_read;
-      end
-      out_count <= out_count + {1'b0, out_push} - {1'b0, out_pop};
+      item_held <= 1'b0;
+      item_kind_held <= 3'd0;
+      item_ctx_held <= 8'd0;
+      item_bin_held <= 1'b0;
+      item_align_held <= 1'b0;
+      item_count_held <= 7'd0;
+      item_bits_held <= {RAW_BITS{1'b0}};
+    end else if (push) begin
+      item_held <= 1'b1;
+      item_kind_held <= push_kind;
+      item_ctx_held <= push_ctx;
+      item_bin_held <= push_bin;
+      item_align_held <= push_align;
+      item_count_held <= push_count;
+      item_bits_held <= push_bits;
+    end else if (item_ready) begin
+      item_held <= 1'b0;
     end
   end
 
-  always @(posedge clk) begin
-    if (out_push) begin
-      out_kind[out_write] <= push_kind;
-      out_ctx[out_write] <= push_ctx;
-      out_bin[out_write] <= push_bin;
-      out_align[out_write] <= push_align;
-      out_number[out_write] <= push_count;
-      out_bits[out_write] <= push_bits;
-    end
-  end
-
-  assign binarizer_idle = (job_kind == JOB_NONE) & (out_count == 2'd0) & ~item_held & level_idle & ~level_start;
+  assign binarizer_idle = (job_kind == JOB_NONE) & ~record_held & ~item_held & level_idle & ~level_start;
 
 endmodule

@@ -18,9 +18,9 @@ module cabac_intake #(
   output reg          grp_room,
 
   // buffer write
-  output reg          wr_valid,
-  output reg  [7:0]   wr_addr,
-  output reg  [127:0] wr_data,
+  output wire         wr_valid,
+  output wire [7:0]   wr_addr,
+  output wire [127:0] wr_data,
 
   // slots released by scan
   input  wire         free_valid,
@@ -77,42 +77,30 @@ module cabac_intake #(
   // beat input
   reg  [1:0]   beat;
   reg          running;
-  reg          s1_valid;
-  reg  [1:0]   s1_beat;
-  reg  [127:0] s1_data;
-  reg  [6:0]   s1_slot;
   reg  [6:0]   record_slot;
-  wire         s1_end;
+  wire         record_end;
   wire         record_open;
   wire         queue_space;
   wire         take;
   wire         take_first;
   wire [6:0]   take_slot;
 
-  assign s1_end = s1_valid & (s1_beat == 2'd2);
-  assign record_open = (beat != 2'd0) | (s1_valid & (s1_beat != 2'd2));
-  assign queue_space = ({1'b0, queue_count} + {{POINTER_BITS{1'b0}}, s1_end}) < ORDER_DEPTH;
+  assign record_open = beat != 2'd0;
+  assign queue_space = queue_count < ORDER_DEPTH;
   assign grp_ready = running & ((beat != 2'd0) | (alloc_ok & queue_space));
   assign take = grp_valid & grp_ready;
   assign take_first = take & (beat == 2'd0);
   assign take_slot = (beat == 2'd0) ? alloc_slot : record_slot;
+  assign record_end = take & (beat == 2'd2);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
       beat <= 2'd0;
       record_slot <= 7'd0;
-      s1_valid <= 1'b0;
-      s1_beat <= 2'd0;
-      s1_data <= 128'd0;
-      s1_slot <= 7'd0;
     end else begin
       running <= 1'b1;
-      s1_valid <= take;
       if (take) begin
-        s1_beat <= beat;
-        s1_data <= grp_data;
-        s1_slot <= take_slot;
         record_slot <= take_slot;
         if (beat == 2'd2) begin
           beat <= 2'd0;
@@ -127,42 +115,42 @@ module cabac_intake #(
   reg  [11:0] sig_low;
   reg         part_6;
   reg         part_12;
-  reg  [23:0] header_hold;
+  reg  [2:0]  header_log2;
   wire [15:0] sig_full;
   wire [1:0]  record_kind;
 
   assign sig_full[11:0] = sig_low;
-  assign sig_full[12] = part_12 | (|s1_data[3:0]);
-  assign sig_full[13] = |s1_data[23:4];
-  assign sig_full[14] = |s1_data[43:24];
-  assign sig_full[15] = |s1_data[63:44];
-  assign record_kind = s1_data[65:64];
+  assign sig_full[12] = part_12 | (|grp_data[3:0]);
+  assign sig_full[13] = |grp_data[23:4];
+  assign sig_full[14] = |grp_data[43:24];
+  assign sig_full[15] = |grp_data[63:44];
+  assign record_kind = grp_data[65:64];
 
   always @(posedge clk) begin
     if (!rst_n) begin
       sig_low <= 12'd0;
       part_6 <= 1'b0;
       part_12 <= 1'b0;
-      header_hold <= 24'd0;
-    end else if (s1_valid) begin
-      if (s1_beat == 2'd0) begin
-        sig_low[0] <= |s1_data[19:0];
-        sig_low[1] <= |s1_data[39:20];
-        sig_low[2] <= |s1_data[59:40];
-        sig_low[3] <= |s1_data[79:60];
-        sig_low[4] <= |s1_data[99:80];
-        sig_low[5] <= |s1_data[119:100];
-        part_6 <= |s1_data[127:120];
-        header_hold <= s1_data[23:0];
+      header_log2 <= 3'd0;
+    end else if (take) begin
+      if (beat == 2'd0) begin
+        sig_low[0] <= |grp_data[19:0];
+        sig_low[1] <= |grp_data[39:20];
+        sig_low[2] <= |grp_data[59:40];
+        sig_low[3] <= |grp_data[79:60];
+        sig_low[4] <= |grp_data[99:80];
+        sig_low[5] <= |grp_data[119:100];
+        part_6 <= |grp_data[127:120];
+        header_log2 <= grp_data[2:0];
       end
-      if (s1_beat == 2'd1) begin
-        sig_low[6] <= part_6 | (|s1_data[11:0]);
-        sig_low[7] <= |s1_data[31:12];
-        sig_low[8] <= |s1_data[51:32];
-        sig_low[9] <= |s1_data[71:52];
-        sig_low[10] <= |s1_data[91:72];
-        sig_low[11] <= |s1_data[111:92];
-        part_12 <= |s1_data[127:112];
+      if (beat == 2'd1) begin
+        sig_low[6] <= part_6 | (|grp_data[11:0]);
+        sig_low[7] <= |grp_data[31:12];
+        sig_low[8] <= |grp_data[51:32];
+        sig_low[9] <= |grp_data[71:52];
+        sig_low[10] <= |grp_data[91:72];
+        sig_low[11] <= |grp_data[111:92];
+        part_12 <= |grp_data[127:112];
       end
     end
   end
@@ -197,7 +185,7 @@ module cabac_intake #(
   wire                   slot_return;
 
   always @* begin
-    case (header_hold[2:0])
+    case (header_log2)
       3'd3: header_final = 6'd3;
       3'd4: header_final = 6'd15;
       3'd5: header_final = 6'd63;
@@ -205,11 +193,11 @@ module cabac_intake #(
     endcase
   end
 
-  assign group_end = s1_end & (record_kind == KIND_GROUP);
+  assign group_end = record_end & (record_kind == KIND_GROUP);
   assign group_kept = group_end & tu_open & (|sig_full);
   assign group_closes = group_end & tu_open & (tu_count == tu_final);
-  assign header_end = s1_end & (record_kind == KIND_HEADER);
-  assign queued_end = s1_end & (record_kind[1] | (record_kind == KIND_HEADER));
+  assign header_end = record_end & (record_kind == KIND_HEADER);
+  assign queued_end = record_end & (record_kind[1] | (record_kind == KIND_HEADER));
   assign slot_return = (group_end & ~group_kept) | header_end;
 
   always @(posedge clk) begin
@@ -235,7 +223,7 @@ module cabac_intake #(
       end
       if (group_kept) begin
         tu_has <= 1'b1;
-        tu_last_slot <= s1_slot;
+        tu_last_slot <= take_slot;
         tu_last_group <= tu_count;
         tu_last_pos <= sig_top;
       end
@@ -245,31 +233,17 @@ module cabac_intake #(
     end
   end
 
-  // A slot given back skips its word 2, which leaves the port to the scan.
+  // Every beat is written in the cycle it is taken. A slot given back skips its word 2,
+  // which leaves the port to the scan.
   // Word 2 holds data[319:256] and, above it, kind [65:64], significance [81:66], the
   // previous kept slot [88:82], its group [94:89], whether there is one [95], and the
   // group number [101:96].
-  wire [7:0]   word_address;
-  wire [127:0] word_data;
-  wire [63:0]  info;
+  wire [63:0] info;
 
-  assign word_address = {s1_slot, 1'b0} + {1'b0, s1_slot} + {6'd0, s1_beat};
   assign info = {26'd0, tu_count, tu_has, tu_last_group, tu_last_slot, sig_full, record_kind};
-  assign word_data = (s1_beat == 2'd2) ? {info, s1_data[63:0]} : s1_data;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      wr_valid <= 1'b0;
-      wr_addr <= 8'd0;
-      wr_data <= 128'd0;
-    end else begin
-      wr_valid <= s1_valid & ~slot_return;
-      if (s1_valid) begin
-        wr_addr <= word_address;
-        wr_data <= word_data;
-      end
-    end
-  end
+  assign wr_valid = take & ~slot_return;
+  assign wr_addr = {take_slot, 1'b0} + {1'b0, take_slot} + {6'd0, beat};
+  assign wr_data = (beat == 2'd2) ? {info, grp_data[63:0]} : grp_data;
 
   // free map and count
   wire [1:0] count_up;
@@ -289,7 +263,7 @@ module cabac_intake #(
         free_map[alloc_slot] <= 1'b0;
       end
       if (slot_return) begin
-        free_map[s1_slot] <= 1'b1;
+        free_map[take_slot] <= 1'b1;
       end
       if (free_valid) begin
         free_map[free_slot] <= 1'b1;
@@ -320,16 +294,20 @@ module cabac_intake #(
       queue_count <= {(POINTER_BITS+1){1'b0}};
       queue_complete <= {ORDER_DEPTH{1'b0}};
     end else begin
+      // A header's fields come in its first beat. The entry they go to is free, because
+      // that beat was taken with room in the queue.
+      if (take_first) begin
+        queue_header[write_pointer] <= grp_data[13:0];
+      end
       if (queued_end) begin
         queue_kind[write_pointer] <= record_kind;
-        queue_slot[write_pointer] <= s1_slot;
-        queue_header[write_pointer] <= header_hold[13:0];
+        queue_slot[write_pointer] <= take_slot;
         queue_complete[write_pointer] <= record_kind[1];
         write_pointer <= (write_pointer == ORDER_DEPTH - 1) ? {POINTER_BITS{1'b0}} : write_pointer + 1'b1;
       end
       if (group_closes) begin
         queue_complete[tu_entry] <= 1'b1;
-        queue_slot[tu_entry] <= group_kept ? s1_slot : tu_last_slot;
+        queue_slot[tu_entry] <= group_kept ? take_slot : tu_last_slot;
         queue_last_group[tu_entry] <= group_kept ? tu_count : tu_last_group;
         queue_last_pos[tu_entry] <= group_kept ? sig_top : tu_last_pos;
       end
@@ -340,15 +318,23 @@ module cabac_intake #(
     end
   end
 
-  // room from the next state, counting one record in progress as a queue entry
+  // Room from the next state, counting one record in progress as a queue entry. A slot
+  // given back and the kind of an ending record are left out, so that the decision stays
+  // clear of the beat's data. Both only make the room look smaller for a cycle.
+  wire [6:0]            room_free;
+  wire [POINTER_BITS:0] room_queue;
+
+  assign room_free = free_count + {6'd0, free_valid} - {6'd0, take_first};
+  assign room_queue = queue_count + {{POINTER_BITS{1'b0}}, record_end} - {{POINTER_BITS{1'b0}}, pop};
+
   always @(posedge clk) begin
     if (!rst_n) begin
       grp_room <= 1'b0;
     end else begin
-      grp_room <= (free_count_next >= ROOM_SLOTS) & (queue_count_next < ORDER_DEPTH - ROOM_SLOTS);
+      grp_room <= (room_free >= ROOM_SLOTS) & (room_queue < ORDER_DEPTH - ROOM_SLOTS);
     end
   end
 
-  assign intake_idle = (free_count == SLOTS) & (queue_count == 0) & ~record_open & ~s1_valid & ~wr_valid & ~tu_open;
+  assign intake_idle = (free_count == SLOTS) & (queue_count == 0) & ~record_open & ~take & ~tu_open;
 
 endmodule
