@@ -74,6 +74,8 @@ module cabac_init (
   localparam [2:0] STATE_SAVE = 3'd6;
 
   localparam [5:0] LAST_WORD = 6'd48;
+
+  reg         working_fresh;
   localparam [5:0] WORD_DONE = 6'd63;
 
   reg  [2:0]  state;
@@ -278,6 +280,8 @@ module cabac_init (
                   wf_in_row <= ctl_data[11:0] - 12'd1;
                   wf_in_src <= ctl_data[14:13];
                   state <= STATE_LOAD_WAVE;
+                end else if (working_fresh) begin
+                  ctl_done <= 1'b1;
                 end else begin
                   state <= STATE_LOAD_STORE;
                 end
@@ -339,6 +343,19 @@ module cabac_init (
           state <= STATE_IDLE;
         end
       endcase
+    end
+  end
+
+  // A row start right behind a slice start finds the working set equal to the store, since
+  // slice init writes both and no bin has been coded since, so its load from the store is
+  // left out. Any item in the back end or a wavefront load ends that.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      working_fresh <= 1'b0;
+    end else if (state == STATE_STAT && finish) begin
+      working_fresh <= 1'b1;
+    end else if (!backend_idle || state == STATE_LOAD_WAVE) begin
+      working_fresh <= 1'b0;
     end
   end
 
