@@ -55,7 +55,8 @@ if {[llength $kept]} {
   set_dont_touch $kept
 }
 
-synthesize -effort medium
+# The stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $out/stages
 
 write_netlist $out/$top.v
 report_results > $out/results.rpt
