@@ -23,6 +23,10 @@ ENGINE_LEF ?= $(ENGINE_DIR)/early/cabac_engine.lef
 ENGINE_LIB ?= $(ENGINE_DIR)/early/cabac_engine_slow.lib
 
 FLOW_SETUP := flow/read_design.tcl flow/sizes.tcl
+
+# A step that fails, or whose log check fails, leaves no target behind to pass the next run.
+.DELETE_ON_ERROR:
+
 stamp = echo "$(1) $$(( $$(date +%s) - $(2) )) s" >> $(BUILD)/run_times.txt
 
 .PHONY: synth-engine place-engine synth-top place-top ir-estimate
@@ -44,17 +48,29 @@ $(ENGINE_DIR)/synth/cabac_engine.v: $(ENGINE_RTL) constraints/cabac_engine.sdc t
 ENGINE_LAYOUT = FLOW_DIR=flow FLOW_OUT=$(ENGINE_DIR) FLOW_TOP=cabac_engine \
 	FLOW_NETLIST=$(ENGINE_DIR)/synth/cabac_engine.v FLOW_SDC=constraints/cabac_engine.sdc \
 	FLOW_MACRO_LEFS="$(SRAM_LEFS)" FLOW_MACRO_LIBS="$(SRAM_LIBS)" \
-	HUB_CELL_AREA=$(HUB_CELL_AREA) PLACE_DENSITY=$(PLACE_DENSITY)
+	HUB_CELL_AREA=$(HUB_CELL_AREA) PLACE_DENSITY=$(PLACE_DENSITY) FLOW_SUPPLIES="VDD VSS"
 
 $(ENGINE_DIR)/floorplan.def: $(ENGINE_DIR)/synth/cabac_engine.v flow/engine/floorplan.tcl flow/engine/power.tcl $(FLOW_SETUP)
 	start=$$(date +%s); \
 	$(ENGINE_LAYOUT) $(call layout,flow/engine/floorplan.tcl,$(ENGINE_DIR)/floorplan.log) && \
 	$(call stamp,floorplan-engine,$$start)
 
-$(ENGINE_DIR)/place.def: $(ENGINE_DIR)/floorplan.def flow/place.tcl
+$(ENGINE_DIR)/place.def $(ENGINE_DIR)/place.v &: $(ENGINE_DIR)/floorplan.def flow/place.tcl
 	start=$$(date +%s); \
 	$(ENGINE_LAYOUT) FLOW_DB=$(ENGINE_DIR)/floorplan.odb $(call layout,flow/place.tcl,$(ENGINE_DIR)/place.log) && \
 	$(call stamp,place-engine,$$start)
+
+# Equivalence of the placed netlist with the RTL
+# The scan outputs are tied off in the RTL and driven by the stitched chains in the netlist.
+.PHONY: equiv-engine
+equiv-engine: $(ENGINE_DIR)/equiv/proved
+
+$(ENGINE_DIR)/equiv/proved: $(ENGINE_DIR)/place.v $(ENGINE_RTL) tools/equivalence_cabac_engine.yaml
+	mkdir -p $(@D)
+	start=$$(date +%s); \
+	PROVE_FILES="$(ENGINE_RTL)" PROVE_BOXES="$(SRAMS)" PROVE_MACRO_LIBS="$(SRAM_LIBS)" PROVE_UNCOMPARED=scan_out \
+	$(call prove,cabac_engine,$(@D),$(ENGINE_DIR)/place.v,$(ENGINE_DIR)/synth/stages) && \
+	$(call stamp,equiv-engine,$$start)
 
 $(ENGINE_DIR)/early/cabac_engine.lef $(ENGINE_DIR)/early/cabac_engine_slow.lib &: $(ENGINE_DIR)/place.def flow/engine/abstract.tcl
 	mkdir -p $(ENGINE_DIR)/early
@@ -71,9 +87,10 @@ $(TOP_DIR)/synth/wanaka_cabac.v: $(TOP_RTL) $(ENGINE_LEF) $(ENGINE_LIB) constrai
 
 TOP_LAYOUT = FLOW_DIR=flow FLOW_OUT=$(TOP_DIR) FLOW_TOP=wanaka_cabac \
 	FLOW_NETLIST=$(TOP_DIR)/synth/wanaka_cabac.v FLOW_SDC=constraints/wanaka_cabac.sdc \
-	FLOW_MACRO_LEFS="$(ENGINE_LEF)" FLOW_MACRO_LIBS="$(ENGINE_LIB)" PLACE_DENSITY=$(PLACE_DENSITY)
+	FLOW_MACRO_LEFS="$(ENGINE_LEF)" FLOW_MACRO_LIBS="$(ENGINE_LIB)" PLACE_DENSITY=$(PLACE_DENSITY) \
+	FLOW_SUPPLIES="VDD VDD_SW VSS"
 
-$(TOP_DIR)/floorplan.def: $(TOP_DIR)/synth/wanaka_cabac.v $(wildcard flow/top/*.tcl) $(FLOW_SETUP)
+$(TOP_DIR)/floorplan.def: $(TOP_DIR)/synth/wanaka_cabac.v $(wildcard flow/top/*.tcl) doc/pin_order.txt $(FLOW_SETUP)
 	start=$$(date +%s); \
 	$(TOP_LAYOUT) $(call layout,flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log) && \
 	$(call stamp,floorplan-top,$$start)
@@ -101,3 +118,27 @@ scan-check-engine: $(ENGINE_DIR)/place.def
 	scripts/scan_shift_check cabac_engine --build $(BUILD)
 scan-check-top: $(TOP_DIR)/place.def $(ENGINE_DIR)/place.def
 	scripts/scan_shift_check wanaka_cabac --build $(BUILD)
+
+# Floorplan and scan targets on the placed levels, and the Vt mix over all levels
+.PHONY: check-floorplan slvt-share
+check-floorplan: $(ENGINE_DIR)/place.def $(TOP_DIR)/place.def doc/pin_order.txt scripts/check_floorplan.tcl
+	FLOW_DIR=flow CHECK_PIN_ORDER=doc/pin_order.txt \
+	CHECK_ENGINE_DB=$(ENGINE_DIR)/place.odb CHECK_ENGINE_CHAINS=$(ENGINE_DIR)/scan/chains.txt \
+	CHECK_TOP_DB=$(TOP_DIR)/place.odb CHECK_TOP_CHAINS=$(TOP_DIR)/scan/chains.txt \
+	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log); \
+	status=$$?; \
+	grep -E '^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/check_floorplan.log; \
+	exit $$status
+
+slvt-share: $(ENGINE_DIR)/place.def $(TOP_DIR)/place.def
+	python3 scripts/slvt_share.py --engine $(ENGINE_DIR)/place.v --top $(TOP_DIR)/place.v
+
+# Generated hand-off files, committed with their generators
+.PHONY: pin-order power-sources
+pin-order:
+	python3 scripts/write_pin_order.py --rtl rtl/wanaka_cabac.v --out doc/pin_order.txt
+
+# The bumps of the top's floorplan as sign-off's feed points
+power-sources: $(TOP_DIR)/place.def
+	python3 scripts/power_sources.py --def $(TOP_DIR)/place.def --bumps $(TOP_DIR)/bumps.tsv \
+	  --out signoff/wanaka_cabac.power.toml

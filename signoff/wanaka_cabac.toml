@@ -1,4 +1,4 @@
-include = "signoff/wanaka_cabac.limits.toml"
+include = ["signoff/wanaka_cabac.limits.toml", "signoff/wanaka_cabac.power.toml"]
 design = "designs/wanaka_cabac.json"
 patience = 4
 

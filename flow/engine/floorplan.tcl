@@ -22,19 +22,23 @@ set engine_area [expr {$cell_area + $macro_area}]
 
 # Lane width
 # The top is a 1.4:1 die of four engine lanes side by side, with the north supply channel
-# above them and the hub band below, all at the same utilization. The lane is the
-# narrowest on the site grid for which the engine, the channel and the band fit that height.
+# above them and the hub band below. The 52% starting utilization holds for the whole
+# design (cells of both levels and all SRAMs over the top's core), so the lane is the
+# narrowest on the site grid at which the top's core reaches that share. The engine's own
+# core then runs a little denser, since the margins and the channel hold no cells.
 source $::env(FLOW_DIR)/sizes.tcl
 set hub_area $::env(HUB_CELL_AREA)
+set design_area [expr {4 * $engine_area + $hub_area}]
 set core_width [expr {ceil(30.0 / $lane_step) * $lane_step}]
 while 1 {
-  set core_height [expr {ceil($engine_area / ($utilization * $core_width) / $row_height) * $row_height}]
   set die_width [expr {$core_width + 2 * $engine_margin}]
-  set die_height [expr {$core_height + 2 * $engine_margin}]
   set top_core_width [expr {4 * $die_width}]
-  set top_core_height [expr {($top_core_width + 2 * $top_margin) / $aspect_ratio - 2 * $top_margin}]
+  set top_die_height [expr {ceil(($top_core_width + 2 * $top_margin) / $aspect_ratio / $row_height) * $row_height}]
+  set top_core_height [expr {$top_die_height - 2 * $top_margin}]
   set band_height [expr {$hub_area / ($utilization * $top_core_width)}]
-  if {$top_core_height >= $die_height + $north_channel + $band_height} {
+  set die_height [expr {floor(($top_core_height - $north_channel - $band_height) / $row_height) * $row_height}]
+  set core_height [expr {$die_height - 2 * $engine_margin}]
+  if {$design_area <= $utilization * $top_core_width * $top_core_height} {
     break
   }
   set core_width [expr {$core_width + $lane_step}]
@@ -47,8 +51,8 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-puts [format "engine: cells %.1f um2, SRAMs %.1f um2, die %.3f x %.3f um, hub band %.1f um" \
-  $cell_area $macro_area $die_width $die_height $band_height]
+puts [format "engine: cells %.1f um2, SRAMs %.1f um2, die %.3f x %.3f um, hub band %.1f um, engine core %.1f%%" \
+  $cell_area $macro_area $die_width $die_height $band_height [expr {100.0 * $engine_area / ($core_width * $core_height)}]]
 
 # SRAM column
 # All SRAM pins lie on the macro's west edge, so the three SRAMs stand along the east edge

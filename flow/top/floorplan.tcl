@@ -74,7 +74,6 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 source $::env(FLOW_DIR)/top/pins.tcl
 source $::env(FLOW_DIR)/top/power.tcl
-source $::env(FLOW_DIR)/top/bumps.tcl
 
 write_db $out/floorplan.odb
 write_def $out/floorplan.def

@@ -1,19 +1,5 @@
 # Top pins: the neighbour's buses on the south edge, control on the west, test on the east
 
-proc ports_matching {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set found {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend found [$bterm getName]
-      }
-    }
-    lappend names {*}[lsort -dictionary $found]
-  }
-  return $names
-}
-
 # Places the pins in order along one edge, evenly over the span from low to high (um).
 proc place_edge {names layer edge low high pitch offset} {
   set step [expr {max(2, int(($high - $low) / [llength $names] / $pitch)) * $pitch}]
@@ -32,27 +18,33 @@ proc place_edge {names layer edge low high pitch offset} {
   }
 }
 
-# South edge, west to east in the neighbour's order, each bus with its handshake
-set south {}
-foreach bus {ss0 coef ss1 ss2 ss3} {
-  if {$bus eq "coef"} {
-    lappend south {*}[ports_matching {coef_data* coef_engine* coef_kind* coef_valid coef_ready coef_room*}]
-  } else {
-    lappend south {*}[ports_matching [list ${bus}_data* ${bus}_bytes* ${bus}_last ${bus}_valid ${bus}_ready]]
+# Pin order
+# The hand-off file gives every pin's edge, and the order along it: west to east on the
+# south edge, south to north on the west and east edges.
+set pin_order [file join [file dirname $::env(FLOW_DIR)] doc pin_order.txt]
+set edges {south {} west {} east {}}
+set file [open $pin_order]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
   }
+  if {[llength $line] != 2 || ![dict exists $edges [lindex $line 0]]} {
+    error "top pins: $pin_order: line not understood: $line"
+  }
+  lassign $line edge name
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "top pins: $pin_order names $name, which is no port"
+  }
+  dict lappend edges $edge $name
 }
-place_edge $south M5 south [expr {$margin + 1.0}] [expr {$margin + $core_width - 1.0}] 0.048 0.012
+close $file
 
-# West edge, south to north, within the hub band
-set west [ports_matching {pwr_iso_en pwr_sw_rst_n rst_n clk reg_clk reg_rst_n reg_req reg_write
-                          reg_addr* reg_wdata* reg_ack reg_rdata*}]
-place_edge $west M4 west [expr {$margin + 0.5}] [expr {$engine_y - 0.5}] 0.048 0.012
+# South edge across the lanes, west and east edges within the hub band
+place_edge [dict get $edges south] M5 south [expr {$margin + 1.0}] [expr {$margin + $core_width - 1.0}] 0.048 0.012
+place_edge [dict get $edges west] M4 west [expr {$margin + 0.5}] [expr {$engine_y - 0.5}] 0.048 0.012
+place_edge [dict get $edges east] M4 east [expr {$margin + 0.5}] [expr {$engine_y - 0.5}] 0.048 0.012
 
-# East edge, within the hub band
-set east [ports_matching {test_mode scan_en scan_in* scan_out*}]
-place_edge $east M4 east [expr {$margin + 0.5}] [expr {$engine_y - 0.5}] 0.048 0.012
-
-set placed [expr {[llength $south] + [llength $west] + [llength $east]}]
-if {$placed != [llength [$block getBTerms]]} {
-  error "top pins: $placed of [llength [$block getBTerms]] placed"
+set placed [llength [concat {*}[dict values $edges]]]
+if {$placed != [llength [$block getBTerms]] || $placed != [llength [lsort -unique [concat {*}[dict values $edges]]]]} {
+  error "top pins: $placed pins in $pin_order, [llength [$block getBTerms]] ports"
 }

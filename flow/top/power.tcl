@@ -9,6 +9,9 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 
+# Bumps, under which the switched lanes' straps line up
+source $::env(FLOW_DIR)/top/bumps.tcl
+
 # Always-on grid
 # M8 spans only the hub band, since each lane brings its own M8 straps.
 set band_height [expr {$engine_y - $margin}]
@@ -36,21 +39,61 @@ define_pdn_grid -name powered_lanes -macro -instances {u_engine_0 u_engine_1} -v
 add_pdn_connect -grid powered_lanes -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Switched lanes
-# Their own M9 straps of about 2 um on a 6 um pair pitch carry VDD_SW and VSS, since VDD_SW
-# reaches each switched lane from a single bump. The always-on M9 stops 3 um short of the
-# lane, where an M9 bar joins the VSS straps on both sides while VDD_SW stays apart from VDD.
+# Their own M9 straps carry VDD_SW and VSS. VDD_SW reaches each switched lane from a single
+# bump, so its straps take the whole lane's current about 140 um south. M9 wires of 1 um or
+# more need 1 um spacing, so 4 um straps on a 10 um pair pitch give each net 40% of the
+# width, against 33% at 2 um on 6 um. The always-on M9 stops 3 um short of the lane, where
+# an M9 bar joins the VSS straps on both sides while VDD_SW stays apart from VDD.
 set tech [[ord::get_db] getTech]
 set core [$block getCoreArea]
 set gap [expr {int(3.0 * $dbu)}]
 set keepouts {}
+set switched_width 4.0
+set switched_pitch 10.0
 foreach name {u_engine_2 u_engine_3} {
   set lane [[$block findInst $name] getBBox]
-  set shift [expr {([$lane xMin] - [$core xMin]) / double($dbu)}]
-  set offset [expr {fmod(1.5 - $shift + 600.0, 6.0)}]
+  set lane_west [expr {[$lane xMin] / double($dbu)}]
+  set lane_east [expr {[$lane xMax] / double($dbu)}]
+  set feed ""
+  foreach bump $bump_map {
+    lassign $bump net x
+    if {$net eq "VDD_SW" && $x > $lane_west && $x < $lane_east} {
+      set feed $x
+    }
+  }
+  if {$feed eq ""} {
+    error "top power: no VDD_SW bump over $name"
+  }
+
+  # Offset that lands the most VDD_SW strap width under the bump's pad, at the middle of
+  # the range of offsets that do. The grid puts a strap's centre line at its offset.
+  set best {}
+  set run {}
+  for {set step 0} {$step < int($switched_pitch * 100)} {incr step} {
+    set offset [expr {$step / 100.0}]
+    set landed 0.0
+    for {set west [expr {$lane_west + $offset - $switched_width / 2}]} {$west < $lane_east} {set west [expr {$west + $switched_pitch}]} {
+      set overlap [expr {min($west + $switched_width, $feed + $half_pad) - max($west, $feed - $half_pad)}]
+      set landed [expr {$landed + max(0.0, $overlap)}]
+    }
+    set landed [expr {round($landed * 100)}]
+    if {[llength $run] && [lindex $run 0] == $landed} {
+      lset run 2 $offset
+    } else {
+      set run [list $landed $offset $offset]
+    }
+    if {![llength $best] || [lindex $run 0] > [lindex $best 0]
+        || ([lindex $run 0] == [lindex $best 0] && [lindex $run 2] - [lindex $run 1] > [lindex $best 2] - [lindex $best 1])} {
+      set best $run
+    }
+  }
+  set offset [expr {([lindex $best 1] + [lindex $best 2]) / 2}]
+  puts [format "top power: %s VDD_SW straps centred from %.2f um, %.1f um of them under the bump at %.3f um" \
+    $name [expr {$lane_west + $offset}] [expr {[lindex $best 0] / 100.0}] $feed]
   define_pdn_grid -name switched_$name -macro -instances $name -voltage_domains CORE \
     -halo {0 0 0 0} -grid_over_boundary
-  add_pdn_stripe -grid switched_$name -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset $offset \
-    -nets {VDD_SW VSS}
+  add_pdn_stripe -grid switched_$name -layer M9 -width $switched_width -spacing 1.0 -pitch $switched_pitch \
+    -offset $offset -nets {VDD_SW VSS}
   add_pdn_connect -grid switched_$name -layers {M8 M9} -cut_pitch {0.114 0.114}
   lappend keepouts [odb::dbObstruction_create $block [$tech findLayer M9] \
     [$lane xMin] [expr {[$lane yMin] - $gap}] [$lane xMax] [$lane yMin]]
