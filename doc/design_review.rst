@@ -157,3 +157,14 @@ names the testbench run, sign-off check or estimate that covers it.
      - ``RAW_BITS`` is chosen at the first synthesis with the small-TU figure
        in view. It meets 41.1 from 39 up (38.3 at 64).
      - small_tu, which fails above 41.1 cycles a group
+   * - V1
+     - Found by a four-engine bench after the RTL was written. A consumer
+       that asked early held its source's link grant for a save not yet
+       written, while the source waited for another consumer to read its
+       older save. That consumer could not get the grant, so all three
+       engines hung.
+     - serious
+     - Engines show ``wf_out_offer`` and ``wf_out_tag``, and the link grants
+       a source only to a consumer whose row equals the offered tag.
+     - the crossing case of the engine-level bench (not yet a run of the
+       top-level testbench)
