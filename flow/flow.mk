@@ -72,9 +72,19 @@ $(ENGINE_DIR)/equiv/proved: $(ENGINE_DIR)/place.v $(ENGINE_RTL) tools/equivalenc
 	$(call prove,cabac_engine,$(@D),$(ENGINE_DIR)/place.v,$(ENGINE_DIR)/synth/stages) && \
 	$(call stamp,equiv-engine,$$start)
 
-$(ENGINE_DIR)/early/cabac_engine.lef $(ENGINE_DIR)/early/cabac_engine_slow.lib &: $(ENGINE_DIR)/place.def flow/engine/abstract.tcl
+# Each corner's view is written in a session of its own, since with several corners loaded
+# every view would take the slow corner's clock-to-output.
+ENGINE_EARLY_VIEWS := $(foreach role,slow typical fast,$(ENGINE_DIR)/early/cabac_engine_$(role).lib)
+$(ENGINE_DIR)/early/cabac_engine.lef $(ENGINE_EARLY_VIEWS) &: $(ENGINE_DIR)/place.def flow/engine/abstract.tcl
 	mkdir -p $(ENGINE_DIR)/early
-	$(ENGINE_LAYOUT) FLOW_DB=$(ENGINE_DIR)/place.odb $(call layout,flow/engine/abstract.tcl,$(ENGINE_DIR)/abstract.log)
+	for corner in SS TT FF; do \
+	  $(ENGINE_LAYOUT) FLOW_CORNER=$$corner FLOW_DB=$(ENGINE_DIR)/place.odb \
+	    $(call layout,flow/engine/abstract.tcl,$(ENGINE_DIR)/abstract_$$corner.log) || exit 1; \
+	done
+
+# Sign-off options that point the top's early run at these views
+ENGINE_EARLY_VARS = -D engine_lef=$(ENGINE_DIR)/early/cabac_engine.lef \
+	$(foreach role,slow typical fast,-D engine_$(role)=$(ENGINE_DIR)/early/cabac_engine_$(role).lib)
 
 # Top, with each engine as a macro by the partition's views
 $(TOP_DIR)/synth/wanaka_cabac.v: $(TOP_RTL) $(ENGINE_LEF) $(ENGINE_LIB) constraints/wanaka_cabac.sdc tools/synth.tcl
@@ -142,3 +152,10 @@ pin-order:
 power-sources: $(TOP_DIR)/place.def
 	python3 scripts/power_sources.py --def $(TOP_DIR)/place.def --bumps $(TOP_DIR)/bumps.tsv \
 	  --out signoff/wanaka_cabac.power.toml
+
+# Early sign-off of constraints and taps on the placed levels
+.PHONY: early-engine early-top
+early-engine: $(ENGINE_DIR)/place.def
+	signoff run signoff/cabac_engine.toml --early $(ENGINE_DIR)/place.def -j $(THREADS) --out $(BUILD)/early-engine
+early-top: $(TOP_DIR)/place.def $(ENGINE_EARLY_VIEWS)
+	signoff run signoff/wanaka_cabac.toml --early $(TOP_DIR)/place.def $(ENGINE_EARLY_VARS) -j $(THREADS) --out $(BUILD)/early-top

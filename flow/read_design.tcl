@@ -1,4 +1,4 @@
-# Libraries, design and constraints of one level at the slow corner
+# Libraries, design and constraints of one level, at the slow corner by default
 
 set platform $::env(PLATFORM_DIR)
 
@@ -14,8 +14,14 @@ if {[info exists ::env(FLOW_DB)]} {
   }
 }
 
+# The slow corner unless a step names another (SS, TT or FF)
+if {[info exists ::env(FLOW_CORNER)]} {
+  set corner $::env(FLOW_CORNER)
+} else {
+  set corner SS
+}
 foreach flavour {LVT RVT SLVT} {
-  foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_SS_nldm_2*.lib*]] {
+  foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner}_nldm_2*.lib*]] {
     read_liberty $library
   }
 }

@@ -22,3 +22,21 @@ model = ["models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.v"]
+
+# Port budgets of the partition
+# Every engine input comes from a hub register at the engine's south edge (the serializer,
+# the link stage, the registers or the BIST sequencer), which leaves the engine 0.35 ns of
+# clock-to-output and wire. Every output passes an isolation clamp or crosses the hub band
+# before its first hub register, so the hub keeps 0.5 ns of each cycle.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.5]
+
+# ss_ready comes from the output stage at the block's pins, up to three lanes away, and
+# wf_out_ready from the consumer's link stage, so both keep 0.5 ns.
+[[timing.port]]
+name = ["ss_ready", "wf_out_ready"]
+input_ns = [0.0, 0.5]
