@@ -1,0 +1,98 @@
+====
+Runs
+====
+
+Each row is a run that decided something, with the commit it ran on. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty, at global placement
+with ideal clocks unless the stage says otherwise. Overflow and DRC columns stay empty until
+a run reaches global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 14 9 9 9 8 8 15
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - first synthesis: engine, RAW_BITS 32
+     - ee01a54
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 29,904 cells
+   * - first synthesis: engine, RAW_BITS 64
+     - 623b86d
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 33,084 cells
+   * - first placement: engine
+     - 623b86d
+     - global placement
+     - +101
+     - 0
+     - -7.8
+     -
+     -
+     - die 71.7 x 184.4 um
+   * - first placement: top
+     - 623b86d
+     - global placement
+     - +58
+     - 0
+     - +18.5
+     -
+     -
+     - die 291.2 x 208.2 um
+   * - area reduction: engine
+     - 4dc0274
+     - global placement
+     - +82
+     - 0
+     - -6.2
+     -
+     -
+     - 26,205 cells, die 63.9 x 162.3 um
+   * - area reduction: top
+     - 4dc0274
+     - global placement
+     - -16
+     - -47
+     - +18.1
+     -
+     -
+     - die 260.1 x 185.8 um
+   * - both levels placed: engine
+     - 10220e9
+     - global placement
+     - +95.1
+     - 0
+     - -7.5
+     -
+     -
+     - 26,092 cells, die 63.5 x 160.7 um
+   * - both levels placed: top
+     - 10220e9
+     - global placement
+     - +63.9
+     - 0
+     - +18.0
+     -
+     -
+     - 12,433 hub cells, die 258.3 x 184.7 um
+
+The records in this folder tell the cause and fix behind each group of rows: "First
+synthesis and the choice of RAW_BITS", "First placement of both levels and drop estimate",
+"Engine area reduction" and "Both levels placed at full size".
