@@ -4,36 +4,61 @@ Wanaka-CABAC integration notes
 
 Wanaka-CABAC is handed over as one hard block, ``wanaka_cabac``, which holds
 four placed copies of the hardened engine ``cabac_engine``. The chip sees a
-core of 196 x 140 um with its pins on the south, west and east edges, three
-rows of bumps on a 50 um grid, and two supplies, VDD and VDD_SW, over a common
-VSS. The ports, records, registers and sequences are specified in the
-interface specification, and the floorplan and budgets in the specification.
+die of 258.3 x 184.7 um (commit 10220e9) with its pins on the south, west and
+east edges, four rows of five bumps on a 50 um grid over the whole die, and
+two supplies, VDD and VDD_SW, over a common VSS. The outline follows the
+design's area until RTL freeze and is then fixed. The ports, records,
+registers and sequences are specified in the interface specification, and the
+floorplan and budgets in the specification.
 
 Views
 =====
 
-The Makefile builds these views for both levels from a clean checkout.
+The block is placed but not yet routed, so some views exist now and the rest
+come with routing and sign-off. The Makefile builds the netlists, databases,
+early views and bump map from a clean checkout, and the SDC, UPF and pin order
+are kept in the repository.
 
-================  ============================================================
-View              Contents
-================  ============================================================
-GDS               final layout, the engine merged into the top
-LEF               abstract with pins, blockages on M1 to M7, and the power
-                  pins of VDD, VDD_SW and VSS
-Liberty           timing models at the slow, typical and fast corners
-netlist           routed Verilog
-SPEF              parasitics at each corner
-SDC               constraints for ``func``, ``func_sw_off`` and ``scan_shift``
-UPF               domains ``PD_AON`` and ``PD_SW``, supplies, isolation and
-                  the two states of VDD_SW
-pin order         south edge order from the neighbour's port list, and the
-                  west and east edges
-IR maps           static drop of VDD and VDD_SW at 1.25 times the workload's
-                  power
-================  ============================================================
+================  ===================================================  =======
+View              Contents                                             State
+================  ===================================================  =======
+netlists          synthesized and placed Verilog of both levels        now
+placed databases  floorplan and placement of both levels, with a DEF   now
+                  beside each database
+early views       abstract LEF and Liberty at the slow, typical and    now
+                  fast corners of the placed engine, which the top is
+                  placed against
+SDC               constraints for ``func``, ``func_sw_off`` and        now
+                  ``scan_shift``
+UPF               ``upf/wanaka_cabac.upf``, domains ``PD_AON`` and     now
+                  ``PD_SW``, supplies, isolation and the two states
+                  of VDD_SW
+pin order         ``doc/pin_order.txt``, every pin's edge and place    now
+                  in the order, generated from the port list
+bump map          the bumps of the top's floorplan and the feed        now
+                  points that sign-off takes from them
+GDS               final layout, the engine merged into the top         later
+LEF and Liberty   abstracts and timing models per corner from the      later
+                  routed levels
+SPEF              parasitics at each corner                            later
+IR maps           static drop of VDD and VDD_SW at 1.25 times the      later
+                  workload's power, from sign-off
+================  ===================================================  =======
 
-The SRAM macros have a typical view only, so arcs that pass through an
+The SRAM macros have a typical view only, so every arc that passes through an
 SRAM is an estimate, derated by 10% at the other corners.
+
+Besides sign-off, the project runs its own checks on the placed levels. An
+equivalence proof shows the placed engine netlist equal to its RTL, with scan
+held off and the reference's x values taken as don't care. A floorplan check
+holds utilization, the SRAM keep-outs, the aspect ratio, the lanes, the pin
+sides and order, the routing layers and the scan chains to their targets. A
+script counts the SLVT share over all levels, a scan shift check passes
+patterns through every chain, and a drop estimate computes the top's static IR
+drop on its grid from estimated currents. Their targets are ``equiv-engine``,
+``check-floorplan``, ``slvt-share``, ``scan-check-engine``,
+``scan-check-top`` and ``ir-estimate``, and ``tools/README.rst`` names the
+tools behind them.
 
 Clocks and resets
 =================
@@ -41,7 +66,8 @@ Clocks and resets
 ===================  =========================================================
 Input                What the chip provides
 ===================  =========================================================
-``clk``              800 MHz in operation, 100 MHz in scan shift
+``clk``              800 MHz in operation, where it must be at least four
+                     times ``reg_clk``, and 100 MHz in scan shift
 ``reg_clk``          100 MHz, asynchronous to ``clk``, also in scan shift
 ``rst_n``            asynchronous, low for at least 8 ``clk`` cycles with
                      ``clk`` running
@@ -83,9 +109,11 @@ neighbour. All outputs but ``scan_out`` leave straight from a register.
 Scan
 ====
 
-Scan is inserted after placement, so the RTL ties ``scan_out`` to 0. In
-``scan_shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode``
-high and ``pwr_iso_en`` low.
+Scan flops are swapped in at the floorplan and the chains stitched after the
+first global placement, so the RTL ties ``scan_out`` to 0. In ``scan_shift``
+both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high and
+``pwr_iso_en`` low. The tester gets 40% of the shift period at each end of a
+chain, and the other ports keep their functional budgets in that mode.
 
 ==========  ================================================================
 Chains      Flops
@@ -98,9 +126,12 @@ Chains      Flops
 Status of the figures
 =====================
 
-Nothing in these documents has been measured yet. The floorplan sizes and the
-throughput figures are derived by hand in the specification, and the SRAM
-figures rest on estimates. Cell counts, timing, power, IR drop, SLVT share,
-scan chain lengths and the group cycle figures will come from the runs
-recorded under runs/, and the README's table of targets and results is filled
-from them.
+Both levels are synthesized at full size and globally placed on their
+floorplans. Cell counts, the floorplan sizes, setup slack at placement with
+ideal clocks, utilization, the SLVT share, scan chains and the bench's group
+cycle figures are measured, and the runs under ``runs/`` record them. The
+static IR drop is our estimate from estimated currents, not the sign-off
+check, and the SRAM figures rest on the macros' typical view. Clock trees,
+hold repair, routing, parasitics, the GDS and the full sign-off have not been
+run, so timing with real clocks, hold, power and the IR drop of both levels
+are not yet measured.

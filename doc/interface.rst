@@ -56,7 +56,12 @@ register. The south edge holds, from west to east, ``ss0_*``, ``coef_*`` from
 ``coef_data[0]``, ``ss1_*``, ``ss2_*`` and ``ss3_*``. The register port, the
 power inputs, both clocks and both resets are on the west edge, and the scan
 ports on the east edge. The coefficient bus has 500 ps of input and output
-delay, the substreams 560 ps, and the register port and power inputs 4.5 ns.
+delay, the substreams 560 ps, and the register port and power inputs 4.5 ns,
+and these budgets hold in every mode. The scan ports get 40% of the period of
+their chain's clock at each end (``clk`` for chains 0 to 10, ``reg_clk`` for
+chain 11), 4 ns in ``scan_shift``. ``clk`` must run at least four times as
+fast as ``reg_clk`` in operation, because the register bridge relies on it
+after a ``reg_rst_n``.
 
 On the bus and the substreams a word moves in a cycle where valid and ready are
 both high. A source that raises valid holds it and the word until the word is
@@ -156,15 +161,22 @@ The pipeline must keep these rules:
 5. The wavefront fields follow the rules of `Wavefront rows`_, and enables
    and isolation change only as `Engines`_ states.
 
-``coef_room[k]`` is registered. It is high while engine k has at least 4 of
-its 85 record slots free, and low while engine k is disabled, isolated or in
-reset. The bit reaches the pin at most two cycles after a slot is taken. In
-that time the hub's input register and the serializer for that engine can hold
-at most two records more, because a record takes three cycles to pass to an
-engine, and the four slots cover them. A record sent under rule 3 therefore
-does not wait for a slot to be freed. While the pipeline keeps the rules and no
-engine is in reset or BIST, ``coef_ready`` is low for at most three cycles
-in a row.
+``coef_room[k]`` is registered. It is high in cycle t when, in cycle t - 1,
+engine k was enabled, unisolated and out of reset, its own registered room
+flag was high, and the hub held no record for it, counting a record taken
+from the bus in t - 1. The engine's flag is high in t - 1 when cycle t - 2
+ended with at least 4 of its 85 record slots free and fewer than 4 of the 8
+entries of its order queue in use. The order queue holds an entry for each
+SYNTAX and CONTROL record and each TU until the engine's scan starts it. A
+slot given back in t - 2 by an all-zero group or a header counts as free only
+from the next cycle, and a record whose last beat the engine took in t - 2
+counts as an entry for that cycle. So ``coef_room[k]`` falls in the cycle
+after a record for engine k is taken, and the hub holds at most one record for
+each engine. When the engine takes every beat at once, the next record for k
+can be taken in the sixth cycle after the last. A record sent under rule 3
+finds a free slot and does not wait for one to be freed. While the pipeline
+keeps the rules and no engine is in reset or BIST, ``coef_ready`` is low for
+at most three cycles in a row.
 
 We need rule 3 because one ready serves four engines. As an example, E1 starts
 row 1 and waits for the save of row 0 from E0. If the pipeline went on sending
@@ -235,9 +247,11 @@ of a sub-block updates StatCoeff[sbType]. It rises by 1 when R >= 3 x
 2^(StatCoeff / 4), and otherwise falls by 1 when 2 x R < 2^(StatCoeff / 4) and
 StatCoeff > 0. StatCoeff values are 0 at a slice start.
 
-StatCoeff is 7 bits wide. It can rise only while 3 x 2^(StatCoeff / 4) is at
-most the largest remaining level, so with 20-bit coefficients it stops at 72
-(84 over the whole range of the standard), and cRiceParam stays at or below 18.
+StatCoeff is 7 bits wide. It can rise only while a remaining level reaches
+3 x 2^(StatCoeff / 4). Remaining levels of 20-bit coefficients are below 2^19,
+so StatCoeff stops at 72 (84 over the whole range of the standard), and
+cRiceParam stays at or below 18. The engine's StatCoeff saturates at 127,
+which is therefore never reached, and the reference model has no saturation.
 
 Remaining level. The prefix is truncated Rice with cMax = 4 x 2^cRiceParam.
 After a prefix of four ones the suffix is Exp-Golomb of order cRiceParam + 1,
@@ -332,7 +346,9 @@ The hub grants a source to a consumer only when the consumer asks that source
 for the row of the save it offers. The grant lasts until the save's last word
 has passed, and no other consumer is granted that source meanwhile. A consumer
 that asks for a row the source does not offer holds nothing and waits until the
-row is offered. A disabled, isolated or resetting source is never granted.
+row is offered. A disabled, isolated or resetting source is never granted,
+and a grant also ends if its consumer is reset before the first word has
+moved.
 
 The pipeline must give every save exactly one reader. The row ``row + 1`` that
 follows a row with ``save_read`` names that row's engine as ``src`` with
@@ -364,13 +380,16 @@ that row.
 Engines
 =======
 
-``CONTROL.engine_enable`` enables each engine. After ``rst_n`` every powered
-engine is enabled, so the field reads 4'b1111, or 4'b0011 if isolation was on
-when the reset ended. An enable bit may change only while that engine is idle
-(``STATUS.engine_idle``) and the pipeline holds no record for it.
+``CONTROL.engine_enable`` enables each engine. While ``rst_n`` is active the
+field is loaded with {~``sw_isolated``, ~``sw_isolated``, 1, 1}, where
+``sw_isolated`` is the ``clk`` copy of ``pwr_iso_en`` in ``STATUS``. After the
+reset it therefore reads 4'b1111, or 4'b0011 if that copy showed isolation in
+the last cycle of the reset. An enable bit may change only while that engine
+is idle (``STATUS.engine_idle``) and the pipeline holds no record for it.
 
-A record for an engine that is disabled or isolated when the hub takes it from
-the bus is dropped and counted in ``DROPPED_K``, and produces no output. Such
+A record for an engine that is disabled or isolated when it leaves the hub's
+input register, one or more cycles after the hub takes it from the bus, is
+dropped and counted in ``DROPPED_K``, and produces no output. Such
 an engine has its ``coef_room`` bit low and is not chosen as a wavefront
 source. A row that names it as ``src`` waits until it is enabled again.
 
@@ -405,22 +424,23 @@ Address        Name             Access  Bits
 =============  ===============  ======  =======================================
 
 Bits not listed read 0. Reads of unmapped addresses return 0, and writes to
-read-only or unmapped addresses are ignored. ``SCRATCH``, the counters and the
-BIST results reset to 0 with ``rst_n``, and ``engine_enable`` as `Engines`_
-states. A write to ``CONTROL`` always sets ``engine_enable`` from bits [3:0],
-so a write that starts BIST must carry the current enables. ``bist_start``
-reads 0. ``engine_in_reset[k]`` is high while engine k is in reset, for
-engines 2 and 3 including the 16-cycle hold. ``ROWS_K`` counts a row when the
-engine hands its last word to the output stage. SRAM m of an engine is 0 for
-the coefficient buffer, 1 for the context store and 2 for the wavefront save.
+read-only or unmapped addresses are ignored. ``reg_rdata`` is 0 after a write.
+``SCRATCH``, the counters and the BIST results reset to 0 with ``rst_n``, and
+``engine_enable`` as `Engines`_ states. A write to ``CONTROL`` always sets
+``engine_enable`` from bits [3:0], so a write that starts BIST must carry the
+current enables. ``bist_start`` reads 0. ``engine_in_reset[k]`` is high while
+engine k is in reset, for engines 2 and 3 including the 16-cycle hold.
+``ROWS_K`` counts a row when the engine hands its last word to the output
+stage. SRAM m of an engine is 0 for the coefficient buffer, 1 for the context
+store and 2 for the wavefront save.
 
 An access takes four phases:
 
 1. The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
    ``reg_req``, and holds them until ``reg_ack`` rises.
 2. The block performs the access and raises ``reg_ack``, with ``reg_rdata``
-   valid after a read, within 8 ``reg_clk`` cycles unless the ``clk`` logic
-   is in reset.
+   valid after a read, within 8 ``reg_clk`` cycles. Resets delay this as
+   `Resets`_ states.
 3. The requester lowers ``reg_req``. ``reg_rdata`` holds while ``reg_ack`` is
    high.
 4. The block lowers ``reg_ack`` within 8 ``reg_clk`` cycles, and the next
@@ -430,13 +450,15 @@ Memory BIST
 ===========
 
 Writing 1 to ``bist_start`` while BIST is idle starts a run of March C- over
-the SRAMs of the unisolated engines, with the four engines in step and their
-three SRAMs one after another. It makes 10 accesses a word over 384 words, so
-it lasts about 3,840 ``clk`` cycles (4.8 us). ``bist_busy`` is high during the
-run. At its end ``bist_done`` rises, ``BIST_RESULT`` holds a 1 for each SRAM
-that failed, and ``BIST_TESTED`` a 1 for each SRAM whose engine stayed
-unisolated for the whole run. Both registers and ``bist_done`` clear at the
-next start. The engines must be idle and disabled while BIST runs. The run
+the SRAMs, with the commands sent to the four engines in step and their three
+SRAMs one after another. ``bist_busy`` is high for 3,859 ``clk`` cycles
+(4.8 us): 3 to clear the engines' fail flags, 3,840 for the accesses (10 a
+word over 256 + 64 + 64 words), and 16 for the last compares to settle. At its
+end ``bist_done`` rises, ``BIST_TESTED`` holds a 1 for each SRAM of an engine
+that was neither isolated (as ``sw_isolated`` shows) nor in reset in any cycle
+from the start to the end of the run, and ``BIST_RESULT`` holds a 1 for each
+tested SRAM that failed. Both registers and ``bist_done`` clear at the next
+start. The engines must be idle and disabled while BIST runs. The run
 overwrites the SRAMs, so the pipeline starts the engines again with
 ``SLICE_START``.
 
@@ -455,15 +477,24 @@ Reset             Effect when asserted alone
                   active ``coef_ready``, ``coef_room`` and all ``ssK_valid``
                   are low and no access is acknowledged. Records in flight and
                   partly sent rows are lost, and the pipeline starts all
-                  engines again with ``SLICE_START``. An access in flight
-                  completes after the reset, so a write lands on the reset
-                  values.
+                  engines again with ``SLICE_START``. The block waits 32
+                  ``clk`` cycles after the synchronized reset ends before it
+                  performs an access. An access that ``reg_ack`` has not yet
+                  acknowledged is then performed, a second time if it was
+                  performed before the reset, so a write lands on the reset
+                  values and a read returns values from after the reset.
 ``reg_rst_n``     Resets the ``reg_clk`` side of the register bridge.
-                  ``reg_ack`` is low while it is active. An access in flight
-                  is abandoned, and the ``clk`` side completes it or drops it.
-                  The requester starts again with ``reg_req`` low. Registers
-                  keep their values. An access that starts in the first cycle
-                  after the reset ends is performed normally.
+                  ``reg_ack`` and ``reg_rdata`` are 0 while it is active. An
+                  access in flight is not acknowledged, and it is performed
+                  once if the port had already passed it to ``clk``, or not
+                  at all. Registers keep their values. The port takes no
+                  request for five ``reg_clk`` cycles after the reset ends,
+                  two to synchronize it and three for the acknowledge of an
+                  old request to fall. A request held over the reset, or one
+                  that starts in the first cycle after it, is then taken as a
+                  new access and performed normally, up to five cycles late.
+                  A write held over the reset can therefore be performed
+                  twice with the same data.
 ``pwr_sw_rst_n``  Resets engines 2 and 3, their serializers, output stages and
                   wavefront links, held 16 cycles after release.
                   ``coef_ready`` is low while engine 2 or 3 is in reset,
@@ -515,8 +546,9 @@ SRAM port              BIST first, then a write, then a read. The loser waits
                        a cycle, or for the end of a BIST run.
 coefficient bus        One record a cycle in the pipeline's order, with no
                        priority between engines.
-record and enable      The enable and isolation state in the cycle the hub
-                       takes the record decides whether it is dropped.
+record and enable      The enable and isolation state in the cycle the record
+                       leaves the hub's input register decides whether it is
+                       dropped.
 record and isolation   A record for engine 2 or 3 taken within three cycles of
                        ``pwr_iso_en`` rising may be lost without a count.
 wavefront source       Granted for a whole save to the consumer that asks for

@@ -30,10 +30,10 @@ partition  ``cabac_engine``  one engine with its three SRAMs, hardened once
 =========  ================  ===============================================
 
 The top sees the engine as a macro, so no standard cell of the top lies on
-VDD_SW. The engine parameter ``RAW_BITS`` (raw bits coded per cycle, legal
-16 to 64, default 32) sets the width of the aligned bypass path. It is a
-default inside the engine, not overridden at the top, and is fixed at the
-first synthesis (see `Throughput`_).
+VDD_SW. The engine parameter ``RAW_BITS`` (raw bits coded per cycle) sets the
+width of the aligned bypass path. It is 64, a default inside the engine that
+the top does not override, and was chosen after the first synthesis (see
+`Throughput`_). The bench and the flow run at 64 only.
 
 Clocks, resets and modes
 ========================
@@ -77,8 +77,8 @@ The crossings are few and all pass through ``cabac_sync`` (two flops):
 Signal                       Into         Structure
 ===========================  ===========  ==================================
 register request             ``clk``      level of the request, with address
-                                          and data held stable by the
-                                          four-phase handshake
+                                          and data captured on ``reg_clk``
+                                          and held while the level crosses
 register acknowledge         ``reg_clk``  level of the acknowledge, with
                                           read data held stable while it is
                                           high
@@ -87,6 +87,15 @@ register acknowledge         ``reg_clk``  level of the acknowledge, with
 ``pwr_iso_en``               ``clk``      a copy that tells the hub that
                                           engines 2 and 3 are isolated
 ===========================  ===========  ==================================
+
+Paths between the two clocks are held to one ``clk`` period by maximum delay
+constraints. The bridge needs ``clk`` to run at least four times as fast as
+``reg_clk`` in the functional modes. After a ``reg_clk`` reset its port side
+waits three cycles for the acknowledge of an old request to fall, which is
+enough only at that ratio. After a ``clk`` reset its register side waits 32
+cycles before it performs an access, so that an acknowledge cut short by the
+reset has either reached the port or been missed. The outcomes at the port
+are given in the interface specification, section Resets.
 
 Engine
 ======
@@ -106,27 +115,34 @@ room flag of the engine falls.
 ===========  ===============================================================
 Unit         Job
 ===========  ===============================================================
-intake       takes beats, writes each record into a free slot, and records
-             per group its slot, coded sub-block flag and significance, and
-             per TU the last position, as the groups arrive
-scan         replays a complete TU in coding order from the slot map in one
-             pass, and frees each slot as soon as it has been read
+intake       takes beats and writes each record into a free slot. A group
+             with a coefficient keeps its slot and names the TU's previous
+             kept group, while an all-zero group or a header gives its slot
+             back at once. SYNTAX, CONTROL and TU entries wait for the scan
+             in an order queue of 8, and a TU's entry is offered once its
+             last group is in, with its last coded group and last position
+scan         replays the queued records in arrival order, a TU as its
+             header, its coded groups from the last significant one down,
+             and group 0 even when it is all zero, and frees each slot after
+             its last read
 binarizer    makes the sig, greater-1, greater-2 and sign bins and the
              remaining level codes, with Rice parameters from the persistent
              statistics and extended-precision escapes, packs aligned bypass
              bits into chunks of up to ``RAW_BITS``, and passes syntax and
              control records on
-context      holds the working set of 192 contexts of 7 bits and the four
-             Rice statistics in flops, selects a context a cycle ahead and
-             forwards the state that the current bin writes
+context      holds the working set, 48 words of four 7-bit contexts, and
+             the four Rice statistics in flops. One word read serves the
+             coder and the init unit's read-out
 coder        one item a cycle, either a regular bin, a bypass bin, an
              aligned chunk of up to ``RAW_BITS`` bits or a terminate bin,
              and the row-end flush
 packer       merges the bits leaving ``low`` with the pending carry into
-             outstanding bytes and fills 64-bit words
-init         computes slice-initial states into the context store, loads the
-             working set from the store or from a wavefront save, and writes
-             and streams out the wavefront save
+             outstanding bytes through a buffer of six entries and fills
+             64-bit words
+init         computes slice-initial states and writes each word into the
+             context store and the working set at once, loads the working
+             set from the store or from a wavefront save, and writes and
+             streams out the wavefront save
 BIST collar  applies the hub's BIST commands to the three SRAMs and compares
              read data locally
 ===========  ===============================================================
@@ -140,12 +156,25 @@ first or the range is 256 already. The back end takes one item a cycle,
 including regular bins back to back on one context. A control record (slice
 start, row start, CTU end) waits in the binarizer until the back end is empty,
 and the init unit then does its work on the working set while the binarizer
-holds.
+holds. Every ``CTU_END`` goes to the init unit, which counts them and saves
+the working set after the row's second when the row has ``save_read``. A
+``ROW_START`` without ``from_save`` skips its load from the context store
+while the working set still holds the slice-initial states, that is, when no
+item has entered the back end and no wavefront load has come since the slice
+init.
 
-The range and low update of the coder is the one-cycle loop of the engine (LPS
-table, subtract, renormalizing shift and low update), and the packer's carry
-into outstanding bytes at ``RAW_BITS`` a cycle is the second. Everything else
-is pipelined for 1.25 ns.
+The coder takes an item into its item register. In the next cycle it reads the
+item's context from the working set, computes the next state and writes it
+back, so the following bin on the same context reads the new state from the
+flops and needs no forwarding. The same cycle looks up the LPS ranges of all
+four range quarters. In the cycle after that the quarter is chosen by
+``range[7:6]`` and range and low are updated, and the bits leaving ``low`` go
+to the packer one cycle later. A context update writes back the whole 28-bit
+word, with its other three states as read. While the coder holds an item, the
+word read follows the coder, and otherwise it serves the init unit. The
+context update, the range and low update, and the packer's carry into
+outstanding bytes at ``RAW_BITS`` a cycle are the engine's one-cycle loops.
+Everything else is pipelined for 1.25 ns.
 
 All engine ports sit on its south edge:
 
@@ -156,7 +185,11 @@ clock      ``clk`` (gated in the hub) and ``rst_n`` (synchronized in the hub)
 records    ``grp_valid``, ``grp_ready``, ``grp_data[127:0]``, ``grp_last``.
            Beat 0 is ``data[127:0]``, beat 1 ``data[255:128]`` and beat 2
            ``{62'b0, kind[1:0], data[319:256]}`` with ``grp_last``
-room       ``grp_room``, registered, high while at least 4 slots are free
+room       ``grp_room``, registered. It is high after a cycle that ends
+           with ``cfg_enable`` high, at least 4 slots free and fewer than 4
+           entries in the intake's order queue. A slot given back in that
+           cycle counts only from the next, and the last beat of any record
+           counts as a queue entry for that cycle
 substream  ``ss_valid``, ``ss_ready``, ``ss_data[63:0]``, ``ss_last``,
            ``ss_bytes[2:0]``, in the format of the top ports
 save in    ``wf_in_req``, ``wf_in_row[11:0]`` (own row - 1, modulo 4096) and
@@ -164,9 +197,10 @@ save in    ``wf_in_req``, ``wf_in_row[11:0]`` (own row - 1, modulo 4096) and
            ``wf_in_ready``, ``wf_in_data[27:0]``, ``wf_in_last`` bring it
 save out   ``wf_out_offer`` (registered, a save waits to be read) and
            ``wf_out_tag[11:0]`` (its row) offer the save to the hub,
-           ``wf_out_req`` and ``wf_out_row[11:0]`` come from the granted
-           consumer, and ``wf_out_valid``, ``wf_out_ready``,
-           ``wf_out_data[27:0]``, ``wf_out_last`` take the save to it
+           ``wf_out_req`` and ``wf_out_row[11:0]`` (the granted consumer's
+           row) come from the hub, and ``wf_out_valid``, ``wf_out_ready``,
+           ``wf_out_data[27:0]``, ``wf_out_last`` take the save to it. The
+           engine streams the save only to a request for its tag
 status     ``cfg_enable`` (static while busy), ``sts_idle`` (nothing
            buffered, back end empty, no save waiting to be read) and
            ``sts_rows[15:0]`` (rows completed, wrapping)
@@ -179,6 +213,15 @@ scan       ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
 
 A BIST read returns its data one cycle after the command, and a mismatch with
 the background replicated over the word sets the fail flag of that SRAM.
+
+The partition is timed alone with budgets at its ports, each with a BUFx4
+driver and a 5 fF load. Every input comes from a hub register at the engine's
+south edge (a serializer, a link stage, the registers or the BIST sequencer)
+and arrives 0.35 ns after the clock. ``ss_ready`` comes from an output stage
+up to three lanes away and ``wf_out_ready`` from the consumer's link stage, so
+both arrive 0.5 ns after the clock. Every output passes a clamp or crosses the
+hub band before its first hub register, so the engine must deliver each
+output 0.5 ns before the next clock edge.
 
 Memories
 ========
@@ -227,17 +270,20 @@ Hub
 ===============  ===========================================================
 Unit             Job
 ===============  ===========================================================
-distributor      input register at the bus pins, a three-beat serializer for
-                 each engine placed under that engine, ``coef_room``,
-                 dropping and counting of records for a disabled or isolated
-                 engine, and ``coef_ready`` low while an enabled, unisolated
-                 engine is in reset
-output stages    one register stage per substream, at its pins
+distributor      a two-entry input register at the bus pins, a three-beat
+                 serializer for each engine, which shifts its record a beat
+                 at a time so that the engine's pins come straight from
+                 flops, ``coef_room``, dropping and counting of records
+                 for a disabled or isolated engine, and ``coef_ready`` low
+                 while an enabled, unisolated engine is in reset
+output stages    one register stage per substream, in front of its pins
 wavefront links  route each consumer's request to the engine its row start
-                 names, grant a source to the lowest engine that asks for
-                 the row it offers, and carry the save words with a register
-                 stage on the long links. A disabled or isolated engine is
-                 not a source
+                 names, grant a source only to a consumer that asks for the
+                 row of the save it offers (``wf_out_tag`` while
+                 ``wf_out_offer`` is high), the lowest such engine first,
+                 and carry the save words through a register stage in front
+                 of each consumer. A disabled, isolated or resetting engine
+                 is not a source
 register bridge  the four-phase port on ``reg_clk``, the crossing, and the
                  registers in ``clk``
 memory BIST      a March C- sequencer for all twelve SRAMs, broadcast to the
@@ -247,8 +293,17 @@ power control    ``cabac_clamp`` on all outputs of engines 2 and 3, the
                  16-cycle hold, and the four engine clock gates
 ===============  ===========================================================
 
-An engine's clock gate is open while the engine is enabled and not isolated,
-while it is in reset, while BIST runs, and in ``test_mode``.
+An engine's clock gate is open while the engine is in reset and in
+``test_mode``. Otherwise it is open while the engine is not isolated and is
+enabled, not idle, or under BIST.
+
+``coef_room[k]`` is registered in the distributor. It is high after a cycle in
+which engine k's ``grp_room`` was high, the engine was enabled, unisolated and
+out of reset, and the hub held no record for it, counting a record taken from
+the bus in that cycle. The hub therefore holds at most one record for each
+engine. When the engine takes every beat at once, a record taken from the bus
+in cycle t passes its beats to the engine in cycles t + 2 to t + 4, and the
+next record for that engine can be taken in cycle t + 6.
 
 Power domains and isolation
 ===========================
@@ -263,79 +318,135 @@ Domain      Supply               Contents
 ==========  ===================  ========================================
 
 Engines 2 and 3 connect their ``VDD`` pin to ``VDD_SW``. Both rails run at the
-same voltage, so no level shifters are needed, and nothing is retained,
-because an engine restarts from a slice start. The clamps are AND gates in the
-hub, placed against the engine pins with no buffer between pin and clamp, and
-all outputs of a switched engine clamp to 0. ``pwr_iso_en`` drives them
-directly through always-on gates, without a flop, so isolation holds whether
-or not a clock runs. The clock tree inside engines 2 and 3 belongs to the
-engine and runs on VDD_SW. The UPF gives both domains, the three nets and the
-two states of VDD_SW.
+same voltage, so no level shifters are needed, and nothing is retained, because
+an engine restarts from a slice start. The clamps are kit AND gates in the hub,
+which synthesis keeps as the RTL instantiates them, and all outputs of a
+switched engine clamp to 0. Placement is free to put them anywhere in the band,
+and no constraint yet keeps a buffer off the wire from an engine pin to its
+clamp. ``pwr_iso_en`` drives them directly through always-on gates, without a
+flop, so isolation holds whether or not a clock runs. The clock tree inside
+engines 2 and 3 belongs to the engine and runs on VDD_SW. The UPF gives both
+domains, the three nets and the two states of VDD_SW.
 
 Floorplan
 =========
 
-We size the core from the cells and SRAMs. The three SRAMs of an engine take
-16.72 x 84.00 + 2 x 14.63 x 6.00 = 1,580 um2, and its 10,000 cells about
-1,720 um2 (0.17 um2 on average, between an INVx1 at 0.04 and a DFFHQNx1 at
-0.29), so an engine is about 3,300 um2. With 1,200 um2 of hub cells the
-contents are 4 x 3,300 + 1,200 = 14,400 um2, and at 52% the core needs
-27,700 um2. A 1.4:1 rectangle of that area is 197 x 141 um, and we take a core
-of 196 x 140 um (27,440 um2, 52.5%), wide side south.
+The floorplan is sized by rule from the synthesized netlists, in the engine's
+floorplan script, and the figures here are those of commit 10220e9 (run record
+"Both levels placed at full size"). The rule is applied at every synthesis
+until RTL freeze, and the outline is then fixed.
+
+At synthesis the engine has 26,092 cells, 5,040 um2 with its SRAMs. The
+floorplan measures it after the scan flops have been swapped in, when its
+cells take 3,872 um2, and counts the SRAMs by their outlines, 16.72 x 84.00 +
+2 x 14.63 x 6.00 = 1,580 um2, so an engine holds 5,452 um2. The hub is taken
+as 2,000 um2 of cells, a setting of the flow above the 1,680 um2 of its first
+netlist. The whole design is then 4 x 5,452 + 2,000 = 23,808 um2.
+
+The top's core is four engine lanes side by side, with a channel of 4.32 um
+above them for the VDD_SW join and the hub band below them, inside a margin of
+2.16 um. Each lane is an engine's die, its core and a margin of 1.08 um. The
+die is 1.4 times as wide as it is tall, wide side south. The script widens the
+engine core from 30 um in steps of 0.432 um, a multiple of both the 0.054 um
+site and the 0.048 um M5 pitch, so that every engine copy lands on both grids.
+For each width the top's height follows from the ratio in whole rows of
+0.27 um, the band gets 2,000 um2 at 52% across the four lanes, and the engine
+takes the whole rows that remain. The lane is the narrowest at which the
+top's core holds the whole design at 52%:
+
+=========================  ===================================  ===========
+Figure                     Derivation                           Value
+=========================  ===================================  ===========
+engine core width          first step that fits                 61.344 um
+engine die width           61.344 + 2 x 1.08                    63.504 um
+top die width              4 x 63.504 + 2 x 2.16                258.336 um
+top die height             258.336 / 1.4 = 184.53, whole rows   184.680 um
+top core at 52%            0.52 x 254.016 x 180.360 um          23,823 um2
+band for the hub           2,000 / (0.52 x 254.016)             15.1 um
+engine die height          180.36 - 4.32 - 15.1, whole rows     160.650 um
+hub band as placed         180.36 - 4.32 - 160.65               15.39 um
+engine core utilization    5,452 / (61.344 x 158.49)            56.1%
+=========================  ===================================  ===========
+
+The top's floorplan takes the lane size from the engine's view, measures the
+hub's own cells (1,966 um2 in this run) and fails if the band is lower than
+they need at 52% (14.9 um). The engine's core runs denser than 52% because the
+top's core also counts the margins and the channel, which hold no cells.
+Placement adds the scan enable tree and the buffers of repair, and brings the
+top to 53.2% and the engine to 57.1% of its core.
 
 The 256x128 SRAM is 84 um tall, has its pins on its west edge in M4 and is not
 turned by 90 degrees. Two engines one above the other would need 168 um, so
-the core is cut into four lanes of 49 um, one engine to a lane, in the order
-E0, E2, E1, E3 from west to east. Each engine reaches the north edge, and the
-hub is a band of about 30 um along the south edge, where the engine pins meet
-it. An engine is then about 49 x 110 um (5,390 um2), and its contents fill 61%
-of it.
+the core is cut into four lanes, one engine to a lane, in the order E0, E2,
+E1, E3 from west to east. Switched and always-on lanes alternate, so that each
+switched lane stands under a VDD_SW bump of the north row. Every engine
+reaches the north channel and faces the hub band, where the engine pins meet
+it.
 
-Inside an engine the coefficient buffer sits against the north and east edges
-with its pins facing the logic to its west, and the two small SRAMs stand
-below it against the east edge. With 2 um halos the macros block
-18.72 x 86 + 16.63 x 16 = 1,876 um2, which leaves 3,514 um2 for 1,720 um2 of
-cells (49%). The platform's 10 um halos would block 3,300 um2 and leave the
-cells at 82%, so we use 2 um. Each SRAM input needs about five hold buffers.
-For the 139 inputs of the coefficient buffer that is about 700 HB1xp67 cells
-of 0.058 um2, or 40 um2, which fits in a 2 um strip along its 84 um pin edge.
+Inside an engine the three SRAMs stand along the east edge of the core with
+their pins facing the logic to the west. The coefficient buffer takes the
+north end, the context store comes next, beside the context and coder logic,
+and the wavefront save sits lowest, nearest the ``wf_`` pins. With 2 um
+halos the macros block 18.72 x 86 + 16.63 x 20 = 1,943 um2 of the 9,722 um2
+core, and the 3,872 um2 of cells fill 50% of the rest. We expect each SRAM
+input to need about five hold buffers. For the 139 inputs of the coefficient
+buffer that is about 700 HB1xp67 cells of 0.058 um2, or 40 um2, so a soft
+blockage keeps global placement 3 um clear of each pin edge beyond the halo
+and leaves those sites to hold repair.
 
-The 335 engine pins on a 49 um edge are 0.15 um apart, three M5 tracks. The
-top has 610 pins on its 196 um south edge (0.32 um apart), 81 on the west edge
-and 26 on the east edge. South pins run west to east as ``ss0_*``, ``coef_*``
-from ``coef_data[0]``, ``ss1_*``, ``ss2_*``, ``ss3_*``. Spread evenly,
-``ss2_*`` lands under the lane of E3, so the substream of E2 crosses about 80
-um of the band east of E1.
+The engine's 348 pins lie on its south edge in M5, 0.144 um apart (three
+tracks). From west to east they are configuration and status, BIST, test,
+reset and clock, the substream, the group beats, and the wavefront ports under
+the wavefront save. The top has 610 pins on its south edge, 0.384 um apart,
+and 81 on the west and 26 on the east edge, within the band. South pins run
+west to east as ``ss0_*``, ``coef_*`` from ``coef_data[0]``, ``ss1_*``,
+``ss2_*``, ``ss3_*``. Spread evenly, ``ss0_*`` lands under E0, ``coef_*``
+from E0 to E1, ``ss1_*`` under E1, and ``ss2_*`` and ``ss3_*`` under E3, so
+the substream of E2 runs about 120 um east through the band, under the whole
+of E1.
 
 The band carries the record from the input register to the four serializers
 (322 wires across most of the width), the substream of E2 (70) and the
-wavefront words between the lanes (about 30 for each source). These 600 or so
-wires take a little over half of the 625 tracks of M4 and 470 of M6 in 30 um,
-and the rest is left for the hub's local wiring. The wavefront link from E3
-back to E0 spans about 150 um and has a register stage. In the band the input
-register sits at the bus pins, each serializer under its engine, the clamps
-against the pins of E2 and E3, the output stages at their pins, and the
-register port and power control at the west edge. Signals use M1 to M7 at both
-levels, and M8 and M9 carry power only.
+wavefront words between the lanes (29 for each link). In 15.4 um, M4 and M6
+offer about 320 and 240 horizontal tracks, less the power stripes, so where
+these wires overlap they take most of them. The wavefront link from E3 back to
+E0 spans about 180 um. The hub's cells are placed in the band by their
+connections, without regions. Signals are routed on M2 to M7 and clocks
+on M4 to M7 at both levels, and M8 and M9 carry power only.
 
-Bumps are on a 50 um grid, three rows of four centred on the die, at about
-23, 73, 123 and 173 um from the west edge (within 1.5 um of the lane centres)
-and 20, 70 and 120 um from the south edge.
+Bumps cover the whole die on the 50 um grid, with pads of 16 um. The south row
+sits in the middle of the hub band, and rows step north while a whole pad fits
+on the die, which gives four rows and puts the north row over the coefficient
+buffers, the largest load of the switched lanes. VDD_SW bumps of the north row
+stand 100 um apart, and the columns are shifted so that one lies over each
+switched lane with the most room to its edges. Positions are bump centres in
+um from the die's south-west corner.
 
-======  =======  =======  =======  =========================================
-Row     over E0  over E2  over E1  over E3
-======  =======  =======  =======  =========================================
-north   VSS      VDD_SW   VSS      VDD_SW
-middle  VDD      VSS      VDD      VSS
-south   VSS      VDD      VSS      VDD
-======  =======  =======  =======  =========================================
+=========  =======  ==========  =======  =======  =======
+Row        14.6     64.6        114.6    164.6    214.6
+=========  =======  ==========  =======  =======  =======
+over       E0       E0 and E2   E2       E1       E3
+159.8      VDD_SW   VSS         VDD_SW   VSS      VDD_SW
+109.8      VSS      VDD         VSS      VDD      VSS
+59.8       VDD      VSS         VDD      VSS      VDD
+9.8        VSS      VDD         VSS      VDD      VSS
+=========  =======  ==========  =======  =======  =======
 
-Each engine has one bump of its supply rail at the height of its coefficient
-buffer, the largest load, and the north row lies over the switched engines
-rather than at the die edge. The farthest cell of E2 or E3 is still about 90
-um from its VDD_SW bump, and M8 and M9 are 0.4 ohm a square in sign-off. Over
-E2 and E3 they therefore carry wide VDD_SW and VSS straps (about 2 um on a 6
-um pair pitch), and the bumps are modelled as feed points over each whole pad.
+The north row alternates VDD_SW and VSS and the rows below it VDD and VSS,
+each net alternating along a row and from row to row. The VDD_SW bump over E0
+has no VDD_SW metal below it and feeds nothing.
+
+Over the hub and over E0 and E1 the top's M9 carries VDD and VSS straps of
+2 um on a 6 um pair pitch, and the engines bring their own M8 straps of 1.6 um
+on 6 um. Each switched lane is fed with VDD_SW from one bump, and its current
+flows up to about 140 um south from it. Over E2 and E3 the M9 therefore
+carries VDD_SW and VSS straps of 4 um on a 10 um pair pitch, the widest that
+M9's 1 um spacing allows at that pitch, which gives each net 40% of the width
+against 33% at 2 um on 6 um. The straps of each switched lane are offset so
+that the most VDD_SW strap width lies under its bump. An M9 strap of 2 um
+across the north channel joins the VDD_SW straps of both lanes, and M9 bars
+below the lanes join their VSS straps to the always-on grid. The drop that
+this grid gives is in `Power, area and mix`_.
 
 Budgets
 =======
@@ -359,19 +470,20 @@ regular bins each) and their suffixes (one bypass bin a cycle). The figures
 assume ``cabac_bypass_alignment_enabled``. Without it each bypass bin takes a
 cycle, and this group needs about 300.
 
-=====  ======  =======  =========  =====  =====  =====  ======
-TU     Groups  Regular  TU bypass  CU     At 32  At 64  Budget
-=====  ======  =======  =========  =====  =====  =====  ======
-4x4    1       31.0     0          2.25   42.3   38.3   41.1
-8x8    4       28.0     0.5        0.75   38.3   34.3   41.1
-16x16  16      26.75    0.25       0.2    36.2   32.2   41.1
-32x32  64      26.25    0.09       0.05   35.4   31.4   36
-=====  ======  =======  =========  =====  =====  =====  ======
+=====  ======  =======  =========  =====  =====  =====  ========  ======
+TU     Groups  Regular  TU bypass  CU     At 32  At 64  Measured  Budget
+=====  ======  =======  =========  =====  =====  =====  ========  ======
+4x4    1       31.0     0          2.25   42.3   38.3   40.87     41.1
+8x8    4       28.0     0.5        0.75   38.3   34.3             41.1
+16x16  16      26.75    0.25       0.2    36.2   32.2             41.1
+32x32  64      26.25    0.09       0.05   35.4   31.4   34        36
+=====  ======  =======  =========  =====  =====  =====  ========  ======
 
 The columns are per group. Regular holds the group's regular bins and its
 share of the TU's, TU bypass the share of the last-position suffixes, and CU
-the share of the CU syntax. The last three columns are cycles a group at
-``RAW_BITS`` 32 and 64, and the budget.
+the share of the CU syntax. At 32 and At 64 are the derived cycles a group at
+``RAW_BITS`` 32 and 64, Measured is the bench's figure at 64 on its slowest
+engine, and Budget is the bound.
 
 The CU column counts the CU syntax of intra CUs that carry the TUs. The 4x4
 case is an 8x8 CU split NxN into four luma and eight chroma TUs (12 groups).
@@ -383,19 +495,26 @@ sizes have one prediction unit and a few flags per CU. Cross-component
 prediction, when used, adds one to five bins per chroma TU (0.7 to 3.3 a group
 for 4x4), and QP deltas are left out.
 
-So 4x4 TUs at ``RAW_BITS`` 32 miss 41.1, while all sizes meet it at 64. The
-4x4 case meets 41.1 from ``RAW_BITS`` 39 up (7 chunks). ``RAW_BITS`` is chosen
-at the first synthesis with this figure and the engine area in view, and the
-small_tu run fails above 41.1 whatever the choice. The workload run (32x32)
-is held to 36 cycles a group, which leaves 0.6 cycles a group at 32 for
-pipeline losses between TUs.
+By this count 4x4 TUs at ``RAW_BITS`` 32 miss 41.1, while all sizes meet it at
+64. The bench measures two of the sizes. The small_tu run (4x4) gives 40.87
+cycles a group at commit 8e6fc87 (run record "Engine area reduction") and
+fails above 41.1. The workload run (32x32) gives 34 (run record "First
+synthesis and the choice of RAW_BITS") against its bound of 36. The 8x8 and
+16x16 figures are derived only. The measured figures exceed the derived ones
+by the pipeline's losses, the gaps between TUs and the slice init and row load
+before the first bin. In the small_tu case these took about 250 cycles, 1.3
+cycles a group, until a row start right behind a slice start left out its load
+from the store, which brought the figure from 41.14 to 40.87. At 32 the bench
+measured 45.8 for small_tu and 38 to 39 for the workload, so 32 misses both
+bounds. ``RAW_BITS`` is therefore 64, which cost about 3,000 cells at the
+first synthesis, and the engine's area was reduced to make up for them.
 
 Other costs are small. A row of 2160p 4:4:4 has 60 CTUs and 46,080 groups, so
 the 100 cycles of a context load and a save come to 0.002 cycles a group. The
 bus takes one record a cycle. 4x4 TUs need about 2.2 records a group (the
 group, its header and a share of syntax records), 171 M records/s or 21% of
-the bus, and the serializer of each engine passes one record in 3 cycles
-against one in 19 that it needs.
+the bus. The hub passes at most one record to an engine in 6 cycles (see
+`Hub`_), against one in 19 that the engine needs.
 
 Rows must also be balanced. A 2160p picture has 34 CTU rows (33 of 64 lines
 and one of 48). If each picture started at E0, E0 and E1 would code 9 rows
@@ -409,39 +528,56 @@ Power, area and mix
 
 The static IR drop limit is 3% at 1.25 times the workload's power, which is
 2.4% at that power. The levels' drops add, so we give 0.3% to the engine and
-2.1% to the top, for each net. The drop is estimated on the first floorplan's
-grid, from the engines' estimated currents, before RTL freeze, and sign-off
-measures it at both levels.
+2.1% to the top, for each net. Until the levels are routed, the project's drop
+estimate computes the top's share on each floorplan's M8 and M9 grid from
+estimated currents, 10 mW an engine (4.15 mW of it over the coefficient
+buffer) and 6 mW for the hub, at 1.25 times that power and 0.70 V, with each
+bump's whole pad held at supply (run record "First placement of both levels
+and drop estimate"). Its figures at 1.25 times the power are held to 2.1 x
+1.25 = 2.63%. Sign-off measures the drop at both levels once they are routed.
 
-=======================  =========  ======================  ================
+Figures are from commit 10220e9 (run record "Both levels placed at full
+size") unless another run is named.
+
+=======================  =========  ======================  =================
 Result                   Budget     Run or check            Measured
-=======================  =========  ======================  ================
-group cycles, workload   36         workload run            not yet measured
-group cycles, small_tu   41.1       small_tu run            not yet measured
-cells, engine            20,000     synthesis size check    not yet measured
-cells, hub               16,000     synthesis size check    not yet measured
+=======================  =========  ======================  =================
+group cycles, workload   36         workload run            34
+group cycles, small_tu   41.1       small_tu run            40.87
+cells, engine            20,000     synthesis size check    26,092
+                         (30,000)
+cells, hub               16,000     synthesis size check    12,433
+                         (24,000)
 setup slack at SS        0 ps       sign-off timing         not yet measured
 IR drop, engine          0.3%       sign-off, each net      not yet measured
-IR drop, top             2.1%       IR estimate, sign-off   not yet measured
-SLVT share               35%        project script              not yet measured
-utilization              52%        project script              not yet measured
-=======================  =========  ======================  ================
+IR drop, top             2.1%       drop estimate,          1.76% VDD, 1.81%
+                                    sign-off                VDD_SW (estimate)
+SLVT share               35%        project script          4.2%
+utilization              52%        project script          53.2%
+=======================  =========  ======================  =================
 
 The cell budgets are the locked settings, twice the estimates of 10,000 for
 an engine and 8,000 for the hub, and sign-off fails synthesis above 1.5 times
-the setting (30,000 and 24,000). Together the levels hold about 48,000 cells
-and 12 SRAMs. Slack is a floor, and the other budgets are ceilings. The die is
-fixed at RTL freeze.
+the setting, the ceiling in parentheses. The engine stays under its ceiling only
+after the area reduction of commit 4dc0274. Together the levels hold about
+117,000 cells and 12 SRAMs. Slack is a floor, and the other budgets are
+ceilings. At placement with ideal clocks the setup slack is +95.1 ps in the
+engine and +63.9 ps at the top, which sign-off timing does not yet replace.
+The drop estimate gives 2.20% on VDD and 2.26% on VDD_SW at 1.25 times the
+power. The die is fixed at RTL freeze.
 
 Risks
 =====
 
-The coder loop must meet 1.25 ns at SS with OCV and 30 ps of uncertainty while
-SLVT is capped. VDD_SW reaches each switched engine from one bump whose
-farthest cells are about 90 um away, which makes its drop the main risk of the
-floorplan. Small TUs are the main risk to throughput. The substream of E2
-crosses the band east of E1, the wavefront link from E3 to E0 spans the die,
-and the SRAM pins all lie on one long edge and need hold buffers.
+The coder's loops must meet 1.25 ns at SS with OCV and 30 ps of uncertainty
+while SLVT is capped. VDD_SW reaches each switched engine from one bump whose
+farthest cells are about 140 um away, which makes its drop the main risk of
+the floorplan. The hub band is 15.4 um tall and carries the record, the
+substream of E2 and the wavefront words, so its routing is the next risk. The
+substream of E2 runs under the whole of E1, the wavefront link from E3 to E0
+spans the die, and the SRAM pins all lie on one long edge and need hold
+buffers. Small TUs keep a margin of only 0.23 cycles a group below the bound
+of 41.1.
 
 Verification
 ============
