@@ -83,7 +83,8 @@
    "+test=power",
    "+test=resets",
    "+test=mixed",
-   "+test=stalls"
+   "+test=stalls",
+   "+test=corners"
   ]
  },
  "spec": "doc/specification.rst",

@@ -542,8 +542,10 @@ Where requests meet
 =====================  =======================================================
 Resource               Outcome
 =====================  =======================================================
-SRAM port              BIST first, then a write, then a read. The loser waits
-                       a cycle, or for the end of a BIST run.
+SRAM port              BIST first, then a write, then a read. A read that
+                       loses to a write waits a cycle. A functional access
+                       in a cycle of BIST is lost, which is why the engines
+                       must be idle and disabled while BIST runs.
 coefficient bus        One record a cycle in the pipeline's order, with no
                        priority between engines.
 record and enable      The enable and isolation state in the cycle the record

@@ -697,8 +697,112 @@ def case_stalls():
     return case
 
 
+def fixed_ctu(tus, lead=()):
+    """A CTU of one CU whose TUs are given as (header, groups), one TU a turn."""
+    chunks = []
+    for index, (header, groups) in enumerate(tus):
+        chunk = []
+        if index == 0:
+            chunk += syntax_records([("regular", SPLIT_CU, 0), ("regular", PART_MODE, 1)] + list(lead))
+        chunk += tu_records(header, [list(g) for g in groups])
+        chunks.append(chunk)
+    chunks[-1] += syntax_records(terminate_entries())
+    return chunks
+
+
+def one_group(levels):
+    """A 4x4 TU from {scan position: level}."""
+    group = [0] * 16
+    for position, level in levels.items():
+        group[position] = level
+    return {"log2_size": 2, "c_idx": 0}, [group]
+
+
+def rice_climb_tu():
+    # Sixty sub-blocks whose first remaining level lies in [3 << 14, 3 << 15) take the
+    # persistent statistic to 60 and no further, so sub-block 3 starts at Rice parameter 15.
+    # There 110000 follows 50000 in a pair and steps the parameter on bits 15 and 16, and
+    # 1000 is coded after it.
+    groups = [[0] * 16 for _ in range(64)]
+    for index in range(4, 64):
+        groups[index][0] = 60000
+    groups[3][15] = 50000
+    groups[3][14] = 110000
+    groups[3][13] = 1000
+    return {"log2_size": 5, "c_idx": 0}, groups
+
+
+def greater2_tus():
+    # The greater2 position 5 heads the pair (5, 4), so only position 5 has base level 3.
+    return [one_group({5: 4, 4: 3, 3: 3, 2: 2}), one_group({6: 1, 5: -6, 4: -3, 3: 2, 1: 2})]
+
+
+def raster_tus():
+    # 16x16 TUs in horizontal and vertical order, last sub-block off the first column
+    tus = []
+    for scan_idx, last_group, position in ((1, 6, 3), (2, 9, 12), (1, 15, 15)):
+        groups = [[0] * 16 for _ in range(16)]
+        groups[last_group][position] = 2
+        groups[1][0] = -1
+        groups[0][0] = 3
+        tus.append(({"log2_size": 4, "c_idx": 0, "scan_idx": scan_idx}, groups))
+    return tus
+
+
+# Seeds of packer_trial_ctu() whose CU bins, coded first in a row, leave the packer holding
+# a byte and one 0xFF byte when the TU's first aligned chunk of eight bytes arrives. They were
+# found by simulating 4,000 seeds, and only about one in a thousand does so.
+PACKER_TRIALS = (1999, 2617, 4106, 5035)
+
+
+def packer_trial_ctu(seed):
+    """Random CU bins, then a 4x4 TU of three escapes near the 20-bit limit."""
+    rng = random.Random(seed)
+    lead = []
+    for _ in range(rng.randint(4, 40)):
+        if rng.random() < 0.7:
+            lead.append(("regular", rng.randint(120, 191), rng.randint(0, 1)))
+        else:
+            lead += bypass_entries(rng.getrandbits(8), rng.randint(1, 8))
+    group = [0] * 16
+    for position in rng.sample(range(16), 3):
+        level = rng.randint(1 << 17, (1 << 19) - 1)
+        group[position] = level if rng.random() < 0.5 else -level
+    return fixed_ctu([({"log2_size": 2, "c_idx": 0}, [group])], lead)
+
+
+def case_corners():
+    flags = slice_flags(30, 0, sign_hiding=0, alignment=1, persistent_rice=1,
+                        extended_precision=1, log2_range=22)
+    trials = [packer_trial_ctu(seed) for seed in PACKER_TRIALS]
+    case = Case("corners")
+    phase = Phase()
+
+    # picture one: the save of engine 2 goes to engine 0, then engine 0's to engine 1
+    phase.row(2, 0, trials[0:2], slice_record(flags), save_read=1)
+    phase.row(0, 1, [fixed_ctu(greater2_tus()), fixed_ctu([rice_climb_tu()])],
+              slice_record(flags), from_save=1, source=2, save_read=1)
+    phase.row(1, 2, [fixed_ctu([rice_climb_tu()]), fixed_ctu(raster_tus())],
+              slice_record(flags), from_save=1, source=0, save_read=0)
+
+    # picture two: engine 2 to engine 1, then engine 1 to engine 3
+    phase.row(2, 3, trials[2:4], slice_record(flags), save_read=1)
+    phase.row(1, 4, [fixed_ctu(raster_tus()), fixed_ctu([rice_climb_tu()])],
+              slice_record(flags), from_save=1, source=2, save_read=1)
+    phase.row(3, 5, [fixed_ctu(greater2_tus()), fixed_ctu(raster_tus())],
+              slice_record(flags), from_save=1, source=1, save_read=0)
+
+    # the second trial of each row again at the start of a row, where it meets the packer
+    # as it was found
+    for offset, trial in enumerate(trials[1::2]):
+        phase.row(2, 6 + offset, [trial])
+    case.play(phase)
+    return case
+
+
 BUILDERS = [case_workload, case_small_tu, case_back_to_back, case_one_engine, case_picture,
-            case_engines, case_power, case_resets, case_mixed, case_stalls]
+            case_engines, case_power, case_resets, case_mixed, case_stalls,
+            case_corners]
 
 
 def main():
