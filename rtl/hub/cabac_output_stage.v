@@ -17,7 +17,8 @@ module cabac_output_stage #(
 );
 
   reg             main_valid;
-  reg [WIDTH-1:0] main_data;
+  reg             main_flag;
+  reg [WIDTH-2:0] main_word;
   reg             skid_valid;
   reg [WIDTH-1:0] skid_data;
 
@@ -40,13 +41,28 @@ module cabac_output_stage #(
     end
   end
 
+  // framing flag
+  // The word's top bit (ssK_last) clears in reset like the valid, so that no control output
+  // of the block is unknown once a reset has acted.
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      main_flag <= 1'b0;
+    end else if (main_free) begin
+      if (skid_valid) begin
+        main_flag <= skid_data[WIDTH-1];
+      end else if (take) begin
+        main_flag <= in_data[WIDTH-1];
+      end
+    end
+  end
+
   // data
   always @(posedge clk) begin
     if (main_free) begin
       if (skid_valid) begin
-        main_data <= skid_data;
+        main_word <= skid_data[WIDTH-2:0];
       end else if (take) begin
-        main_data <= in_data;
+        main_word <= in_data[WIDTH-2:0];
       end
     end else if (take) begin
       skid_data <= in_data;
@@ -55,6 +71,6 @@ module cabac_output_stage #(
 
   assign in_ready = ~skid_valid;
   assign out_valid = main_valid;
-  assign out_data = main_data;
+  assign out_data = {main_flag, main_word};
 
 endmodule
