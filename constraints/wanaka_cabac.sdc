@@ -133,8 +133,9 @@ set_false_path -hold -from [get_ports pwr_sw_rst_n]
 
 # pwr_iso_en drives the clamps at the pins of engines 2 and 3 and its two-flop clk copy
 # without a flop, and changes only while both engines are disabled and idle. The bound
-# holds the controller's 4.5 ns and the clamp net across the hub, and hold means nothing.
-set_max_delay 5500 -ignore_clock_latency -from [get_ports pwr_iso_en]
+# holds the controller's 4.5 ns plus one clk period for the enable net across the die and
+# the hub logic behind the clamps, and hold means nothing.
+set_max_delay 5750 -ignore_clock_latency -from [get_ports pwr_iso_en]
 set_false_path -hold -from [get_ports pwr_iso_en]
 
 # Clock crossings

@@ -85,8 +85,14 @@ if {[llength $faults]} {
 # Signals stay on M2 to M7, since M8 and M9 carry only the grid.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+if {$::env(FLOW_TOP) eq "wanaka_cabac"} {
+  source $::env(FLOW_DIR)/top/clamp_nets.tcl
+}
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 source $::env(FLOW_DIR)/scan_stitch.tcl
+if {$::env(FLOW_TOP) eq "wanaka_cabac"} {
+  source $::env(FLOW_DIR)/top/clamps.tcl
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
