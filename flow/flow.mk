@@ -159,3 +159,60 @@ early-engine: $(ENGINE_DIR)/place.def
 	signoff run signoff/cabac_engine.toml --early $(ENGINE_DIR)/place.def -j $(THREADS) --out $(BUILD)/early-engine
 early-top: $(TOP_DIR)/place.def $(ENGINE_EARLY_VIEWS)
 	signoff run signoff/wanaka_cabac.toml --early $(TOP_DIR)/place.def $(ENGINE_EARLY_VARS) -j $(THREADS) --out $(BUILD)/early-top
+
+# Clock tree, routing and hand-off views of the engine
+.PHONY: cts-engine route-engine final-engine views-engine
+cts-engine: $(ENGINE_DIR)/cts.def
+route-engine: $(ENGINE_DIR)/route.def
+final-engine: $(ENGINE_DIR)/final/cabac_engine.gds
+views-engine: $(ENGINE_DIR)/views/cabac_engine.lef
+
+# Hold is repaired at the slow and the fast corner together.
+REPAIR_CORNERS := SS FF
+
+$(ENGINE_DIR)/cts.def: $(ENGINE_DIR)/place.def flow/cts.tcl flow/report.tcl
+	start=$$(date +%s); \
+	$(ENGINE_LAYOUT) FLOW_CORNERS="$(REPAIR_CORNERS)" FLOW_DB=$(ENGINE_DIR)/place.odb \
+	  $(call layout,flow/cts.tcl,$(ENGINE_DIR)/cts.log) && \
+	$(call stamp,cts-engine,$$start)
+
+$(ENGINE_DIR)/route.def $(ENGINE_DIR)/route.v $(ENGINE_DIR)/route.spef &: $(ENGINE_DIR)/cts.def flow/route.tcl flow/report.tcl
+	start=$$(date +%s); \
+	$(ENGINE_LAYOUT) FLOW_CORNERS="$(REPAIR_CORNERS)" FLOW_DB=$(ENGINE_DIR)/cts.odb \
+	  $(call layout,flow/route.tcl,$(ENGINE_DIR)/route.log) && \
+	$(call stamp,route-engine,$$start)
+
+# Final layout: DEF, netlist without physical cells, extracted wires and GDS
+ENGINE_FINAL := $(ENGINE_DIR)/final
+$(ENGINE_FINAL)/cabac_engine.gds: $(ENGINE_DIR)/route.def $(ENGINE_DIR)/route.v
+	mkdir -p $(ENGINE_FINAL)
+	cp $(ENGINE_DIR)/route.def $(ENGINE_FINAL)/cabac_engine.def
+	cp $(ENGINE_DIR)/route.v $(ENGINE_FINAL)/cabac_engine.v
+	cp $(ENGINE_DIR)/route.spef $(ENGINE_FINAL)/cabac_engine.spef
+	start=$$(date +%s); \
+	$(call stream,cabac_engine,$(ENGINE_FINAL)/cabac_engine.def,$@,$(SRAM_LEFS)) && \
+	$(call stamp,final-engine,$$start)
+
+# Final views from the routed partition, each corner in a session of its own, without the
+# SDC's driving cell
+ENGINE_VIEWS := $(foreach role,slow typical fast,$(ENGINE_DIR)/views/cabac_engine_$(role).lib)
+$(ENGINE_DIR)/views/cabac_engine.lef $(ENGINE_VIEWS) &: $(ENGINE_DIR)/route.def flow/engine/abstract.tcl
+	mkdir -p $(ENGINE_DIR)/views
+	start=$$(date +%s); \
+	for corner in SS TT FF; do \
+	  $(ENGINE_LAYOUT) FLOW_CORNER=$$corner FLOW_ROUTED=1 SDC_NO_DRIVING_CELL=1 FLOW_DB=$(ENGINE_DIR)/route.odb \
+	    $(call layout,flow/engine/abstract.tcl,$(ENGINE_DIR)/views_$$corner.log) || exit 1; \
+	done && \
+	$(call stamp,views-engine,$$start)
+
+
+# Four-state checks of isolation and reset on the netlists; the routed ones may be given instead
+CHECK_TOP_NETLIST ?= $(TOP_DIR)/place.v
+CHECK_ENGINE_NETLIST ?= $(ENGINE_DIR)/place.v
+.PHONY: isolation-check reset-check
+isolation-check:
+	scripts/isolation_check --netlist $(CHECK_TOP_NETLIST) --engine-netlist $(CHECK_ENGINE_NETLIST) \
+	  --work $(TOP_DIR)/isolation
+reset-check:
+	scripts/reset_x_check --netlist $(CHECK_TOP_NETLIST) --engine-netlist $(CHECK_ENGINE_NETLIST) \
+	  --work $(TOP_DIR)/reset

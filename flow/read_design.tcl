@@ -14,19 +14,40 @@ if {[info exists ::env(FLOW_DB)]} {
   }
 }
 
-# The slow corner unless a step names another (SS, TT or FF)
-if {[info exists ::env(FLOW_CORNER)]} {
-  set corner $::env(FLOW_CORNER)
+# The slow corner unless a step names another (SS, TT or FF). A step that repairs hold
+# names two in FLOW_CORNERS, the slow one first, and times both in one session.
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
+} elseif {[info exists ::env(FLOW_CORNER)]} {
+  set corners [list $::env(FLOW_CORNER)]
 } else {
-  set corner SS
+  set corners SS
 }
-foreach flavour {LVT RVT SLVT} {
-  foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner}_nldm_2*.lib*]] {
-    read_liberty $library
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach library_corner $corners {
+  set options {}
+  if {[llength $corners] > 1} {
+    set options [list -corner $library_corner]
   }
-}
-foreach library $::env(FLOW_MACRO_LIBS) {
-  read_liberty $library
+  # The fast SIMPLE RVT library comes in a second, later issue that lacks some arcs, so
+  # only the first issue of each part is read, as the platform's flow does.
+  foreach flavour {LVT RVT SLVT} {
+    set parts {}
+    foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${library_corner}_nldm_2*.lib*]] {
+      set part [lindex [split [file tail $library] _] 1]
+      if {$part ni $parts} {
+        lappend parts $part
+        read_liberty {*}$options $library
+      }
+    }
+  }
+  # The SRAMs have a typical view only, which serves every corner.
+  foreach library $::env(FLOW_MACRO_LIBS) {
+    read_liberty {*}$options $library
+  }
 }
 
 if {![info exists ::env(FLOW_DB)]} {

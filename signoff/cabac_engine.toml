@@ -40,3 +40,10 @@ output_ns = [0.0, 0.5]
 [[timing.port]]
 name = ["ss_ready", "wf_out_ready"]
 input_ns = [0.0, 0.5]
+
+# Scan is stitched after placement, so the RTL's tied-off scan outputs become chain ends.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
