@@ -182,9 +182,9 @@ All engine ports sit on its south edge:
 Group      Ports and use
 =========  ===============================================================
 clock      ``clk`` (gated in the hub) and ``rst_n`` (synchronized in the hub)
-records    ``grp_valid``, ``grp_ready``, ``grp_data[127:0]``, ``grp_last``.
-           Beat 0 is ``data[127:0]``, beat 1 ``data[255:128]`` and beat 2
-           ``{62'b0, kind[1:0], data[319:256]}`` with ``grp_last``
+records    ``grp_valid``, ``grp_ready``, ``grp_data[127:0]``. Beat 0 is
+           ``data[127:0]``, beat 1 ``data[255:128]`` and beat 2
+           ``{62'b0, kind[1:0], data[319:256]}``. The intake counts beats.
 room       ``grp_room``, registered. It is high after a cycle that ends
            with ``cfg_enable`` high, at least 4 slots free and fewer than 4
            entries in the intake's order queue. A slot given back in that

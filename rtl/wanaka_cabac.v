@@ -101,7 +101,6 @@ module wanaka_cabac (
   // hub to engines
   wire [3:0]   grp_valid;
   wire [511:0] grp_data;
-  wire [3:0]   grp_last;
   wire [3:0]   stage_ready;
   wire [3:0]   wf_in_valid;
   wire [111:0] wf_in_data;
@@ -145,7 +144,6 @@ module wanaka_cabac (
     .grp_valid    (grp_valid[0]),
     .grp_ready    (raw_grp_ready[0]),
     .grp_data     (grp_data[127:0]),
-    .grp_last     (grp_last[0]),
     .grp_room     (raw_grp_room[0]),
     .ss_valid     (raw_ss_valid[0]),
     .ss_ready     (stage_ready[0]),
@@ -188,7 +186,6 @@ module wanaka_cabac (
     .grp_valid    (grp_valid[1]),
     .grp_ready    (raw_grp_ready[1]),
     .grp_data     (grp_data[255:128]),
-    .grp_last     (grp_last[1]),
     .grp_room     (raw_grp_room[1]),
     .ss_valid     (raw_ss_valid[1]),
     .ss_ready     (stage_ready[1]),
@@ -231,7 +228,6 @@ module wanaka_cabac (
     .grp_valid    (grp_valid[2]),
     .grp_ready    (raw_grp_ready[2]),
     .grp_data     (grp_data[383:256]),
-    .grp_last     (grp_last[2]),
     .grp_room     (raw_grp_room[2]),
     .ss_valid     (raw_ss_valid[2]),
     .ss_ready     (stage_ready[2]),
@@ -274,7 +270,6 @@ module wanaka_cabac (
     .grp_valid    (grp_valid[3]),
     .grp_ready    (raw_grp_ready[3]),
     .grp_data     (grp_data[511:384]),
-    .grp_last     (grp_last[3]),
     .grp_room     (raw_grp_room[3]),
     .ss_valid     (raw_ss_valid[3]),
     .ss_ready     (stage_ready[3]),
@@ -421,7 +416,6 @@ module wanaka_cabac (
     .grp_valid       (grp_valid),
     .grp_ready       (engine_grp_ready),
     .grp_data        (grp_data),
-    .grp_last        (grp_last),
     .grp_room        (engine_grp_room),
     .dropped_count   (dropped_count)
   );

@@ -14,7 +14,6 @@ module cabac_engine #(
   input  wire         grp_valid,
   output wire         grp_ready,
   input  wire [127:0] grp_data,
-  input  wire         grp_last,
   output wire         grp_room,
 
   // substream
@@ -105,7 +104,6 @@ module cabac_engine #(
     .grp_valid        (intake_valid),
     .grp_ready        (intake_ready),
     .grp_data         (grp_data),
-    .grp_last         (grp_last),
     .grp_room         (intake_room),
     .wr_valid         (write_valid),
     .wr_addr          (write_addr),
@@ -134,7 +132,7 @@ module cabac_engine #(
 
   cabac_coef_ram u_coef_ram (
     .clk         (clk),
-    .test_enable (scan_en),
+    .test_enable (test_mode),
     .bist_active (coef_bist_active),
     .bist_we     (coef_bist_we),
     .bist_addr   (coef_bist_addr),
@@ -342,7 +340,7 @@ module cabac_engine #(
 
   cabac_ctx_ram u_store_ram (
     .clk           (clk),
-    .test_enable   (scan_en),
+    .test_enable   (test_mode),
     .access_enable (store_enable),
     .write_enable  (store_write),
     .address       (store_address),
@@ -356,7 +354,7 @@ module cabac_engine #(
 
   cabac_ctx_ram u_save_ram (
     .clk           (clk),
-    .test_enable   (scan_en),
+    .test_enable   (test_mode),
     .access_enable (save_enable),
     .write_enable  (save_write),
     .address       (save_address),

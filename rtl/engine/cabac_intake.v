@@ -14,7 +14,6 @@ module cabac_intake #(
   input  wire         grp_valid,
   output wire         grp_ready,
   input  wire [127:0] grp_data,
-  input  wire         grp_last,
   output reg          grp_room,
 
   // buffer write

@@ -20,7 +20,6 @@ module cabac_distributor (
   output wire [3:0]   grp_valid,
   input  wire [3:0]   grp_ready,
   output wire [511:0] grp_data,
-  output wire [3:0]   grp_last,
   input  wire [3:0]   grp_room,
 
   output wire [63:0]  dropped_count
@@ -175,7 +174,6 @@ module cabac_distributor (
       end
 
       assign grp_valid[engine] = serializer_valid;
-      assign grp_last[engine] = beat[1];
       assign grp_data[128*engine+127:128*engine] = record[127:0];
       assign dropped_count[16*engine+15:16*engine] = dropped;
     end
