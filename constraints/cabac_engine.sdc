@@ -57,7 +57,7 @@ set outside [at_mean_arrival clk]
 # The serializer, the wavefront link stage, the register block and the BIST sequencer each
 # launch from a flop at the engine's south edge, so the hub keeps 350 ps for clock-to-output
 # and the wire into the lane.
-set near_inputs [get_ports {rst_n grp_valid grp_data* grp_last wf_in_valid wf_in_data* wf_in_last
+set near_inputs [get_ports {rst_n grp_valid grp_data* wf_in_valid wf_in_data* wf_in_last
                             wf_out_req wf_out_row* cfg_enable bist_valid bist_op* bist_sram*
                             bist_addr* bist_data scan_in*}]
 set_input_delay {*}$outside -max 350 $near_inputs

@@ -58,7 +58,17 @@
   "seconds": 40,
   "instance": "dut.u_engine_0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=small_tu",
+   "+test=back_to_back",
+   "+test=one_engine",
+   "+test=picture",
+   "+test=engines",
+   "+test=power",
+   "+test=resets",
+   "+test=mixed",
+   "+test=stalls",
+   "+test=corners"
   ]
  },
  "spec": "doc/specification.rst",
