@@ -92,7 +92,17 @@ a run reaches global and detailed routing.
      -
      -
      - 12,433 hub cells, die 258.3 x 184.7 um
+   * - engine sign-off
+     - 0128df5
+     - SIGNOFF PASS
+     - +36.6
+     - 0
+     - +17.5
+     - 0
+     - 0
+     - 26,062 cells, 4,137 um2
 
 The records in this folder tell the cause and fix behind each group of rows: "First
 synthesis and the choice of RAW_BITS", "First placement of both levels and drop estimate",
-"Engine area reduction" and "Both levels placed at full size".
+"Engine area reduction", "Both levels placed at full size" and "Engine partition signed
+off". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
