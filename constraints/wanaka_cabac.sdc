@@ -52,9 +52,11 @@ switch $mode {
     set_case_analysis 1 [get_ports pwr_iso_en]
   }
   scan_shift {
-    # Shift mode: every chain shifts and every clock gate is held open.
+    # Shift mode: every chain shifts and every clock gate is held open. Isolation is off
+    # while the chains shift, so the clamps pass the switched engines' chain outputs.
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports pwr_iso_en]
   }
 }
 

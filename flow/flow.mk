@@ -205,6 +205,7 @@ $(ENGINE_DIR)/views/cabac_engine.lef $(ENGINE_VIEWS) &: $(ENGINE_DIR)/route.def 
 	done && \
 	$(call stamp,views-engine,$$start)
 
+include flow/top.mk
 
 # Four-state checks of isolation and reset on the netlists; the routed ones may be given instead
 CHECK_TOP_NETLIST ?= $(TOP_DIR)/place.v

@@ -1,0 +1,49 @@
+# Clock tree, routing and GDS of the top
+
+.PHONY: cts-top route-top final-top
+
+cts-top: $(TOP_DIR)/cts.def
+route-top: $(TOP_DIR)/route.def
+final-top: $(TOP_DIR)/final/wanaka_cabac.gds
+
+# The top's tree and repair time the engines by the routed engine's views, one for each
+# corner. TOP_ENGINE_VIEWS=$(ENGINE_DIR)/early lets the top go ahead of the engine's routing.
+TOP_ENGINE_VIEWS ?= $(ENGINE_DIR)/views
+TOP_ENGINE_GDS ?= $(ENGINE_DIR)/final/cabac_engine.gds
+TOP_STAGE = $(TOP_LAYOUT) FLOW_CORNERS="$(REPAIR_CORNERS)" FLOW_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS)
+TOP_READ := flow/top/read_top.tcl flow/report.tcl $(TOP_ENGINE_VIEWS)/cabac_engine_slow.lib
+
+$(TOP_DIR)/cts.def: $(TOP_DIR)/place.def flow/top/cts.tcl $(TOP_READ)
+	start=$$(date +%s); \
+	$(TOP_STAGE) FLOW_DB=$(TOP_DIR)/place.odb $(call layout,flow/top/cts.tcl,$(TOP_DIR)/cts.log) && \
+	$(call stamp,cts-top,$$start)
+
+$(TOP_DIR)/route.def $(TOP_DIR)/route.v $(TOP_DIR)/route.spef &: $(TOP_DIR)/cts.def flow/top/route.tcl $(TOP_READ)
+	start=$$(date +%s); \
+	$(TOP_STAGE) FLOW_DB=$(TOP_DIR)/cts.odb $(call layout,flow/top/route.tcl,$(TOP_DIR)/route.log) && \
+	$(call stamp,route-top,$$start)
+
+# Final layout: DEF, netlist without physical cells, extracted wires, and the GDS with each
+# engine as the engine's own layout
+TOP_FINAL := $(TOP_DIR)/final
+$(TOP_FINAL)/wanaka_cabac.gds: $(TOP_DIR)/route.def $(TOP_DIR)/route.v $(TOP_ENGINE_GDS) flow/top/merge_gds.py
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_DIR)/route.def $(TOP_FINAL)/wanaka_cabac.def
+	cp $(TOP_DIR)/route.v $(TOP_FINAL)/wanaka_cabac.v
+	cp $(TOP_DIR)/route.spef $(TOP_FINAL)/wanaka_cabac.spef
+	start=$$(date +%s); \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_FINAL)/klayout.lyt --reference-dir $(TOP_FINAL) --lef-files $(CELL_LEFS) $(ENGINE_LEF) && \
+	klayout -zz -rd design_name=wanaka_cabac -rd in_def=$(TOP_FINAL)/wanaka_cabac.def \
+	  -rd tech_file=$(TOP_FINAL)/klayout.lyt -rd cell_files="$(CELL_GDS)" -rd macro_files=$(TOP_ENGINE_GDS) \
+	  -rd allow_empty='fakeram.*' -rd out_file=$@ -r flow/top/merge_gds.py > $(TOP_FINAL)/wanaka_cabac_stream.log 2>&1 && \
+	$(call stamp,final-top,$$start)
+
+# Sign-off of the routed top against the engine's views
+.PHONY: signoff-top
+TOP_SIGNOFF_CHECKS ?= slack,clocks,electrical,placement,routing
+TOP_ENGINE_VARS = -D engine_lef=$(ENGINE_LEF) \
+	$(foreach role,slow typical fast,-D engine_$(role)=$(TOP_ENGINE_VIEWS)/cabac_engine_$(role).lib)
+signoff-top: $(TOP_FINAL)/wanaka_cabac.gds
+	signoff run signoff/wanaka_cabac.toml --only $(TOP_SIGNOFF_CHECKS) $(TOP_ENGINE_VARS) -j $(THREADS) \
+	  --out $(BUILD)/signoff-top
