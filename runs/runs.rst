@@ -101,8 +101,17 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - 26,062 cells, 4,137 um2
+   * - top's first route
+     - 08b1c01
+     - detailed route, open
+     - -31 (global route)
+     - -48
+     - +12 (FF)
+     - 0
+     - 1,114
+     - die 258.3 x 184.7 um
 
 The records in this folder tell the cause and fix behind each group of rows: "First
 synthesis and the choice of RAW_BITS", "First placement of both levels and drop estimate",
-"Engine area reduction", "Both levels placed at full size" and "Engine partition signed
-off". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
+"Engine area reduction", "Both levels placed at full size", "Engine partition signed
+off" and "Top's first route, open". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
