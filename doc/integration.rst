@@ -37,13 +37,19 @@ pin order         ``doc/pin_order.txt``, every pin's edge and place    now
                   in the order, generated from the port list
 bump map          the bumps of the top's floorplan and the feed        now
                   points that sign-off takes from them
-GDS               final layout, the engine merged into the top         later
-LEF and Liberty   abstracts and timing models per corner from the      later
-                  routed levels
-SPEF              parasitics at each corner                            later
-IR maps           static drop of VDD and VDD_SW at 1.25 times the      later
-                  workload's power, from sign-off
+GDS               the engine's routed layout; the top merged with it   engine
+LEF and Liberty   the routed engine's abstract and timing models at    engine
+                  SS, TT and FF
+SPEF              parasitics at each corner                            engine
+IR maps           static drop of each supply net at the workload's     engine
+                  power, from sign-off
 ================  ===================================================  =======
+
+The views marked "engine" exist for the signed-off engine partition and come for the top
+once it routes clean. ``make final-engine views-engine`` builds them. The engine's IR maps
+in ``doc/images/ir/`` are drawn by ``scripts/ir_maps.py`` (``make ir-maps
+LEVEL=cabac_engine``) from the sign-off run of commit 0128df5: the worst drop is 1.70 mV
+(0.243%) on VDD and 1.44 mV on VSS, both beside the context store.
 
 The SRAM macros have a typical view only, so every arc that passes through an
 SRAM is an estimate, derated by 10% at the other corners.

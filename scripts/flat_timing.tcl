@@ -1,0 +1,105 @@
+# Flat timing of one mode and corner across the levels
+
+source [file join [file dirname [info script]] flat_read.tcl]
+
+# Annotation
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "flat_timing: cannot read report_parasitic_annotation"
+}
+puts "unannotated drivers: $unannotated"
+if {!$top_annotated} {
+  puts "note: the top's nets carry no parasitics (no extraction of the top was given)"
+}
+
+# Totals
+set results {}
+foreach {side check} {max setup min hold} {
+  set worst [sta::worst_slack_cmd $side]
+  set total [sta::total_negative_slack_cmd $side]
+  set failing 0
+  if {$worst < 0} {
+    set failing [llength [find_timing_paths -path_delay $side -group_path_count 1000000 -slack_max -0.001]]
+  }
+  dict set results $check [list [ps $worst] [ps $total] $failing]
+  report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $out/$check.rpt
+}
+
+# Paths across the block boundaries
+set crossings {}
+file delete $out/crossings.rpt
+foreach instance $blocks {
+  foreach {direction label} {input into output "out of"} {
+    set pins [get_pins -filter "direction == $direction" $instance/*]
+    foreach {side check} {max setup min hold} {
+      set worst ""
+      set start ""
+      set end ""
+      foreach path_end [find_timing_paths -through $pins -path_delay $side -group_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set start [get_full_name [get_property $path_end startpoint]]
+          set end [get_full_name [get_property $path_end endpoint]]
+        }
+      }
+      set failing 0
+      if {$worst ne "" && $worst < 0} {
+        set failing [llength [find_timing_paths -through $pins -path_delay $side -group_path_count 1000000 -slack_max -0.001]]
+      }
+      dict set crossings "$label $instance" $check [list $worst $failing $start $end]
+    }
+    report_checks -through $pins -path_delay min_max -group_path_count 1 -format full_clock_expanded \
+      -fields {slew capacitance fanout} -digits 1 >> $out/crossings.rpt
+  }
+}
+
+# Worst paths of the whole design, by level
+foreach {side check} {max setup min hold} {
+  puts "\nWorst $check paths ($mode, $corner)"
+  puts [format "%10s  %-12s %-12s %s" "slack ps" "from" "to" "endpoint"]
+  set rows {}
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 10] {
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    lappend rows [list [get_property $path_end slack] [level_of $start $blocks] [level_of $end $blocks] [get_full_name $end]]
+  }
+  foreach row [lrange [lsort -real -index 0 $rows] 0 9] {
+    puts [format "%10.1f  %-12s %-12s %s" {*}$row]
+  }
+}
+
+# Boundary table
+if {[llength $blocks]} {
+  puts "\nPaths across the block boundaries ($mode, $corner)"
+  puts [format "%-18s %10s %6s %10s %6s  %s" crossing "setup ps" failing "hold ps" failing "worst setup endpoint"]
+  dict for {crossing checks} $crossings {
+    lassign [dict get $checks setup] setup_worst setup_failing setup_start setup_end
+    lassign [dict get $checks hold] hold_worst hold_failing
+    if {$setup_worst eq ""} {
+      puts [format "%-18s %10s" $crossing "no path"]
+      continue
+    }
+    puts [format "%-18s %10.1f %6d %10.1f %6d  %s" $crossing $setup_worst $setup_failing $hold_worst $hold_failing $setup_end]
+  }
+}
+
+# Verdict of the mode and corner
+lassign [dict get $results setup] setup_worst setup_total setup_failing
+lassign [dict get $results hold] hold_worst hold_total hold_failing
+set verdict PASS
+if {$setup_worst < 0 || $hold_worst < 0} {
+  set verdict FAIL
+}
+set line [format "%s %s %s setup %s ps (TNS %s, %d failing) hold %s ps (TNS %s, %d failing)" \
+  $verdict $mode $corner $setup_worst $setup_total $setup_failing $hold_worst $hold_total $hold_failing]
+if {!$top_annotated} {
+  append line ", top unannotated"
+}
+puts "\n$line"
+set result [open $out/result.txt w]
+puts $result $line
+close $result
