@@ -39,10 +39,10 @@ first real floorplan, same bumps and straps        3.57%   1.58%
 full bump array, 2 um on 6 um                      1.83%   2.13%
 full bump array, 4 um on 10 um over E2 and E3      1.83%   1.76%
 area-reduced engine, 267 x 191 um die              1.23%   1.98%
-milestone floorplan, 258 x 185 um die (10220e9)    2.20%   2.26%
+placed floorplan, 258 x 185 um die (10220e9)       2.20%   2.26%
 =================================================  ======  ======
 
-At the workload's power the milestone floorplan gives 1.76% on VDD and 1.81% on VDD_SW,
+At the workload's power the placed floorplan of 10220e9 gives 1.76% on VDD and 1.81% on VDD_SW,
 against the top's 2.1%.
 
 The plan's 3 x 4 array only fits the planned die; on the real one VDD missed even the
