@@ -24,8 +24,10 @@ set engine_area [expr {$cell_area + $macro_area}]
 # The top is a 1.4:1 die of four engine lanes side by side, with the north supply channel
 # above them and the hub band below. The 52% starting utilization holds for the whole
 # design (cells of both levels and all SRAMs over the top's core), so the lane is the
-# narrowest on the site grid at which the top's core reaches that share. The engine's own
-# core then runs a little denser, since the margins and the channel hold no cells.
+# narrowest on the site grid at which the top's core reaches that share. The hub band is
+# the taller of what its cells need at that share and what its crossing wires need. The
+# engine's own core then runs denser, since the band, the margins and the channel hold
+# fewer cells.
 source $::env(FLOW_DIR)/sizes.tcl
 set hub_area $::env(HUB_CELL_AREA)
 set design_area [expr {4 * $engine_area + $hub_area}]
@@ -35,7 +37,7 @@ while 1 {
   set top_core_width [expr {4 * $die_width}]
   set top_die_height [expr {ceil(($top_core_width + 2 * $top_margin) / $aspect_ratio / $row_height) * $row_height}]
   set top_core_height [expr {$top_die_height - 2 * $top_margin}]
-  set band_height [expr {$hub_area / ($utilization * $top_core_width)}]
+  set band_height [expr {max($hub_band_min, $hub_area / ($utilization * $top_core_width))}]
   set die_height [expr {floor(($top_core_height - $north_channel - $band_height) / $row_height) * $row_height}]
   set core_height [expr {$die_height - 2 * $engine_margin}]
   if {$design_area <= $utilization * $top_core_width * $top_core_height} {
