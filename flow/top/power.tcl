@@ -155,14 +155,21 @@ set join_bottom [expr {$channel_bottom + int(1.0 * $dbu)}]
 set join_top [expr {$join_bottom + int($join_width * $dbu)}]
 lassign $lane_boxes west_lane east_lane
 set supply [$block findNet VDD_SW]
-set join [odb::dbSWire_create $supply ROUTED]
-odb::dbSBox_create $join $m9 [$west_lane xMin] $join_bottom [$east_lane xMax] $join_top STRIPE
+# The straps are listed before the join's own wire takes its boxes, which would otherwise
+# be carried up again as empty boxes.
+set lane_straps {}
 foreach swire [$supply getSWires] {
   foreach box [$swire getWires] {
     if {[lane_strap $box $m9 $lane_boxes]} {
-      odb::dbSBox_create $join $m9 [$box xMin] [$box yMax] [$box xMax] $join_top STRIPE
+      lappend lane_straps [list [$box xMin] [$box yMax] [$box xMax]]
     }
   }
+}
+set join [odb::dbSWire_create $supply ROUTED]
+odb::dbSBox_create $join $m9 [$west_lane xMin] $join_bottom [$east_lane xMax] $join_top STRIPE
+foreach strap $lane_straps {
+  lassign $strap x1 y1 x2
+  odb::dbSBox_create $join $m9 $x1 $y1 $x2 $join_top STRIPE
 }
 
 # Every supply net is one piece in metal.
