@@ -36,6 +36,11 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# Port buffers
+# Every switching port gets a buffer of its own, so that the neighbour sees one known pin.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+detailed_placement
+
 # Trees
 # Clock wires are estimated on M5, as in the engine. The tree builder balances each engine's
 # clock pin by the insertion delay of its view, so that the engine's registers and the
@@ -49,6 +54,7 @@ detailed_placement
 # The SDC counts port delays from the mean arrival of the tree, so it is read again now.
 set clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
 # Repair

@@ -18,3 +18,8 @@ foreach scene $corners {
 
 # The constraints are read again now that the engines are timed.
 read_sdc $::env(FLOW_SDC)
+
+# The layout steps leave scan_en and test_mode free, so that repair sees the slew of the
+# scan enable tree and the hold of the shift paths. Sign-off's modes hold them by case
+# analysis.
+unset_case_analysis [get_ports {scan_en test_mode}]
