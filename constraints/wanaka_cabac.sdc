@@ -136,9 +136,13 @@ set_false_path -hold -from [get_ports pwr_sw_rst_n]
 # pwr_iso_en drives the clamps at the pins of engines 2 and 3 and its two-flop clk copy
 # without a flop, and changes only while both engines are disabled and idle. The bound
 # holds the controller's 4.5 ns plus one clk period for the enable net across the die and
-# the hub logic behind the clamps, and hold means nothing.
-set_max_delay 5750 -ignore_clock_latency -from [get_ports pwr_iso_en]
-set_false_path -hold -from [get_ports pwr_iso_en]
+# the hub logic behind the clamps, and hold means nothing. In shift mode the port is held
+# low, and the bound would count the tester's 4 ns at the scan outputs into 5.75 ns: the
+# port then keeps its budget against the shift clock instead.
+if {$mode ne "scan_shift"} {
+  set_max_delay 5750 -ignore_clock_latency -from [get_ports pwr_iso_en]
+  set_false_path -hold -from [get_ports pwr_iso_en]
+}
 
 # Clock crossings
 # The register bridge holds address, data and request in reg_clk and hands the request to
