@@ -68,3 +68,38 @@ name = ["reg_req", "reg_write", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata",
 modes = ["scan_shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
+
+# Crossings
+# The interface specification's "Registers", "Resets" and "Power sequence" give these
+# schemes. The first entry that matches takes a crossing, so the isolation copy's
+# synchronizer stands before the static entry for the rest of pwr_iso_en.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n", "pwr_sw_rst_n"]
+reason = "each asynchronous reset enters a two-flop synchronizer of the clock it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.request_level", "u_register_bridge.acknowledge_level"]
+reason = "the register bridge's four-phase handshake: the request level into clk and the acknowledge level back into reg_clk, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.hold_addr", "u_register_bridge.hold_write", "u_register_bridge.hold_wdata"]
+reason = "held in reg_clk from the request until the acknowledge returns; clk reads them only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_data"]
+reason = "held in clk from the access until the next request; reg_clk loads reg_rdata only when the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_iso_en"]
+to = ["u_power_control.u_isolation_sync.first_stage"]
+reason = "STATUS.sw_isolated, the clk copy of the isolation request"
+
+[[crossing]]
+scheme = "static"
+from = ["pwr_iso_en"]
+reason = "through the clamps of engines 2 and 3 into the hub: pwr_iso_en changes only while both engines are disabled and idle (Power sequence), so the registers behind the clamps see it settled; the bench's power runs check the outputs around each change"
