@@ -69,6 +69,13 @@ modes = ["scan_shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
+# Scan is stitched after placement, so the RTL's tied-off scan outputs become chain ends.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
 # Crossings
 # The interface specification's "Registers", "Resets" and "Power sequence" give these
 # schemes. The first entry that matches takes a crossing, so the isolation copy's
