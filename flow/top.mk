@@ -47,3 +47,8 @@ TOP_ENGINE_VARS = -D engine_lef=$(ENGINE_LEF) \
 signoff-top: $(TOP_FINAL)/wanaka_cabac.gds
 	signoff run signoff/wanaka_cabac.toml --only $(TOP_SIGNOFF_CHECKS) $(TOP_ENGINE_VARS) -j $(THREADS) \
 	  --out $(BUILD)/signoff-top
+
+# The README's picture of the final top, drawn from its GDS with the engines' layout in it
+.PHONY: layout-picture
+layout-picture: $(TOP_FINAL)/wanaka_cabac.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< doc/images/layout.png
