@@ -61,7 +61,12 @@ switch $mode {
 }
 
 # Neighbour drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views for the chip are written without the driving cell
+# (SDC_NO_DRIVING_CELL), since a view counts it into every arc and the chip drives the
+# pins with its own cells.
+if {![info exists ::env(SDC_NO_DRIVING_CELL)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -52,3 +52,17 @@ signoff-top: $(TOP_FINAL)/wanaka_cabac.gds
 .PHONY: layout-picture
 layout-picture: $(TOP_FINAL)/wanaka_cabac.gds scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $< doc/images/layout.png
+
+# The top's views for the chip, each corner in a session of its own, without the SDC's
+# driving cell, from the routed top timed against the engine's views of the same corner
+TOP_VIEWS := $(foreach role,slow typical fast,$(TOP_DIR)/views/wanaka_cabac_$(role).lib)
+.PHONY: views-top
+views-top: $(TOP_DIR)/views/wanaka_cabac.lef
+$(TOP_DIR)/views/wanaka_cabac.lef $(TOP_VIEWS) &: $(TOP_DIR)/route.def flow/top/abstract.tcl $(TOP_READ)
+	mkdir -p $(TOP_DIR)/views
+	start=$$(date +%s); \
+	for corner in SS TT FF; do \
+	  $(TOP_LAYOUT) FLOW_CORNERS=$$corner FLOW_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) SDC_NO_DRIVING_CELL=1 FLOW_DB=$(TOP_DIR)/route.odb \
+	    $(call layout,flow/top/abstract.tcl,$(TOP_DIR)/views_$$corner.log) || exit 1; \
+	done && \
+	$(call stamp,views-top,$$start)
