@@ -23,3 +23,8 @@ set hub_band_min 21.6
 # Lanes step by the least common multiple of the site width and the M5 pitch, so that every
 # engine copy lands on both grids.
 set lane_step 0.432
+
+# Outline of the top's die in um, fixed at RTL freeze (README, "RTL freeze"). The rule above
+# still sizes the floorplan at every synthesis, and the top's floorplan stops if the rule no
+# longer gives this outline.
+set frozen_die {258.336 184.680}

@@ -39,6 +39,11 @@ set band_needed [expr {$hub_area / ($utilization * $core_width)}]
 if {$band_height < $band_needed} {
   error [format "top: hub band of %.1f um under the lanes, %.1f um needed" $band_height $band_needed]
 }
+lassign $frozen_die frozen_width frozen_height
+if {abs($die_width - $frozen_width) > 0.0005 || abs($die_height - $frozen_height) > 0.0005} {
+  error [format "top: the floorplan rule gives a die of %.3f x %.3f um, but the outline is frozen at %.3f x %.3f um" \
+    $die_width $die_height $frozen_width $frozen_height]
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
