@@ -9,6 +9,10 @@ proc arrival {pin edge clock} {
   if {![string is double -strict $early] || ![string is double -strict $late]} {
     return ""
   }
+  # A pin that the clock does not reach in this mode reads as infinite.
+  if {abs($early) > 1e20 || abs($late) > 1e20} {
+    return ""
+  }
   set offset 0.0
   if {$edge eq "fall"} {
     set offset [expr {[get_property $clock period] / 2.0}]
