@@ -19,7 +19,9 @@ signoff:
 	signoff run signoff/cabac_engine.toml -j $(THREADS)
 	$(MAKE) final-top
 	signoff run signoff/wanaka_cabac.toml -j $(THREADS)
-	$(MAKE) check-floorplan slvt-share scan-check-engine scan-check-top equiv-engine
+	$(MAKE) check-floorplan scan-check-engine scan-check-top equiv-engine
+	$(MAKE) slvt-share SLVT_TOP_NETLIST=$(BUILD)/wanaka_cabac/final/wanaka_cabac.v \
+	  SLVT_ENGINE_NETLIST=$(BUILD)/cabac_engine/final/cabac_engine.v
 	$(MAKE) isolation-check reset-check CHECK_TOP_NETLIST=$(BUILD)/wanaka_cabac/final/wanaka_cabac.v \
 	  CHECK_ENGINE_NETLIST=$(BUILD)/cabac_engine/final/cabac_engine.v
 	$(MAKE) flat-timing FLAT_LEVEL=cabac_engine

@@ -140,8 +140,11 @@ check-floorplan: $(ENGINE_DIR)/place.def $(TOP_DIR)/place.def doc/pin_order.txt 
 	grep -E '^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/check_floorplan.log; \
 	exit $$status
 
-slvt-share: $(ENGINE_DIR)/place.def $(TOP_DIR)/place.def
-	python3 scripts/slvt_share.py --engine $(ENGINE_DIR)/place.v --top $(TOP_DIR)/place.v
+# The SLVT share counts the placed netlists unless the final ones are given.
+SLVT_ENGINE_NETLIST ?= $(ENGINE_DIR)/place.v
+SLVT_TOP_NETLIST ?= $(TOP_DIR)/place.v
+slvt-share: $(SLVT_ENGINE_NETLIST) $(SLVT_TOP_NETLIST)
+	python3 scripts/slvt_share.py --engine $(SLVT_ENGINE_NETLIST) --top $(SLVT_TOP_NETLIST)
 
 # Generated hand-off files, committed with their generators
 .PHONY: pin-order power-sources
