@@ -122,7 +122,10 @@ def main():
             print(f"[ERROR] orphan cell {cell.name}")
             errors += 1
 
-    result.write(out_file)
+    # Without timestamps, the same layout always streams to the same bytes.
+    options = pya.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(out_file, options)
     print(f"[INFO] {out_file}: {result.cells()} cells, {errors} errors")
     return errors
 
