@@ -110,8 +110,35 @@ a run reaches global and detailed routing.
      - 0
      - 1,114
      - die 258.3 x 184.7 um
+   * - top routed, 21.6 um band
+     - 3e2efc3
+     - detailed route, extracted
+     - +95.1
+     - 0
+     - +57.4
+     - 0
+     - 0
+     - 258.3 x 184.7 um, band 21.6 um
+   * - engine sign-off, shorter lane
+     - ebd4055
+     - SIGNOFF PASS
+     - +34.3
+     - 0
+     - +18.6
+     - 0
+     - 0
+     - 26,064 cells, 63.5 x 154.4 um
+   * - top sign-off
+     - e994074
+     - SIGNOFF PASS
+     - +97.2
+     - 0
+     - +18.3
+     - 0
+     - 0
+     - 12,506 hub cells, 116,750 in all
 
 The records in this folder tell the cause and fix behind each group of rows: "First
 synthesis and the choice of RAW_BITS", "First placement of both levels and drop estimate",
 "Engine area reduction", "Both levels placed at full size", "Engine partition signed
-off" and "Top's first route, open". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
+off", "Top's first route, open" and "Top routed and signed off". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
