@@ -4,67 +4,66 @@ Wanaka-CABAC integration notes
 
 Wanaka-CABAC is handed over as one hard block, ``wanaka_cabac``, which holds
 four placed copies of the hardened engine ``cabac_engine``. The chip sees a
-die of 258.3 x 184.7 um (commit 10220e9) with its pins on the south, west and
+die of 258.336 x 184.680 um, fixed at RTL freeze, with its pins on the south, west and
 east edges, four rows of five bumps on a 50 um grid over the whole die, and
-two supplies, VDD and VDD_SW, over a common VSS. The outline follows the
-design's area until RTL freeze and is then fixed. The ports, records,
+two supplies, VDD and VDD_SW, over a common VSS. The ports, records,
 registers and sequences are specified in the interface specification, and the
 floorplan and budgets in the specification.
 
 Views
 =====
 
-The block is placed but not yet routed, so some views exist now and the rest
-come with routing and sign-off. The Makefile builds the netlists, databases,
-early views and bump map from a clean checkout, and the SDC, UPF and pin order
-are kept in the repository.
+Both levels are routed and signed off. The Makefile builds every view below from a clean
+checkout (``make final-engine views-engine final-top views-top``); the SDC, UPF and pin
+order are kept in the repository.
 
-================  ===================================================  =======
-View              Contents                                             State
-================  ===================================================  =======
-netlists          synthesized and placed Verilog of both levels        now
-placed databases  floorplan and placement of both levels, with a DEF   now
-                  beside each database
-early views       abstract LEF and Liberty at the slow, typical and    now
-                  fast corners of the placed engine, which the top is
-                  placed against
-SDC               constraints for ``func``, ``func_sw_off`` and        now
-                  ``scan_shift``
-UPF               ``upf/wanaka_cabac.upf``, domains ``PD_AON`` and     now
-                  ``PD_SW``, supplies, isolation and the two states
-                  of VDD_SW
-pin order         ``doc/pin_order.txt``, every pin's edge and place    now
-                  in the order, generated from the port list
-bump map          the bumps of the top's floorplan and the feed        now
-                  points that sign-off takes from them
-GDS               the engine's routed layout; the top merged with it   engine
-LEF and Liberty   the routed engine's abstract and timing models at    engine
-                  SS, TT and FF
-SPEF              parasitics at each corner                            engine
-IR maps           static drop of each supply net at the workload's     engine
-                  power, from sign-off
-================  ===================================================  =======
+================  =========================================================================
+View              Contents
+================  =========================================================================
+netlists          synthesized, placed and final Verilog of both levels
+databases         floorplan, placement, tree and route of both levels, with a DEF beside
+                  each
+GDS               ``wanaka_cabac.gds``, the top's layout with each engine's own layout in
+                  it, streamed without timestamps
+LEF and Liberty   ``wanaka_cabac.lef`` and Liberty at SS, TT and FF for the chip, and the
+                  same for the engine, which the top is timed against; each corner is
+                  written in a session of its own from an SDC without the driving cell
+SPEF              the flow's extraction of each level, and sign-off's at each corner
+SDC               constraints for ``func``, ``func_sw_off`` and ``scan_shift``
+UPF               ``upf/wanaka_cabac.upf``, domains ``PD_AON`` and ``PD_SW``, supplies,
+                  isolation and the two states of VDD_SW
+pin order         ``doc/pin_order.txt``, every pin's edge and place in the order, generated
+                  from the port list
+bump map          the bumps of the top's floorplan and the feed points that sign-off takes
+                  from them
+IR maps           ``doc/images/ir/``, static drop of each supply net of each level at the
+                  workload's power, from sign-off
+================  =========================================================================
 
-The views marked "engine" exist for the signed-off engine partition and come for the top
-once it routes clean. ``make final-engine views-engine`` builds them. The engine's IR maps
-in ``doc/images/ir/`` are drawn by ``scripts/ir_maps.py`` (``make ir-maps
-LEVEL=cabac_engine``) from the sign-off run of commit 0128df5: the worst drop is 1.70 mV
-(0.243%) on VDD and 1.44 mV on VSS, both beside the context store.
+The top's Liberty views leave out path exceptions with -through or -to, as the writer
+warns; the top's own exceptions are asynchronous inputs and the register port's crossing,
+so those views may be tighter than the block there. The SRAM macros have a typical view
+only, so every arc that passes through an SRAM is an estimate, derated by 10% at the other
+corners.
 
-The SRAM macros have a typical view only, so every arc that passes through an
-SRAM is an estimate, derated by 10% at the other corners.
+The IR maps are drawn by ``scripts/ir_maps.py`` (``make ir-maps LEVEL=NAME``) from the
+sign-off runs of commits ebd4055 (engine) and e994074 (top). In the engine the worst drop
+is 1.75 mV (0.251%) on VDD at the context store and 1.75 mV on VSS. At the top, with each
+engine at its own run's 10.96 mW, it is 4.37 mV (0.625%) on VDD at the east end of the hub
+band, 4.47 mV (0.638%) on VDD_SW at engine 2's pins, and 3.04 mV (0.435%) on VSS.
 
-Besides sign-off, the project runs its own checks on the placed levels. An
-equivalence proof shows the placed engine netlist equal to its RTL, with scan
-held off and the reference's x values taken as don't care. A floorplan check
-holds utilization, the SRAM keep-outs, the aspect ratio, the lanes, the pin
-sides and order, the routing layers and the scan chains to their targets. A
-script counts the SLVT share over all levels, a scan shift check passes
-patterns through every chain, and a drop estimate computes the top's static IR
-drop on its grid from estimated currents. Their targets are ``equiv-engine``,
-``check-floorplan``, ``slvt-share``, ``scan-check-engine``,
-``scan-check-top`` and ``ir-estimate``, and ``tools/README.rst`` names the
-tools behind them.
+Besides sign-off, the project runs its own checks. An equivalence proof shows the placed
+engine netlist equal to its RTL, with scan held off and the reference's x values taken as
+don't care. A floorplan check holds utilization, the SRAM keep-outs, the aspect ratio, the
+lanes, the pin sides and order, the routing layers and the scan chains to their targets. A
+script counts the SLVT share over all levels, a scan shift check passes patterns through
+every chain, a four-state simulation of the final netlists checks isolation with engines 2
+and 3 unknown, another checks the control outputs after reset from an all-unknown start,
+flat timing times both final netlists with each level's extraction in every mode and
+corner, and a clock report measures register arrival across the levels. Their targets are
+``equiv-engine``, ``check-floorplan``, ``slvt-share``, ``scan-check-engine``,
+``scan-check-top``, ``isolation-check``, ``reset-check``, ``flat-timing`` and
+``clock-tree-report``, and ``tools/README.rst`` names the tools behind them.
 
 Clocks and resets
 =================
@@ -132,12 +131,8 @@ Chains      Flops
 Status of the figures
 =====================
 
-Both levels are synthesized at full size and globally placed on their
-floorplans. Cell counts, the floorplan sizes, setup slack at placement with
-ideal clocks, utilization, the SLVT share, scan chains and the bench's group
-cycle figures are measured, and the runs under ``runs/`` record them. The
-static IR drop is our estimate from estimated currents, not the sign-off
-check, and the SRAM figures rest on the macros' typical view. Clock trees,
-hold repair, routing, parasitics, the GDS and the full sign-off have not been
-run, so timing with real clocks, hold, power and the IR drop of both levels
-are not yet measured.
+Every figure of the block comes from sign-off runs of the routed levels (engine at commit
+ebd4055, top at commit e994074) or from the own checks on the same final layout; the run
+record "Top routed and signed off" lists them. Timing at the top is by the engine's
+Liberty views, with flat timing beside it. The SRAM figures rest on the macros' typical
+view and are estimates.

@@ -321,9 +321,10 @@ Engines 2 and 3 connect their ``VDD`` pin to ``VDD_SW``. Both rails run at the
 same voltage, so no level shifters are needed, and nothing is retained, because
 an engine restarts from a slice start. The clamps are kit AND gates in the hub,
 which synthesis keeps as the RTL instantiates them, and all outputs of a
-switched engine clamp to 0. Placement is free to put them anywhere in the band,
-and no constraint yet keeps a buffer off the wire from an engine pin to its
-clamp. ``pwr_iso_en`` drives them directly through always-on gates, without a
+switched engine clamp to 0. The flow keeps repair off the nets from the engine
+pins to the clamps and places each clamp against its pin, so that no switched
+wire runs through the band; the isolation check counts the buffers between an
+engine pin and its clamp, and finds none in the final netlist. ``pwr_iso_en`` drives them directly through always-on gates, without a
 flop, so isolation holds whether or not a clock runs. The clock tree inside
 engines 2 and 3 belongs to the engine and runs on VDD_SW. The UPF gives both
 domains, the three nets and the two states of VDD_SW.
@@ -332,16 +333,17 @@ Floorplan
 =========
 
 The floorplan is sized by rule from the synthesized netlists, in the engine's
-floorplan script, and the figures here are those of commit 10220e9 (run record
-"Both levels placed at full size"). The rule is applied at every synthesis
-until RTL freeze, and the outline is then fixed.
+floorplan script, and the figures here are those of commit 3e2efc3, whose
+floorplan both levels were routed and signed off on (run record "Top routed
+and signed off"). The rule is applied at every synthesis until RTL freeze, and the
+outline is then fixed.
 
-At synthesis the engine has 26,092 cells, 5,040 um2 with its SRAMs. The
-floorplan measures it after the scan flops have been swapped in, when its
-cells take 3,872 um2, and counts the SRAMs by their outlines, 16.72 x 84.00 +
-2 x 14.63 x 6.00 = 1,580 um2, so an engine holds 5,452 um2. The hub is taken
-as 2,000 um2 of cells, a setting of the flow above the 1,680 um2 of its first
-netlist. The whole design is then 4 x 5,452 + 2,000 = 23,808 um2.
+At synthesis the engine has 26,064 cells. The floorplan measures it after the
+scan flops have been swapped in, when its cells take 3,872 um2, and counts the
+SRAMs by their outlines, 16.72 x 84.00 + 2 x 14.63 x 6.00 = 1,580 um2, so an
+engine holds 5,452 um2. The hub is taken as 2,000 um2 of cells, a setting of
+the flow above the 1,680 um2 of its first netlist. The whole design is then
+4 x 5,452 + 2,000 = 23,808 um2.
 
 The top's core is four engine lanes side by side, with a channel of 4.32 um
 above them for the VDD_SW join and the hub band below them, inside a margin of
@@ -350,9 +352,10 @@ die is 1.4 times as wide as it is tall, wide side south. The script widens the
 engine core from 30 um in steps of 0.432 um, a multiple of both the 0.054 um
 site and the 0.048 um M5 pitch, so that every engine copy lands on both grids.
 For each width the top's height follows from the ratio in whole rows of
-0.27 um, the band gets 2,000 um2 at 52% across the four lanes, and the engine
-takes the whole rows that remain. The lane is the narrowest at which the
-top's core holds the whole design at 52%:
+0.27 um, and the band gets the taller of two heights: what 2,000 um2 of cells
+need at 52% across the four lanes, and 21.6 um for the wires that cross it
+(below). The engine takes the whole rows that remain. The lane is the
+narrowest at which the top's core holds the whole design at 52%:
 
 =========================  ===================================  ===========
 Figure                     Derivation                           Value
@@ -362,18 +365,29 @@ engine die width           61.344 + 2 x 1.08                    63.504 um
 top die width              4 x 63.504 + 2 x 2.16                258.336 um
 top die height             258.336 / 1.4 = 184.53, whole rows   184.680 um
 top core at 52%            0.52 x 254.016 x 180.360 um          23,823 um2
-band for the hub           2,000 / (0.52 x 254.016)             15.1 um
-engine die height          180.36 - 4.32 - 15.1, whole rows     160.650 um
-hub band as placed         180.36 - 4.32 - 160.65               15.39 um
-engine core utilization    5,452 / (61.344 x 158.49)            56.1%
+band for the hub's cells   2,000 / (0.52 x 254.016)             15.1 um
+band for the crossings     at least                             21.6 um
+engine die height          180.36 - 4.32 - 21.6, whole rows     154.440 um
+hub band as placed         180.36 - 4.32 - 154.44               21.60 um
+engine core utilization    5,452 / (61.344 x 152.28)            58.4%
 =========================  ===================================  ===========
 
 The top's floorplan takes the lane size from the engine's view, measures the
-hub's own cells (1,966 um2 in this run) and fails if the band is lower than
+hub's own cells (1,973 um2 in this run) and fails if the band is lower than
 they need at 52% (14.9 um). The engine's core runs denser than 52% because the
-top's core also counts the margins and the channel, which hold no cells.
-Placement adds the scan enable tree and the buffers of repair, and brings the
-top to 53.2% and the engine to 57.1% of its core.
+top's core also counts the band, the margins and the channel, which hold fewer
+cells or none. Placement adds the scan enable tree and the buffers of repair,
+and brings the top to 53.2% and the engine to 59.4% of its core, under the
+60% that the floorplan check allows an engine.
+
+The band was first sized by its cells alone, 15.4 um tall. The top then
+placed and built its tree, but global routing met 130% of what detailed
+routing can fill in the band's middle, and detailed routing left 1,114
+violations there (run record "Top's first route, open"). The cause is the
+wires that cross the band lengthwise, counted below. At 21.6 um the same
+wires take about 93% of the horizontal tracks at the middle, and the top
+routes with no violation; 23 and 27 um routed as well, but made the engine
+core 60.2% and 61.6%.
 
 The 256x128 SRAM is 84 um tall, has its pins on its west edge in M4 and is not
 turned by 90 degrees. Two engines one above the other would need 168 um, so
@@ -387,8 +401,8 @@ Inside an engine the three SRAMs stand along the east edge of the core with
 their pins facing the logic to the west. The coefficient buffer takes the
 north end, the context store comes next, beside the context and coder logic,
 and the wavefront save sits lowest, nearest the ``wf_`` pins. With 2 um
-halos the macros block 18.72 x 86 + 16.63 x 20 = 1,943 um2 of the 9,722 um2
-core, and the 3,872 um2 of cells fill 50% of the rest. We expect each SRAM
+halos the macros block 18.72 x 86 + 16.63 x 20 = 1,943 um2 of the 9,341 um2
+core, and the 3,872 um2 of cells fill 52% of the rest. We expect each SRAM
 input to need about five hold buffers. For the 139 inputs of the coefficient
 buffer that is about 700 HB1xp67 cells of 0.058 um2, or 40 um2, so a soft
 blockage keeps global placement 3 um clear of each pin edge beyond the halo
@@ -407,9 +421,9 @@ of E1.
 
 The band carries the record from the input register to the four serializers
 (322 wires across most of the width), the substream of E2 (70) and the
-wavefront words between the lanes (29 for each link). In 15.4 um, M4 and M6
-offer about 320 and 240 horizontal tracks, less the power stripes, so where
-these wires overlap they take most of them. The wavefront link from E3 back to
+wavefront words between the lanes (29 for each link), about 450 wires at the
+band's middle. In 21.6 um, M4 and M6 offer about 450 and 340 horizontal
+tracks, less the power stripes and the vias down to the cells' rails. The wavefront link from E3 back to
 E0 spans about 180 um. The hub's cells are placed in the band by their
 connections, without regions. Signals are routed on M2 to M7 and clocks
 on M4 to M7 at both levels, and M8 and M9 carry power only.
@@ -426,10 +440,10 @@ um from the die's south-west corner.
 Row        14.6     64.6        114.6    164.6    214.6
 =========  =======  ==========  =======  =======  =======
 over       E0       E0 and E2   E2       E1       E3
-159.8      VDD_SW   VSS         VDD_SW   VSS      VDD_SW
-109.8      VSS      VDD         VSS      VDD      VSS
-59.8       VDD      VSS         VDD      VSS      VDD
-9.8        VSS      VDD         VSS      VDD      VSS
+163.0      VDD_SW   VSS         VDD_SW   VSS      VDD_SW
+113.0      VSS      VDD         VSS      VDD      VSS
+63.0       VDD      VSS         VDD      VSS      VDD
+13.0       VSS      VDD         VSS      VDD      VSS
 =========  =======  ==========  =======  =======  =======
 
 The north row alternates VDD_SW and VSS and the rows below it VDD and VSS,
@@ -528,43 +542,46 @@ Power, area and mix
 
 The static IR drop limit is 3% at 1.25 times the workload's power, which is
 2.4% at that power. The levels' drops add, so we give 0.3% to the engine and
-2.1% to the top, for each net. Until the levels are routed, the project's drop
-estimate computes the top's share on each floorplan's M8 and M9 grid from
-estimated currents, 10 mW an engine (4.15 mW of it over the coefficient
-buffer) and 6 mW for the hub, at 1.25 times that power and 0.70 V, with each
-bump's whole pad held at supply (run record "First placement of both levels
-and drop estimate"). Its figures at 1.25 times the power are held to 2.1 x
-1.25 = 2.63%. Sign-off measures the drop at both levels once they are routed.
+2.1% to the top, for each net. Before routing, the project's drop estimate
+computed the top's share on each floorplan's M8 and M9 grid from estimated
+currents, 10 mW an engine (4.15 mW of it over the coefficient buffer) and
+6 mW for the hub, at 1.25 times that power and 0.70 V, with each bump's whole
+pad held at supply (run record "First placement of both levels and drop
+estimate"). Sign-off now measures the drop of both routed levels at the
+workload's power.
 
-Figures are from commit 10220e9 (run record "Both levels placed at full
-size") unless another run is named.
+Figures are from the sign-off runs of commits ebd4055 (engine) and e994074
+(top), run record "Top routed and signed off", unless another run is named.
 
 =======================  =========  ======================  =================
 Result                   Budget     Run or check            Measured
 =======================  =========  ======================  =================
 group cycles, workload   36         workload run            34
 group cycles, small_tu   41.1       small_tu run            40.87
-cells, engine            20,000     synthesis size check    26,092
+cells, engine            20,000     synthesis size check    26,064
                          (30,000)
-cells, hub               16,000     synthesis size check    12,433
+cells, hub               16,000     synthesis size check    12,506
                          (24,000)
-setup slack at SS        0 ps       sign-off timing         not yet measured
-IR drop, engine          0.3%       sign-off, each net      not yet measured
-IR drop, top             2.1%       drop estimate,          1.76% VDD, 1.81%
-                                    sign-off                VDD_SW (estimate)
-SLVT share               35%        project script          4.2%
-utilization              52%        project script          53.2%
+setup slack at SS        0 ps       sign-off timing         +34.3 ps engine,
+                                                            +97.2 ps top
+hold slack at FF         0 ps       sign-off timing         +18.6 ps engine,
+                                                            +18.3 ps top
+IR drop, engine          0.3%       sign-off, each net      0.251%
+IR drop, top             2.1%       sign-off, each net      0.638% (VDD_SW)
+SLVT share               35%        project script          3.6%
+utilization              52%        project script          53.2% placed
 =======================  =========  ======================  =================
 
 The cell budgets are the locked settings, twice the estimates of 10,000 for
 an engine and 8,000 for the hub, and sign-off fails synthesis above 1.5 times
 the setting, the ceiling in parentheses. The engine stays under its ceiling only
-after the area reduction of commit 4dc0274. Together the levels hold about
-117,000 cells and 12 SRAMs. Slack is a floor, and the other budgets are
-ceilings. At placement with ideal clocks the setup slack is +95.1 ps in the
-engine and +63.9 ps at the top, which sign-off timing does not yet replace.
-The drop estimate gives 2.20% on VDD and 2.26% on VDD_SW at 1.25 times the
-power. The die is fixed at RTL freeze.
+after the area reduction of commit 4dc0274. Together the levels hold 116,750
+cells at synthesis and 12 SRAMs. Slack is a floor, and the other budgets are
+ceilings. The estimate, on the placed floorplan's grid with currents placed by
+our own rule, had given 1.76% on VDD and 1.81% on VDD_SW at the workload's
+power; sign-off, which counts each engine by its own run's power, measures
+0.625% and 0.638%. The difference has not been traced. The workload takes 48.39 mW at TT, 10.96 mW
+of it in each engine. The die is fixed at RTL freeze.
 
 Risks
 =====
@@ -572,9 +589,10 @@ Risks
 The coder's loops must meet 1.25 ns at SS with OCV and 30 ps of uncertainty
 while SLVT is capped. VDD_SW reaches each switched engine from one bump whose
 farthest cells are about 140 um away, which makes its drop the main risk of
-the floorplan. The hub band is 15.4 um tall and carries the record, the
-substream of E2 and the wavefront words, so its routing is the next risk. The
-substream of E2 runs under the whole of E1, the wavefront link from E3 to E0
+the floorplan; sign-off measures 0.64% against the top's 2.1%. The hub band
+carries the record, the substream of E2 and the wavefront words; at 21.6 um it
+routes clean, with 117% of what detailed routing can fill at its tightest spot
+after global routing. The substream of E2 runs under the whole of E1, the wavefront link from E3 to E0
 spans the die, and the SRAM pins all lie on one long edge and need hold
 buffers. Small TUs keep a margin of only 0.23 cycles a group below the bound
 of 41.1.
