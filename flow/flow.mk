@@ -187,13 +187,14 @@ $(ENGINE_DIR)/route.def $(ENGINE_DIR)/route.v $(ENGINE_DIR)/route.spef &: $(ENGI
 
 # Final layout: DEF, netlist without physical cells, extracted wires and GDS
 ENGINE_FINAL := $(ENGINE_DIR)/final
-$(ENGINE_FINAL)/cabac_engine.gds: $(ENGINE_DIR)/route.def $(ENGINE_DIR)/route.v
+$(ENGINE_FINAL)/cabac_engine.gds: $(ENGINE_DIR)/route.def $(ENGINE_DIR)/route.v flow/gds_without_timestamps.py
 	mkdir -p $(ENGINE_FINAL)
 	cp $(ENGINE_DIR)/route.def $(ENGINE_FINAL)/cabac_engine.def
 	cp $(ENGINE_DIR)/route.v $(ENGINE_FINAL)/cabac_engine.v
 	cp $(ENGINE_DIR)/route.spef $(ENGINE_FINAL)/cabac_engine.spef
 	start=$$(date +%s); \
 	$(call stream,cabac_engine,$(ENGINE_FINAL)/cabac_engine.def,$@,$(SRAM_LEFS)) && \
+	klayout -zz -rd gds=$@ -r flow/gds_without_timestamps.py >> $(ENGINE_FINAL)/cabac_engine_stream.log 2>&1 && \
 	$(call stamp,final-engine,$$start)
 
 # Final views from the routed partition, each corner in a session of its own, without the
