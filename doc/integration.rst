@@ -47,7 +47,7 @@ only, so every arc that passes through an SRAM is an estimate, derated by 10% at
 corners.
 
 The IR maps are drawn by ``scripts/ir_maps.py`` (``make ir-maps LEVEL=NAME``) from the
-sign-off runs of commits ebd4055 (engine) and e994074 (top). In the engine the worst drop
+sign-off runs of commit d40e8a3 (engine and top). In the engine the worst drop
 is 1.75 mV (0.251%) on VDD at the context store and 1.75 mV on VSS. At the top, with each
 engine at its own run's 10.96 mW, it is 4.37 mV (0.625%) on VDD at the east end of the hub
 band, 4.47 mV (0.638%) on VDD_SW at engine 2's pins, and 3.04 mV (0.435%) on VSS.
@@ -131,8 +131,8 @@ Chains      Flops
 Status of the figures
 =====================
 
-Every figure of the block comes from sign-off runs of the routed levels (engine at commit
-ebd4055, top at commit e994074) or from the own checks on the same final layout; the run
+Every figure of the block comes from sign-off runs of the routed levels (engine
+and top at commit d40e8a3) or from the own checks on the same final layout; the run
 record "Top routed and signed off" lists them. Timing at the top is by the engine's
 Liberty views, with flat timing beside it. The SRAM figures rest on the macros' typical
 view and are estimates.

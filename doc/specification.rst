@@ -550,8 +550,7 @@ pad held at supply (run record "First placement of both levels and drop
 estimate"). Sign-off now measures the drop of both routed levels at the
 workload's power.
 
-Figures are from the sign-off runs of commits ebd4055 (engine) and e994074
-(top), run record "Top routed and signed off", unless another run is named.
+Figures are from the sign-off runs of commit d40e8a3 (both levels), run record "Top routed and signed off", unless another run is named.
 
 =======================  =========  ======================  =================
 Result                   Budget     Run or check            Measured

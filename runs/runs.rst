@@ -137,6 +137,15 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - 12,506 hub cells, 116,750 in all
+   * - both levels signed off again, GDS without timestamps
+     - d40e8a3
+     - SIGNOFF PASS
+     - +34.3, +97.2
+     - 0
+     - +18.6, +18.3
+     - 0
+     - 0
+     - engine, then top
 
 The records in this folder tell the cause and fix behind each group of rows: "First
 synthesis and the choice of RAW_BITS", "First placement of both levels and drop estimate",

@@ -66,7 +66,11 @@ engine's report while the engine's recorded run was emptying its folder. Its ir 
 no engine current for that reason (0.62% on VDD with 0 mW on VDD_SW).
 
 The engine's run at commit ebd4055 (``--record``) and the top's at commit e994074
-(``--record``) then ended in::
+(``--record``) then ended in the lines below. Both levels were signed off again at commit
+d40e8a3, after the GDS of each level was made to stream without timestamps: a rebuild of
+the same engine had given new GDS bytes, and a top run at commit e170f0f then failed
+levels because no engine run had judged that GDS (and counted no engine power). At
+d40e8a3 both runs repeat every figure below::
 
    SIGNOFF PASS cabac_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels,
    goals, faults, record
