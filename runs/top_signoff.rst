@@ -91,7 +91,8 @@ port skew                         9.4 ps                    3.4 ps
 power on the workload (TT)        10.96 mW                  48.39 mW, engines included
 static IR drop                    0.251% (limit 0.3%)       0.625% VDD, 0.638% VDD_SW,
                                                             0.435% VSS (limit 2.1%)
-router and DRC violations         0 and 0                   0 and 0 (99 of 494 windows)
+router and DRC violations         0 and 0 (36 of 112         0 and 0 (99 of 494 windows)
+                                  windows)
 coverage, lines and branches      99.3%, 99.1%              99.4%, 99.2%
 mutants, all and control          86.7%, 100%               93.3%, 95%
 ================================  ========================  ==========================
