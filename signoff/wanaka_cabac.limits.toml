@@ -60,3 +60,9 @@ output_ns = [0.0, 4.5]
 [[goal]]
 figure = "bench_group_cycles"
 max = 36
+
+# Outline fixed at RTL freeze: 258.336 um (south) by 184.680 um, 1.4:1 at 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 47709.0
+max = 47710.0
