@@ -94,13 +94,17 @@ ifeq ($(FLAT_LEVEL),cabac_engine)
 	cat $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/insertion.tsv) > $(FLAT_DIR)/insertion.tsv
 endif
 
+# The report fails where an engine's registers are more than 10 ps from the hub's at SS, except
+# where the ECO reads it to balance them (CLOCK_AIM_CHECK=0).
+CLOCK_AIM_CHECK ?= 1
 clock-tree-runs: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/clock_arrival.tsv)
 
 $(FLAT_DIR)/%/clock_arrival.tsv: FORCE
 	mkdir -p $(@D)
 	rm -f $@
 	$(call flat_session,scripts/clock_tree_report.tcl,$*,$(@D)/clocks.log) && \
-	grep -q '^clock report of' $(@D)/clocks.log
+	grep -q '^clock report of' $(@D)/clocks.log && \
+	if [ "$(CLOCK_AIM_CHECK)" = 1 ]; then ! grep '^FAIL ' $(@D)/clocks.log; fi
 
 # Maps of the static drop on each supply net from sign-off's ir results: make ir-maps LEVEL=NAME
 LEVEL ?= wanaka_cabac

@@ -100,7 +100,9 @@ TOP_LAYOUT = FLOW_DIR=flow FLOW_OUT=$(TOP_DIR) FLOW_TOP=wanaka_cabac \
 	FLOW_MACRO_LEFS="$(ENGINE_LEF)" FLOW_MACRO_LIBS="$(ENGINE_LIB)" PLACE_DENSITY=$(PLACE_DENSITY) \
 	FLOW_SUPPLIES="VDD VDD_SW VSS"
 
-$(TOP_DIR)/floorplan.def: $(TOP_DIR)/synth/wanaka_cabac.v $(wildcard flow/top/*.tcl) doc/pin_order.txt $(FLOW_SETUP)
+TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/top/,floorplan.tcl pins.tcl power.tcl bumps.tcl clamps.tcl clamp_nets.tcl) \
+	flow/scan_swap.tcl
+$(TOP_DIR)/floorplan.def: $(TOP_DIR)/synth/wanaka_cabac.v $(TOP_FLOORPLAN_SCRIPTS) doc/pin_order.txt $(FLOW_SETUP)
 	start=$$(date +%s); \
 	$(TOP_LAYOUT) $(call layout,flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log) && \
 	$(call stamp,floorplan-top,$$start)
@@ -151,6 +153,14 @@ slvt-share: $(SLVT_ENGINE_NETLIST) $(SLVT_TOP_NETLIST)
 pin-order:
 	python3 scripts/write_pin_order.py --rtl rtl/wanaka_cabac.v --out doc/pin_order.txt
 
+# The committed pin order file against the one that the RTL's ports give now
+.PHONY: pin-order-check
+pin-order-check:
+	mkdir -p $(BUILD)
+	python3 scripts/write_pin_order.py --rtl rtl/wanaka_cabac.v --out $(BUILD)/pin_order.txt
+	cmp doc/pin_order.txt $(BUILD)/pin_order.txt
+	@echo "pin order: doc/pin_order.txt is the one that the RTL's ports give"
+
 # The bumps of the top's floorplan as sign-off's feed points
 power-sources: $(TOP_DIR)/place.def
 	python3 scripts/power_sources.py --def $(TOP_DIR)/place.def --bumps $(TOP_DIR)/bumps.tsv \
@@ -185,26 +195,26 @@ $(ENGINE_DIR)/route.def $(ENGINE_DIR)/route.v $(ENGINE_DIR)/route.spef &: $(ENGI
 	  $(call layout,flow/route.tcl,$(ENGINE_DIR)/route.log) && \
 	$(call stamp,route-engine,$$start)
 
-# Final layout: DEF, netlist without physical cells, extracted wires and GDS
+# Final layout after the ECO: DEF, netlist without physical cells, extracted wires and GDS
 ENGINE_FINAL := $(ENGINE_DIR)/final
-$(ENGINE_FINAL)/cabac_engine.gds: $(ENGINE_DIR)/route.def $(ENGINE_DIR)/route.v flow/gds_without_timestamps.py
+$(ENGINE_FINAL)/cabac_engine.gds: $(ENGINE_DIR)/eco.def $(ENGINE_DIR)/eco.v flow/gds_without_timestamps.py
 	mkdir -p $(ENGINE_FINAL)
-	cp $(ENGINE_DIR)/route.def $(ENGINE_FINAL)/cabac_engine.def
-	cp $(ENGINE_DIR)/route.v $(ENGINE_FINAL)/cabac_engine.v
-	cp $(ENGINE_DIR)/route.spef $(ENGINE_FINAL)/cabac_engine.spef
+	cp $(ENGINE_DIR)/eco.def $(ENGINE_FINAL)/cabac_engine.def
+	cp $(ENGINE_DIR)/eco.v $(ENGINE_FINAL)/cabac_engine.v
+	cp $(ENGINE_DIR)/eco.spef $(ENGINE_FINAL)/cabac_engine.spef
 	start=$$(date +%s); \
 	$(call stream,cabac_engine,$(ENGINE_FINAL)/cabac_engine.def,$@,$(SRAM_LEFS)) && \
 	klayout -zz -rd gds=$@ -r flow/gds_without_timestamps.py >> $(ENGINE_FINAL)/cabac_engine_stream.log 2>&1 && \
 	$(call stamp,final-engine,$$start)
 
-# Final views from the routed partition, each corner in a session of its own, without the
+# Final views from the partition after the ECO, each corner in a session of its own, without the
 # SDC's driving cell
 ENGINE_VIEWS := $(foreach role,slow typical fast,$(ENGINE_DIR)/views/cabac_engine_$(role).lib)
-$(ENGINE_DIR)/views/cabac_engine.lef $(ENGINE_VIEWS) &: $(ENGINE_DIR)/route.def flow/engine/abstract.tcl
+$(ENGINE_DIR)/views/cabac_engine.lef $(ENGINE_VIEWS) &: $(ENGINE_DIR)/eco.def flow/engine/abstract.tcl
 	mkdir -p $(ENGINE_DIR)/views
 	start=$$(date +%s); \
 	for corner in SS TT FF; do \
-	  $(ENGINE_LAYOUT) FLOW_CORNER=$$corner FLOW_ROUTED=1 SDC_NO_DRIVING_CELL=1 FLOW_DB=$(ENGINE_DIR)/route.odb \
+	  $(ENGINE_LAYOUT) FLOW_CORNER=$$corner FLOW_ROUTED=1 SDC_NO_DRIVING_CELL=1 FLOW_DB=$(ENGINE_DIR)/eco.odb \
 	    $(call layout,flow/engine/abstract.tcl,$(ENGINE_DIR)/views_$$corner.log) || exit 1; \
 	done && \
 	$(call stamp,views-engine,$$start)

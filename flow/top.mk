@@ -23,14 +23,14 @@ $(TOP_DIR)/route.def $(TOP_DIR)/route.v $(TOP_DIR)/route.spef &: $(TOP_DIR)/cts.
 	$(TOP_STAGE) FLOW_DB=$(TOP_DIR)/cts.odb $(call layout,flow/top/route.tcl,$(TOP_DIR)/route.log) && \
 	$(call stamp,route-top,$$start)
 
-# Final layout: DEF, netlist without physical cells, extracted wires, and the GDS with each
+# Final layout after the ECO: DEF, netlist without physical cells, extracted wires, and the GDS with each
 # engine as the engine's own layout
 TOP_FINAL := $(TOP_DIR)/final
-$(TOP_FINAL)/wanaka_cabac.gds: $(TOP_DIR)/route.def $(TOP_DIR)/route.v $(TOP_ENGINE_GDS) flow/top/merge_gds.py
+$(TOP_FINAL)/wanaka_cabac.gds: $(TOP_DIR)/eco.def $(TOP_DIR)/eco.v $(TOP_ENGINE_GDS) flow/top/merge_gds.py
 	mkdir -p $(TOP_FINAL)
-	cp $(TOP_DIR)/route.def $(TOP_FINAL)/wanaka_cabac.def
-	cp $(TOP_DIR)/route.v $(TOP_FINAL)/wanaka_cabac.v
-	cp $(TOP_DIR)/route.spef $(TOP_FINAL)/wanaka_cabac.spef
+	cp $(TOP_DIR)/eco.def $(TOP_FINAL)/wanaka_cabac.def
+	cp $(TOP_DIR)/eco.v $(TOP_FINAL)/wanaka_cabac.v
+	cp $(TOP_DIR)/eco.spef $(TOP_FINAL)/wanaka_cabac.spef
 	start=$$(date +%s); \
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(TOP_FINAL)/klayout.lyt --reference-dir $(TOP_FINAL) --lef-files $(CELL_LEFS) $(ENGINE_LEF) && \
@@ -54,15 +54,27 @@ layout-picture: $(TOP_FINAL)/wanaka_cabac.gds scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $< doc/images/layout.png
 
 # The top's views for the chip, each corner in a session of its own, without the SDC's
-# driving cell, from the routed top timed against the engine's views of the same corner
+# driving cell, from the top after the ECO timed against the engine's views of the same corner
 TOP_VIEWS := $(foreach role,slow typical fast,$(TOP_DIR)/views/wanaka_cabac_$(role).lib)
 .PHONY: views-top
 views-top: $(TOP_DIR)/views/wanaka_cabac.lef
-$(TOP_DIR)/views/wanaka_cabac.lef $(TOP_VIEWS) &: $(TOP_DIR)/route.def flow/top/abstract.tcl $(TOP_READ)
+$(TOP_DIR)/views/wanaka_cabac.lef $(TOP_VIEWS) &: $(TOP_DIR)/eco.def flow/top/abstract.tcl $(TOP_READ)
 	mkdir -p $(TOP_DIR)/views
 	start=$$(date +%s); \
 	for corner in SS TT FF; do \
-	  $(TOP_LAYOUT) FLOW_CORNERS=$$corner FLOW_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) SDC_NO_DRIVING_CELL=1 FLOW_DB=$(TOP_DIR)/route.odb \
+	  $(TOP_LAYOUT) FLOW_CORNERS=$$corner FLOW_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) SDC_NO_DRIVING_CELL=1 FLOW_DB=$(TOP_DIR)/eco.odb \
 	    $(call layout,flow/top/abstract.tcl,$(TOP_DIR)/views_$$corner.log) || exit 1; \
 	done && \
 	$(call stamp,views-top,$$start)
+
+# Mean clock arrival of every level's registers, flat, on the routed top and the final engine,
+# for the ECO's balance of the engines' clock branches
+$(TOP_DIR)/clock_arrival.tsv: $(TOP_DIR)/route.v $(TOP_DIR)/route.spef $(ENGINE_FINAL)/cabac_engine.gds \
+  scripts/clock_tree_report.tcl scripts/flat_read.tcl
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory FLAT_LEVEL=wanaka_cabac FLAT_BUILD=$(TOP_DIR)/balance CLOCK_AIM_CHECK=0 \
+	  FLAT_TOP_NETLIST=$(TOP_DIR)/route.v FLAT_TOP_SPEF_SS=$(TOP_DIR)/route.spef \
+	  ENGINE_NETLIST=$(ENGINE_FINAL)/cabac_engine.v ENGINE_SPEF_SS=$(ENGINE_FINAL)/cabac_engine.spef \
+	  $(TOP_DIR)/balance/wanaka_cabac/func/SS/clock_arrival.tsv && \
+	cp $(TOP_DIR)/balance/wanaka_cabac/func/SS/clock_arrival.tsv $@ && \
+	$(call stamp,clock-arrival-top,$$start)

@@ -81,6 +81,19 @@ foreach clock [all_clocks] {
     puts [format "%-20s %7d %8.1f %8.1f %8.1f %8.1f %9s" $group $count $low $mean $high [expr {$high - $low}] $apart]
     puts $table [join [list $name $mode $corner $group $count [format %.2f $low] [format %.2f $mean] [format %.2f $high]] \t]
   }
+  # Each block's registers within 10 ps of the top's at the slow corner
+  if {$top_mean ne "" && $corner eq "SS"} {
+    foreach group [lsort [dict keys $groups]] {
+      if {$group eq $top || [string match "* SRAM" $group]} {
+        continue
+      }
+      set apart [expr {[lindex [statistics [dict get $groups $group]] 2] - $top_mean}]
+      set verdict [expr {abs($apart) <= 10.0 ? "PASS" : "FAIL"}]
+      puts [format "%s %s %s: %s registers %.1f ps from the top's mean, within 10 ps required" \
+        $verdict $name $mode $group $apart]
+    }
+  }
+
   set flops {}
   dict for {group values} $groups {
     if {![string match "* SRAM" $group]} {

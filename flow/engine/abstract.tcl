@@ -10,7 +10,7 @@ set role [dict get {SS slow TT typical FF fast} $corner]
 
 if {$routed} {
   set_propagated_clock [all_clocks]
-  read_spef $::env(FLOW_OUT)/route.spef
+  read_spef [file rootname $::env(FLOW_DB)].spef
   set views $::env(FLOW_OUT)/views
 } else {
   estimate_parasitics -placement
