@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include flow/checks.mk
 
 # Integration checks, as CI runs them
@@ -12,19 +13,36 @@ ci:
 bench:
 	$(bench_run)
 
-# Every level from a clean checkout to GDS, then sign-off and the own checks
+# Every level from a clean checkout to GDS, then sign-off and the own checks. Each step's
+# wall time and exit status go to $(RUN_RECORD); the run fails at the end if any step failed,
+# so that every own check runs even after one of them fails.
+RUN_RECORD = $(BUILD)/signoff_run.tsv
+SIGNOFF_RECORD ?= --record
+timed = start=$$(date +%s); $(2); status=$$?; \
+	printf '%s\t%s\t%s\n' "$(1)" "$$(( $$(date +%s) - $$start ))" "$$status" >> $(RUN_RECORD); \
+	exit $$status
+FINAL_TOP_NETLIST = $(BUILD)/wanaka_cabac/final/wanaka_cabac.v
+FINAL_ENGINE_NETLIST = $(BUILD)/cabac_engine/final/cabac_engine.v
+
 .PHONY: signoff
 signoff:
-	$(MAKE) final-engine views-engine
-	signoff run signoff/cabac_engine.toml -j $(THREADS)
-	$(MAKE) final-top
-	signoff run signoff/wanaka_cabac.toml -j $(THREADS)
-	$(MAKE) check-floorplan scan-check-engine scan-check-top equiv-engine
-	$(MAKE) slvt-share SLVT_TOP_NETLIST=$(BUILD)/wanaka_cabac/final/wanaka_cabac.v \
-	  SLVT_ENGINE_NETLIST=$(BUILD)/cabac_engine/final/cabac_engine.v
-	$(MAKE) isolation-check reset-check CHECK_TOP_NETLIST=$(BUILD)/wanaka_cabac/final/wanaka_cabac.v \
-	  CHECK_ENGINE_NETLIST=$(BUILD)/cabac_engine/final/cabac_engine.v
-	$(MAKE) flat-timing FLAT_LEVEL=cabac_engine
-	$(MAKE) flat-timing FLAT_LEVEL=wanaka_cabac
-	$(MAKE) ir-maps LEVEL=cabac_engine
-	$(MAKE) ir-maps LEVEL=wanaka_cabac
+	mkdir -p $(BUILD)
+	printf 'commit\t%s\t%s threads\n' "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo +changes)" "$(THREADS)" > $(RUN_RECORD)
+	$(call timed,flow-engine,$(MAKE) final-engine views-engine)
+	$(call timed,signoff-engine,signoff run signoff/cabac_engine.toml -j $(THREADS) $(SIGNOFF_RECORD))
+	$(call timed,flow-top,$(MAKE) final-top)
+	$(call timed,signoff-top,signoff run signoff/wanaka_cabac.toml -j $(THREADS) $(SIGNOFF_RECORD))
+	-$(call timed,check-floorplan,$(MAKE) check-floorplan)
+	-$(call timed,pin-order,$(MAKE) pin-order-check)
+	-$(call timed,scan-shift,$(MAKE) scan-check-engine scan-check-top)
+	-$(call timed,equivalence-engine,$(MAKE) equiv-engine)
+	-$(call timed,slvt-share,$(MAKE) slvt-share SLVT_TOP_NETLIST=$(FINAL_TOP_NETLIST) SLVT_ENGINE_NETLIST=$(FINAL_ENGINE_NETLIST))
+	-$(call timed,isolation,$(MAKE) isolation-check CHECK_TOP_NETLIST=$(FINAL_TOP_NETLIST) CHECK_ENGINE_NETLIST=$(FINAL_ENGINE_NETLIST))
+	-$(call timed,reset,$(MAKE) reset-check CHECK_TOP_NETLIST=$(FINAL_TOP_NETLIST) CHECK_ENGINE_NETLIST=$(FINAL_ENGINE_NETLIST))
+	-$(call timed,flat-timing-engine,$(MAKE) flat-timing FLAT_LEVEL=cabac_engine)
+	-$(call timed,flat-timing-top,$(MAKE) flat-timing FLAT_LEVEL=wanaka_cabac)
+	-$(call timed,clock-tree-report,$(MAKE) clock-tree-report FLAT_CORNERS=SS)
+	-$(call timed,ir-maps-engine,$(MAKE) ir-maps LEVEL=cabac_engine)
+	-$(call timed,ir-maps-top,$(MAKE) ir-maps LEVEL=wanaka_cabac)
+	cat $(RUN_RECORD)
+	! awk -F '\t' 'NR > 1 && $$3 != 0 { print "failed: " $$1; found = 1 } END { exit !found }' $(RUN_RECORD)
