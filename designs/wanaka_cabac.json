@@ -80,11 +80,12 @@
    "+test=one_engine",
    "+test=picture",
    "+test=engines",
-   "+test=power",
+   "+test=power +sram_fault=u_engine_0.u_store_ram,u_engine_1.u_coef_ram,u_engine_2.u_save_ram,u_engine_3.u_coef_ram",
    "+test=resets",
    "+test=mixed",
    "+test=stalls",
-   "+test=corners"
+   "+test=corners",
+   "+test=two_consumers"
   ]
  },
  "spec": "doc/specification.rst",

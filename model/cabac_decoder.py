@@ -23,6 +23,7 @@ STEP_CLOCK_RESET = 5
 STEP_POWER_UP = 6
 STEP_REGISTER_RESET = 7
 STEP_SWITCHED_RESET = 8
+STEP_IDLE_PAIR = 9
 
 
 class DecodeError(Exception):
@@ -524,7 +525,7 @@ def check_lines(lines, rows_by_engine):
         elif directive == STEP_SWITCHED_RESET:
             decoders[2].clear()
             decoders[3].clear()
-        elif directive != STEP_REGISTER_RESET:
+        elif directive not in (STEP_REGISTER_RESET, STEP_IDLE_PAIR):
             raise DecodeError(f"unknown step {directive}")
     run_all(decoders)
     for decoder in decoders:

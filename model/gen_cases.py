@@ -26,6 +26,7 @@ STEP_CLOCK_RESET = 5
 STEP_POWER_UP = 6
 STEP_REGISTER_RESET = 7
 STEP_SWITCHED_RESET = 8
+STEP_IDLE_PAIR = 9
 
 # Context indices the generator uses for CU syntax
 SPLIT_CU = 120
@@ -361,8 +362,13 @@ class Case:
             self.lines.append((0, engine, kind, data))
             self.system.push(engine, kind, data)
 
-    def step(self, number):
-        self.lines.append((number, 0, 0, 0))
+    def send(self, engine, kind, data):
+        """One record in the given place of the bus order."""
+        self.lines.append((0, engine, kind, data))
+        self.system.push(engine, kind, data)
+
+    def step(self, number, data=0):
+        self.lines.append((number, 0, 0, data))
         self.emitted = set()
         everyone = {0, 1, 2, 3}
         powered = {0, 1} if self.isolated else everyone
@@ -388,6 +394,8 @@ class Case:
             system.step(number)
         elif number == STEP_SWITCHED_RESET:
             system.step(number, reset={2, 3})
+        elif number == STEP_IDLE_PAIR:
+            system.step(number)
         else:
             raise ValueError(number)
 
@@ -576,6 +584,8 @@ def case_engines():
     phase = Phase()
     wavefront_picture(phase, flags, 8, [0, 1, 2, 3], 3, ctu)
     case.play(phase)
+
+    idle_pairs(case, flags, 12)
     return case
 
 
@@ -800,9 +810,56 @@ def case_corners():
     return case
 
 
+def case_two_consumers():
+    rng = random.Random(1012)
+    flags = slice_flags(31, 0, sign_hiding=1, alignment=1, persistent_rice=1)
+    case = Case("two_consumers")
+
+    def ctu():
+        return random_ctu(rng, flags, 4, ["sparse", "small"])
+
+    # Engine 1 codes a long row of an earlier picture. Engine 3 codes row 0 and then row 2, and
+    # must keep the save of row 2 until engine 1 has read that of row 0. Engine 0 starts row 3
+    # at once and asks engine 3 for the save of row 2, so when engine 1 reaches row 1 both ask
+    # engine 3 together, the lower engine for the row not yet offered.
+    phase = Phase()
+    phase.row(1, 20, [workload_ctu(rng, flags)], slice_record(flags))
+    phase.row(3, 0, [light_ctu(rng), ctu()], slice_record(flags), save_read=1)
+    phase.row(1, 1, [ctu(), ctu()], None, from_save=1, source=3)
+    phase.row(3, 2, [light_ctu(rng), ctu()], slice_record(flags), save_read=1)
+    phase.row(0, 3, [ctu(), ctu()], slice_record(flags), from_save=1, source=3)
+    phase.row(2, 21, [ctu()], slice_record(flags))
+    case.play(phase)
+    return case
+
+
+def idle_pairs(case, flags, first_row):
+    """Each engine in turn leads the next by one cycle with the same record of 160 bypass bins,
+    at 24 offsets to a STATUS read, each pair in fresh rows of one CTU."""
+    rng = random.Random(1013)
+    entries = bypass_entries(rng.getrandbits(160), 160)
+    started = set()
+    row = first_row
+    for first in range(4):
+        second = (first + 1) % 4
+        for offset in range(24):
+            case.step(STEP_IDLE_PAIR, offset)
+            for engine in (first, second):
+                if engine not in started:
+                    case.send(engine, CONTROL, slice_record(flags))
+                    started.add(engine)
+                case.send(engine, CONTROL, pack_row_start(row))
+                row += 1
+            for engine in (first, second):
+                case.send(engine, SYNTAX, pack_syntax(entries))
+            for engine in (first, second):
+                case.send(engine, CONTROL, CTU_END)
+                case.send(engine, CONTROL, ROW_END)
+
+
 BUILDERS = [case_workload, case_small_tu, case_back_to_back, case_one_engine, case_picture,
             case_engines, case_power, case_resets, case_mixed, case_stalls,
-            case_corners]
+            case_corners, case_two_consumers]
 
 
 def main():

@@ -18,8 +18,11 @@ module wanaka_cabac_tb;
   localparam int READY_LOW_LIMIT = 3;
   localparam int HOLD_CYCLES = 6000;
   localparam real SMALL_TU_BOUND = 41.1;
+  localparam int PAIR_CODING_CYCLES = 160;
+  localparam int COLLISION_LEAD = 2000;
 
   localparam logic [1:0] KIND_GROUP = 2'd0;
+  localparam logic [1:0] KIND_SYNTAX = 2'd2;
   localparam logic [1:0] KIND_CONTROL = 2'd3;
   localparam logic [3:0] OP_ROW_START = 4'd2;
   localparam logic [3:0] OP_ROW_END = 4'd4;
@@ -33,6 +36,7 @@ module wanaka_cabac_tb;
   localparam logic [7:0] STEP_POWER_UP = 8'd6;
   localparam logic [7:0] STEP_REGISTER_RESET = 8'd7;
   localparam logic [7:0] STEP_SWITCHED_RESET = 8'd8;
+  localparam logic [7:0] STEP_IDLE_PAIR = 8'd9;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CONTROL = 8'h01;
@@ -152,6 +156,8 @@ module wanaka_cabac_tb;
   bit bist_running = 1'b0;
   bit bist_done = 1'b0;
   bit initial_reset_done = 1'b0;
+  string sram_fault = "";
+  logic [11:0] fault_mask = '0;
 
   // record driver
   int next_index = 0;
@@ -180,6 +186,16 @@ module wanaka_cabac_tb;
   int received [4] = '{default: 0};
   int discarded [4] = '{default: 0};
   int rows_since_reset [4] = '{default: 0};
+  longint taken_cycle [4] = '{default: -1};
+  int start_row [4][$];
+  int start_source [4][$];
+  bit start_from_save [4][$];
+  longint start_taken [4][$];
+  longint row_first_word [4][$];
+  longint row_last_word [4][$];
+  bit row_open [4] = '{default: 1'b0};
+  int pair_trials [4] = '{default: 0};
+  int pair_gaps [4] = '{default: 0};
   int dropped_since_reset [4] = '{default: 0};
 
   // output checks
@@ -380,7 +396,12 @@ module wanaka_cabac_tb;
                      received[k], want[67], want[66:64], want[63:0], word[67], word[66:64], word[63:0]));
     received[k]++;
     last_word[k] = cycle;
-    if (word[67]) last_words[k]++;
+    if (!row_open[k]) row_first_word[k].push_back(cycle);
+    row_open[k] = !word[67];
+    if (word[67]) begin
+      last_words[k]++;
+      row_last_word[k].push_back(cycle);
+    end
   endtask
 
   // record driver under the room rule
@@ -454,6 +475,7 @@ module wanaka_cabac_tb;
     engine = int'(records[index][323:322]);
     kind = records[index][321:320];
     accepted_total++;
+    taken_cycle[engine] = cycle;
     if (engine_drops(engine)) begin
       dropped_since_reset[engine]++;
       return;
@@ -461,6 +483,12 @@ module wanaka_cabac_tb;
     if (discarding[engine]) return;
     if (first_accept[engine] < 0) first_accept[engine] = cycle;
     if (kind == KIND_GROUP) groups[engine]++;
+    if (kind == KIND_CONTROL && records[index][3:0] == OP_ROW_START) begin
+      start_row[engine].push_back(int'(records[index][15:4]));
+      start_from_save[engine].push_back(records[index][16]);
+      start_source[engine].push_back(int'(records[index][18:17]));
+      start_taken[engine].push_back(cycle);
+    end
     if (kind == KIND_CONTROL && records[index][3:0] == OP_ROW_END) begin
       row_ends[engine]++;
       rows_since_reset[engine]++;
@@ -755,14 +783,42 @@ module wanaka_cabac_tb;
     set_enable(4'b1111);
   endtask
 
+  // SRAM m of engine k is bit 3k + m of the BIST registers
+  function automatic logic [11:0] sram_bit(input string name);
+    string memories [3] = '{"u_coef_ram", "u_store_ram", "u_save_ram"};
+    for (int k = 0; k < 4; k++)
+      for (int m = 0; m < 3; m++)
+        if (name == $sformatf("u_engine_%0d.%s", k, memories[m])) return 12'(1) << (3 * k + m);
+    return 12'h000;
+  endfunction
+
+  task automatic read_faults(input string list);
+    string name;
+    logic [11:0] found;
+
+    name = "";
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position < list.len() && list[position] != ",") begin
+        name = {name, list.substr(position, position)};
+      end else begin
+        found = sram_bit(name);
+        if (found == 12'h000) fail({"+sram_fault names no SRAM: ", name});
+        fault_mask |= found;
+        name = "";
+      end
+    end
+  endtask
+
   task automatic run_bist(input string what);
     longint start_cycle;
     logic [3:0] saved;
     logic [31:0] data;
     logic [11:0] tested;
+    logic [11:0] failing;
 
     saved = engine_enable;
     tested = isolated ? 12'h03F : 12'hFFF;
+    failing = fault_mask & tested;
     set_enable(4'b0000);
     bist_running = 1'b1;
     start_cycle = cycle;
@@ -781,10 +837,10 @@ module wanaka_cabac_tb;
     if (cycle - start_cycle > BIST_CYCLE_LIMIT)
       fail($sformatf("BIST %s took %0d cycles, so a start while busy restarted it", what, cycle - start_cycle));
     bist_done = 1'b1;
-    reg_expect(ADDR_BIST_RESULT, '1, 32'h0, {"BIST_RESULT ", what});
+    reg_expect(ADDR_BIST_RESULT, '1, {20'b0, failing}, {"BIST_RESULT ", what});
     reg_expect(ADDR_BIST_TESTED, '1, {20'b0, tested}, {"BIST_TESTED ", what});
     set_enable(saved);
-    $display("BIST %s: no failures, tested %h, done within %0d cycles", what, tested, cycle - start_cycle);
+    $display("BIST %s: failed %h, tested %h, done within %0d cycles", what, failing, tested, cycle - start_cycle);
   endtask
 
   // clk reset in traffic
@@ -914,6 +970,110 @@ module wanaka_cabac_tb;
     $display("ss%0d held not-ready for %0d cycles while the others moved", held_stream, HOLD_CYCLES);
   endtask
 
+  // Two engines get the same SYNTAX record in consecutive cycles, offset cycles after the reg_clk
+  // edge before the one that starts a STATUS read. The engines are identical, so the first can
+  // never read idle while the second reads busy until both records are coded, and a record of
+  // 160 bypass bins takes at least 160 cycles.
+  task automatic idle_pair(input int index, input int offset);
+    int first;
+    int engine_a;
+    int engine_b;
+    longint read_end;
+    logic [31:0] status;
+
+    drain("idle pair");
+    first = index + 1;
+    while (first < record_count && records[first][335:328] == 8'd0 && records[first][321:320] == KIND_CONTROL) first++;
+    feed_segment(index + 1, first);
+    wait_fed();
+    wait_status({28'b0, engine_enable & powered_engines()}, {28'b0, engine_enable & powered_engines()},
+                "engines idle before an idle pair");
+
+    if (first + 1 >= record_count || records[first][321:320] != KIND_SYNTAX || records[first + 1][321:320] != KIND_SYNTAX
+        || records[first][335:328] != 8'd0 || records[first + 1][335:328] != 8'd0
+        || records[first][319:0] != records[first + 1][319:0] || records[first][323:322] == records[first + 1][323:322])
+      fail($sformatf("idle pair at record %0d is not one SYNTAX record for two engines", first));
+    engine_a = int'(records[first][323:322]);
+    engine_b = int'(records[first + 1][323:322]);
+
+    // the driver serves engine_a first and engine_b in the next cycle
+    feeding = 1'b0;
+    engine_queue[engine_a].push_back(first);
+    engine_queue[engine_b].push_back(first + 1);
+    last_engine = (engine_a + 3) % 4;
+    @(posedge reg_clk);
+    fork
+      begin
+        repeat (offset) @(posedge clk);
+        @(negedge clk);
+        feeding = 1'b1;
+      end
+      begin
+        reg_read(ADDR_STATUS, status);
+        read_end = cycle;
+      end
+    join
+    wait_fed();
+
+    if (taken_cycle[engine_b] <= taken_cycle[engine_a])
+      fail($sformatf("idle pair: engine %0d took its record before engine %0d", engine_b, engine_a));
+    if (read_end - taken_cycle[engine_a] >= PAIR_CODING_CYCLES)
+      fail($sformatf("idle pair: STATUS read ended %0d cycles after the record, too late to judge",
+                     read_end - taken_cycle[engine_a]));
+    $display("idle pair %0d then %0d, offset %0d: taken at %0d and %0d, STATUS read ends at %0d, idle %b",
+             engine_a, engine_b, offset, taken_cycle[engine_a], taken_cycle[engine_b], read_end, status[3:0]);
+    if (status[engine_a] === 1'b1 && status[engine_b] === 1'b0)
+      fail($sformatf("engine %0d reads idle while engine %0d, a cycle behind it on the same record, reads busy",
+                     engine_a, engine_b));
+    pair_trials[engine_a]++;
+    if (status[engine_a] === 1'b0 && status[engine_b] === 1'b1) pair_gaps[engine_a]++;
+    next_index = first + 2;
+  endtask
+
+  // The ports show no wavefront request, so the collision is inferred from the interface's rules.
+  // Engine p asks source s for a save from its row start until it is granted, and s cannot write
+  // that save before engine q has read the older one. Engine q asks s for the older save once its
+  // previous row has ended. If p's row start was taken COLLISION_LEAD cycles before that, far more
+  // than a slice init and row load, both ask s in the cycle that q starts.
+  task automatic find_collision();
+    int source;
+    int older;
+    int newer;
+    longint asked;
+    bit found;
+
+    found = 1'b0;
+    for (int p = 0; p < 4; p++)
+      for (int q = 0; q < 4; q++)
+        for (int jp = 0; jp < start_row[p].size(); jp++)
+          for (int jq = 1; jq < start_row[q].size(); jq++) begin
+            if (p == q || !start_from_save[p][jp] || !start_from_save[q][jq]) continue;
+            source = start_source[p][jp];
+            if (start_source[q][jq] != source || jq > row_last_word[q].size() || jp >= row_first_word[p].size()) continue;
+
+            // the source coded the row that q wants before the one that p wants
+            older = -1;
+            newer = -1;
+            for (int js = 0; js < start_row[source].size(); js++) begin
+              if (start_row[source][js] == ((start_row[q][jq] + 4095) % 4096)) older = js;
+              if (start_row[source][js] == ((start_row[p][jp] + 4095) % 4096)) newer = js;
+            end
+            if (older < 0 || newer <= older) continue;
+
+            asked = row_last_word[q][jq - 1];
+            if (asked - start_taken[p][jp] < COLLISION_LEAD || row_first_word[p][jp] <= asked) continue;
+            $display("COLLISION about clk cycle %0d (inferred from the ports): engines %0d and %0d ask source %0d at once,",
+                     asked, p, q, source);
+            $display("  engine %0d for the save of row %0d since its row start was taken in cycle %0d, engine %0d for row %0d",
+                     p, (start_row[p][jp] + 4095) % 4096, start_taken[p][jp], q, (start_row[q][jq] + 4095) % 4096);
+            $display("  after its row %0d ended; source %0d offers row %0d first, and engine %0d's row %0d comes out from cycle %0d",
+                     start_row[q][jq - 1], source, (start_row[q][jq] + 4095) % 4096, p, start_row[p][jp],
+                     row_first_word[p][jp]);
+            found = 1'b1;
+          end
+    if (!found) fail("no two engines were seen to ask one wavefront source in the same cycle");
+  endtask
+
   task automatic do_step(input logic [7:0] step, input int index);
     $display("step %0d at record %0d, cycle %0d", step, index, cycle);
     next_index = index + 1;
@@ -930,6 +1090,7 @@ module wanaka_cabac_tb;
       STEP_POWER_UP: power_up();
       STEP_REGISTER_RESET: register_reset_in_traffic(index + 1);
       STEP_SWITCHED_RESET: switched_reset_in_traffic(index + 1);
+      STEP_IDLE_PAIR: idle_pair(index, int'(records[index][7:0]));
       default: fail($sformatf("unknown directive step %0d at record %0d", step, index));
     endcase
   endtask
@@ -1010,6 +1171,15 @@ module wanaka_cabac_tb;
         fail($sformatf("small TUs take %0.2f cycles a group, above %0.1f", worst, SMALL_TU_BOUND));
     end
 
+    // every first engine of the idle pairs seen alone in its one-cycle lead
+    for (int k = 0; k < 4; k++) begin
+      if (pair_trials[k] == 0) continue;
+      $display("idle pairs led by engine %0d: %0d, with it busy and the other idle in %0d", k, pair_trials[k], pair_gaps[k]);
+      if (pair_gaps[k] == 0) fail($sformatf("no STATUS read fell between the first beats of the pairs led by engine %0d", k));
+    end
+
+    if (test_name == "two_consumers") find_collision();
+
     run_bist("at end of run");
 
     for (int k = 0; k < 4; k++)
@@ -1021,6 +1191,10 @@ module wanaka_cabac_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("sram_fault=%s", sram_fault)) begin
+      read_faults(sram_fault);
+      $display("SRAM %s faulty, so BIST_RESULT must read %h where all are tested", sram_fault, fault_mask);
+    end
     void'($urandom(seed));
     case_dir = {"tests/cases/", test_name};
     random_gaps = test_name == "stalls";
