@@ -10,7 +10,7 @@ TOP_MODES := func func_sw_off scan_shift
 # The stage copies the routed files unchanged where nothing misses, and writes eco_summary.txt
 # beside them in either case.
 $(foreach kind,odb def v spef,$(ENGINE_DIR)/eco.$(kind)) &: $(ENGINE_DIR)/route.def $(ENGINE_DIR)/route.v \
-  $(ENGINE_DIR)/route.spef flow/eco.tcl flow/report.tcl
+  $(ENGINE_DIR)/route.spef $(call content,flow/eco.tcl flow/report.tcl)
 	start=$$(date +%s); \
 	$(ENGINE_LAYOUT) FLOW_CORNERS="$(REPAIR_CORNERS)" FLOW_MODES="$(ENGINE_MODES)" FLOW_DB=$(ENGINE_DIR)/route.odb \
 	  $(call layout,flow/eco.tcl,$(ENGINE_DIR)/eco.log) && \
@@ -18,7 +18,7 @@ $(foreach kind,odb def v spef,$(ENGINE_DIR)/eco.$(kind)) &: $(ENGINE_DIR)/route.
 
 # At the top the stage also balances the engines' clock branches by flat timing of the levels.
 $(foreach kind,odb def v spef,$(TOP_DIR)/eco.$(kind)) &: $(TOP_DIR)/route.def $(TOP_DIR)/route.v \
-  $(TOP_DIR)/route.spef $(TOP_DIR)/clock_arrival.tsv flow/eco.tcl flow/top/clock_balance.tcl $(TOP_READ)
+  $(TOP_DIR)/route.spef $(TOP_DIR)/clock_arrival.tsv $(call content,flow/eco.tcl flow/top/clock_balance.tcl) $(TOP_READ)
 	start=$$(date +%s); \
 	$(TOP_STAGE) FLOW_MODES="$(TOP_MODES)" FLOW_DB=$(TOP_DIR)/route.odb FLOW_CLOCK_ARRIVAL=$(TOP_DIR)/clock_arrival.tsv \
 	  $(call layout,flow/eco.tcl,$(TOP_DIR)/eco.log) && \

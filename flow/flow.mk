@@ -24,6 +24,12 @@ ENGINE_LIB ?= $(ENGINE_DIR)/early/cabac_engine_slow.lib
 
 FLOW_SETUP := flow/read_design.tcl flow/sizes.tcl
 
+# Sources count by their content, so that a fresh checkout over an older build redoes only
+# the stages whose sources changed.
+content = $(patsubst %,$(BUILD)/content/%.md5,$(1))
+$(BUILD)/content/%.md5: FORCE
+	@mkdir -p $(@D); md5sum $* | cmp -s - $@ || md5sum $* > $@
+
 # A step that fails, or whose log check fails, leaves no target behind to pass the next run.
 .DELETE_ON_ERROR:
 
@@ -37,7 +43,7 @@ synth-top: $(TOP_DIR)/synth/wanaka_cabac.v
 place-top: $(TOP_DIR)/place.def $(TOP_DIR)/place.png
 
 # Engine
-$(ENGINE_DIR)/synth/cabac_engine.v: $(ENGINE_RTL) constraints/cabac_engine.sdc tools/synth.tcl
+$(ENGINE_DIR)/synth/cabac_engine.v: $(call content,$(ENGINE_RTL) constraints/cabac_engine.sdc tools/synth.tcl)
 	mkdir -p $(@D)
 	start=$$(date +%s); \
 	SYNTH_FILES="$(ENGINE_RTL)" SYNTH_BLACKBOXES="$(SRAMS)" SYNTH_SDC=constraints/cabac_engine.sdc \
@@ -50,12 +56,13 @@ ENGINE_LAYOUT = FLOW_DIR=flow FLOW_OUT=$(ENGINE_DIR) FLOW_TOP=cabac_engine \
 	FLOW_MACRO_LEFS="$(SRAM_LEFS)" FLOW_MACRO_LIBS="$(SRAM_LIBS)" \
 	HUB_CELL_AREA=$(HUB_CELL_AREA) PLACE_DENSITY=$(PLACE_DENSITY) FLOW_SUPPLIES="VDD VSS"
 
-$(ENGINE_DIR)/floorplan.def: $(ENGINE_DIR)/synth/cabac_engine.v flow/engine/floorplan.tcl flow/engine/power.tcl $(FLOW_SETUP)
+$(ENGINE_DIR)/floorplan.def: $(ENGINE_DIR)/synth/cabac_engine.v \
+  $(call content,flow/engine/floorplan.tcl flow/engine/power.tcl flow/scan_swap.tcl $(FLOW_SETUP))
 	start=$$(date +%s); \
 	$(ENGINE_LAYOUT) $(call layout,flow/engine/floorplan.tcl,$(ENGINE_DIR)/floorplan.log) && \
 	$(call stamp,floorplan-engine,$$start)
 
-$(ENGINE_DIR)/place.def $(ENGINE_DIR)/place.v &: $(ENGINE_DIR)/floorplan.def flow/place.tcl
+$(ENGINE_DIR)/place.def $(ENGINE_DIR)/place.v &: $(ENGINE_DIR)/floorplan.def $(call content,flow/place.tcl flow/scan_stitch.tcl)
 	start=$$(date +%s); \
 	$(ENGINE_LAYOUT) FLOW_DB=$(ENGINE_DIR)/floorplan.odb $(call layout,flow/place.tcl,$(ENGINE_DIR)/place.log) && \
 	$(call stamp,place-engine,$$start)
@@ -65,7 +72,7 @@ $(ENGINE_DIR)/place.def $(ENGINE_DIR)/place.v &: $(ENGINE_DIR)/floorplan.def flo
 .PHONY: equiv-engine
 equiv-engine: $(ENGINE_DIR)/equiv/proved
 
-$(ENGINE_DIR)/equiv/proved: $(ENGINE_DIR)/place.v $(ENGINE_RTL) tools/equivalence_cabac_engine.yaml
+$(ENGINE_DIR)/equiv/proved: $(ENGINE_DIR)/place.v $(call content,$(ENGINE_RTL) tools/equivalence_cabac_engine.yaml)
 	mkdir -p $(@D)
 	start=$$(date +%s); \
 	PROVE_FILES="$(ENGINE_RTL)" PROVE_BOXES="$(SRAMS)" PROVE_MACRO_LIBS="$(SRAM_LIBS)" PROVE_UNCOMPARED=scan_out \
@@ -75,7 +82,7 @@ $(ENGINE_DIR)/equiv/proved: $(ENGINE_DIR)/place.v $(ENGINE_RTL) tools/equivalenc
 # Each corner's view is written in a session of its own, since with several corners loaded
 # every view would take the slow corner's clock-to-output.
 ENGINE_EARLY_VIEWS := $(foreach role,slow typical fast,$(ENGINE_DIR)/early/cabac_engine_$(role).lib)
-$(ENGINE_DIR)/early/cabac_engine.lef $(ENGINE_EARLY_VIEWS) &: $(ENGINE_DIR)/place.def flow/engine/abstract.tcl
+$(ENGINE_DIR)/early/cabac_engine.lef $(ENGINE_EARLY_VIEWS) &: $(ENGINE_DIR)/place.def $(call content,flow/engine/abstract.tcl)
 	mkdir -p $(ENGINE_DIR)/early
 	for corner in SS TT FF; do \
 	  $(ENGINE_LAYOUT) FLOW_CORNER=$$corner FLOW_DB=$(ENGINE_DIR)/place.odb \
@@ -87,7 +94,7 @@ ENGINE_EARLY_VARS = -D engine_lef=$(ENGINE_DIR)/early/cabac_engine.lef \
 	$(foreach role,slow typical fast,-D engine_$(role)=$(ENGINE_DIR)/early/cabac_engine_$(role).lib)
 
 # Top, with each engine as a macro by the partition's views
-$(TOP_DIR)/synth/wanaka_cabac.v: $(TOP_RTL) $(ENGINE_LEF) $(ENGINE_LIB) constraints/wanaka_cabac.sdc tools/synth.tcl
+$(TOP_DIR)/synth/wanaka_cabac.v: $(ENGINE_LEF) $(ENGINE_LIB) $(call content,$(TOP_RTL) constraints/wanaka_cabac.sdc tools/synth.tcl)
 	mkdir -p $(@D)
 	start=$$(date +%s); \
 	SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES="cabac_engine" SYNTH_SDC=constraints/wanaka_cabac.sdc \
@@ -102,18 +109,18 @@ TOP_LAYOUT = FLOW_DIR=flow FLOW_OUT=$(TOP_DIR) FLOW_TOP=wanaka_cabac \
 
 TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/top/,floorplan.tcl pins.tcl power.tcl bumps.tcl clamps.tcl clamp_nets.tcl) \
 	flow/scan_swap.tcl
-$(TOP_DIR)/floorplan.def: $(TOP_DIR)/synth/wanaka_cabac.v $(TOP_FLOORPLAN_SCRIPTS) doc/pin_order.txt $(FLOW_SETUP)
+$(TOP_DIR)/floorplan.def: $(TOP_DIR)/synth/wanaka_cabac.v $(call content,$(TOP_FLOORPLAN_SCRIPTS) doc/pin_order.txt $(FLOW_SETUP))
 	start=$$(date +%s); \
 	$(TOP_LAYOUT) $(call layout,flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log) && \
 	$(call stamp,floorplan-top,$$start)
 
-$(TOP_DIR)/place.def: $(TOP_DIR)/floorplan.def flow/place.tcl
+$(TOP_DIR)/place.def: $(TOP_DIR)/floorplan.def $(call content,flow/place.tcl flow/scan_stitch.tcl)
 	start=$$(date +%s); \
 	$(TOP_LAYOUT) FLOW_DB=$(TOP_DIR)/floorplan.odb $(call layout,flow/place.tcl,$(TOP_DIR)/place.log) && \
 	$(call stamp,place-top,$$start)
 
 # Pictures
-$(BUILD)/%/place.png: $(BUILD)/%/place.def flow/picture.tcl
+$(BUILD)/%/place.png: $(BUILD)/%/place.def $(call content,flow/picture.tcl)
 	PICTURE_DEF=$< PICTURE_FILE=$@ \
 	FLOW_MACRO_LEFS="$(if $(filter wanaka_cabac,$*),$(ENGINE_LEF),$(SRAM_LEFS))" \
 	$(call picture,flow/picture.tcl,$(BUILD)/$*/picture.log)
@@ -183,13 +190,14 @@ views-engine: $(ENGINE_DIR)/views/cabac_engine.lef
 # Hold is repaired at the slow and the fast corner together.
 REPAIR_CORNERS := SS FF
 
-$(ENGINE_DIR)/cts.def: $(ENGINE_DIR)/place.def flow/cts.tcl flow/report.tcl
+$(ENGINE_DIR)/cts.def: $(ENGINE_DIR)/place.def $(call content,flow/cts.tcl flow/report.tcl)
 	start=$$(date +%s); \
 	$(ENGINE_LAYOUT) FLOW_CORNERS="$(REPAIR_CORNERS)" FLOW_DB=$(ENGINE_DIR)/place.odb \
 	  $(call layout,flow/cts.tcl,$(ENGINE_DIR)/cts.log) && \
 	$(call stamp,cts-engine,$$start)
 
-$(ENGINE_DIR)/route.def $(ENGINE_DIR)/route.v $(ENGINE_DIR)/route.spef &: $(ENGINE_DIR)/cts.def flow/route.tcl flow/report.tcl
+$(ENGINE_DIR)/route.def $(ENGINE_DIR)/route.v $(ENGINE_DIR)/route.spef &: $(ENGINE_DIR)/cts.def \
+  $(call content,flow/route.tcl flow/report.tcl)
 	start=$$(date +%s); \
 	$(ENGINE_LAYOUT) FLOW_CORNERS="$(REPAIR_CORNERS)" FLOW_DB=$(ENGINE_DIR)/cts.odb \
 	  $(call layout,flow/route.tcl,$(ENGINE_DIR)/route.log) && \
@@ -197,7 +205,7 @@ $(ENGINE_DIR)/route.def $(ENGINE_DIR)/route.v $(ENGINE_DIR)/route.spef &: $(ENGI
 
 # Final layout after the ECO: DEF, netlist without physical cells, extracted wires and GDS
 ENGINE_FINAL := $(ENGINE_DIR)/final
-$(ENGINE_FINAL)/cabac_engine.gds: $(ENGINE_DIR)/eco.def $(ENGINE_DIR)/eco.v flow/gds_without_timestamps.py
+$(ENGINE_FINAL)/cabac_engine.gds: $(ENGINE_DIR)/eco.def $(ENGINE_DIR)/eco.v $(call content,flow/gds_without_timestamps.py)
 	mkdir -p $(ENGINE_FINAL)
 	cp $(ENGINE_DIR)/eco.def $(ENGINE_FINAL)/cabac_engine.def
 	cp $(ENGINE_DIR)/eco.v $(ENGINE_FINAL)/cabac_engine.v
@@ -210,7 +218,7 @@ $(ENGINE_FINAL)/cabac_engine.gds: $(ENGINE_DIR)/eco.def $(ENGINE_DIR)/eco.v flow
 # Final views from the partition after the ECO, each corner in a session of its own, without the
 # SDC's driving cell
 ENGINE_VIEWS := $(foreach role,slow typical fast,$(ENGINE_DIR)/views/cabac_engine_$(role).lib)
-$(ENGINE_DIR)/views/cabac_engine.lef $(ENGINE_VIEWS) &: $(ENGINE_DIR)/eco.def flow/engine/abstract.tcl
+$(ENGINE_DIR)/views/cabac_engine.lef $(ENGINE_VIEWS) &: $(ENGINE_DIR)/eco.def $(call content,flow/engine/abstract.tcl)
 	mkdir -p $(ENGINE_DIR)/views
 	start=$$(date +%s); \
 	for corner in SS TT FF; do \

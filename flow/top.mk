@@ -11,14 +11,15 @@ final-top: $(TOP_DIR)/final/wanaka_cabac.gds
 TOP_ENGINE_VIEWS ?= $(ENGINE_DIR)/views
 TOP_ENGINE_GDS ?= $(ENGINE_DIR)/final/cabac_engine.gds
 TOP_STAGE = $(TOP_LAYOUT) FLOW_CORNERS="$(REPAIR_CORNERS)" FLOW_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS)
-TOP_READ := flow/top/read_top.tcl flow/report.tcl $(TOP_ENGINE_VIEWS)/cabac_engine_slow.lib
+TOP_READ := $(call content,flow/top/read_top.tcl flow/report.tcl) $(TOP_ENGINE_VIEWS)/cabac_engine_slow.lib
 
-$(TOP_DIR)/cts.def: $(TOP_DIR)/place.def flow/top/cts.tcl $(TOP_READ)
+$(TOP_DIR)/cts.def: $(TOP_DIR)/place.def $(call content,flow/top/cts.tcl) $(TOP_READ)
 	start=$$(date +%s); \
 	$(TOP_STAGE) FLOW_DB=$(TOP_DIR)/place.odb $(call layout,flow/top/cts.tcl,$(TOP_DIR)/cts.log) && \
 	$(call stamp,cts-top,$$start)
 
-$(TOP_DIR)/route.def $(TOP_DIR)/route.v $(TOP_DIR)/route.spef &: $(TOP_DIR)/cts.def flow/top/route.tcl $(TOP_READ)
+$(TOP_DIR)/route.def $(TOP_DIR)/route.v $(TOP_DIR)/route.spef &: $(TOP_DIR)/cts.def $(call content,flow/top/route.tcl) \
+  $(TOP_READ)
 	start=$$(date +%s); \
 	$(TOP_STAGE) FLOW_DB=$(TOP_DIR)/cts.odb $(call layout,flow/top/route.tcl,$(TOP_DIR)/route.log) && \
 	$(call stamp,route-top,$$start)
@@ -26,7 +27,7 @@ $(TOP_DIR)/route.def $(TOP_DIR)/route.v $(TOP_DIR)/route.spef &: $(TOP_DIR)/cts.
 # Final layout after the ECO: DEF, netlist without physical cells, extracted wires, and the GDS with each
 # engine as the engine's own layout
 TOP_FINAL := $(TOP_DIR)/final
-$(TOP_FINAL)/wanaka_cabac.gds: $(TOP_DIR)/eco.def $(TOP_DIR)/eco.v $(TOP_ENGINE_GDS) flow/top/merge_gds.py
+$(TOP_FINAL)/wanaka_cabac.gds: $(TOP_DIR)/eco.def $(TOP_DIR)/eco.v $(TOP_ENGINE_GDS) $(call content,flow/top/merge_gds.py)
 	mkdir -p $(TOP_FINAL)
 	cp $(TOP_DIR)/eco.def $(TOP_FINAL)/wanaka_cabac.def
 	cp $(TOP_DIR)/eco.v $(TOP_FINAL)/wanaka_cabac.v
@@ -58,7 +59,7 @@ layout-picture: $(TOP_FINAL)/wanaka_cabac.gds scripts/layout_picture.py
 TOP_VIEWS := $(foreach role,slow typical fast,$(TOP_DIR)/views/wanaka_cabac_$(role).lib)
 .PHONY: views-top
 views-top: $(TOP_DIR)/views/wanaka_cabac.lef
-$(TOP_DIR)/views/wanaka_cabac.lef $(TOP_VIEWS) &: $(TOP_DIR)/eco.def flow/top/abstract.tcl $(TOP_READ)
+$(TOP_DIR)/views/wanaka_cabac.lef $(TOP_VIEWS) &: $(TOP_DIR)/eco.def $(call content,flow/top/abstract.tcl) $(TOP_READ)
 	mkdir -p $(TOP_DIR)/views
 	start=$$(date +%s); \
 	for corner in SS TT FF; do \
@@ -70,7 +71,7 @@ $(TOP_DIR)/views/wanaka_cabac.lef $(TOP_VIEWS) &: $(TOP_DIR)/eco.def flow/top/ab
 # Mean clock arrival of every level's registers, flat, on the routed top and the final engine,
 # for the ECO's balance of the engines' clock branches
 $(TOP_DIR)/clock_arrival.tsv: $(TOP_DIR)/route.v $(TOP_DIR)/route.spef $(ENGINE_FINAL)/cabac_engine.gds \
-  scripts/clock_tree_report.tcl scripts/flat_read.tcl
+  $(call content,scripts/clock_tree_report.tcl scripts/flat_read.tcl)
 	start=$$(date +%s); \
 	$(MAKE) --no-print-directory FLAT_LEVEL=wanaka_cabac FLAT_BUILD=$(TOP_DIR)/balance CLOCK_AIM_CHECK=0 \
 	  FLAT_TOP_NETLIST=$(TOP_DIR)/route.v FLAT_TOP_SPEF_SS=$(TOP_DIR)/route.spef \
