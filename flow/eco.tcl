@@ -184,8 +184,11 @@ dict for {engine lead} $leads {
 
 # Nothing to fix: the routed files stand as they are.
 if {![misses $before] && !$balance} {
+  # The copies take the time of the copy, since make judges the stage by its outputs' dates.
+  set now [clock seconds]
   foreach kind {odb def v spef} {
     file copy -force $routed.$kind $out/eco.$kind
+    file mtime $out/eco.$kind $now
   }
   write_summary [list "eco: nothing to fix, [file tail $routed].* copied as eco.*" \
     "$::env(FLOW_TOP) as routed, worst slack in ps and limit violations" "" [table $before] \

@@ -82,6 +82,13 @@ foreach clock [all_clocks] {
     puts $table [join [list $name $mode $corner $group $count [format %.2f $low] [format %.2f $mean] [format %.2f $high]] \t]
   }
   # Each block's registers within 10 ps of the top's at the slow corner
+  if {$name eq "clk"} {
+    foreach instance $blocks {
+      if {![dict exists $groups $instance]} {
+        puts "FAIL $name $mode: no register of $instance is reached by the clock"
+      }
+    }
+  }
   if {$top_mean ne "" && $corner eq "SS"} {
     foreach group [lsort [dict keys $groups]] {
       if {$group eq $top || [string match "* SRAM" $group]} {

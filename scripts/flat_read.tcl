@@ -68,6 +68,13 @@ set here [pwd]
 cd $::env(FLAT_ROOT)
 source $::env(FLAT_SDC)
 cd $here
+
+# The timer passes no clock edge through a clock gate whose test enable is held at 1, so in
+# shift every register behind the engines' gates would go untimed. test_mode is left free
+# there instead, which times the gates' outputs as clocks with either value.
+if {$mode eq "scan_shift" && [llength [get_ports -quiet test_mode]]} {
+  unset_case_analysis [get_ports test_mode]
+}
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
