@@ -166,5 +166,6 @@ names the testbench run, sign-off check or estimate that covers it.
      - serious
      - Engines show ``wf_out_offer`` and ``wf_out_tag``, and the link grants
        a source only to a consumer whose row equals the offered tag.
-     - the crossing case of the engine-level bench (not yet a run of the
-       top-level testbench)
+     - two_consumers (engine 0 asks engine 3 early for a later row while
+       engine 1 asks it for the offered row, and engine 1 must be served
+       first; the run fails if the two requests never meet)

@@ -146,8 +146,36 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - engine, then top
+   * - flat timing and clock report before the balance
+     - d40e8a3
+     - own checks
+     - +51.9 flat
+     - 0
+     - +3.1 flat
+     -
+     -
+     - engines 21.7 to 38.8 ps ahead of the hub, check fails
+   * - ECO with the engines' clock balance, scratch build
+     - 930a5f3
+     - detailed route, extracted
+     - +41.5 flat
+     - 0
+     - +19.1 flat
+     - 0
+     - 0
+     - engines -4.2 to +4.4 ps from the hub (flow extraction)
+   * - one clean make signoff
+     - 88d413c
+     - SIGNOFF PASS
+     - +34.3, +93.1
+     - 0
+     - +18.6, +18.3
+     - 0
+     - 0
+     - outline goal met; flat +34.3 / +17.3; engines within 6.0 ps
 
 The records in this folder tell the cause and fix behind each group of rows: "First
 synthesis and the choice of RAW_BITS", "First placement of both levels and drop estimate",
 "Engine area reduction", "Both levels placed at full size", "Engine partition signed
-off", "Top's first route, open" and "Top routed and signed off". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
+off", "Top's first route, open", "Top routed and signed off" and "Hold margin at the
+boundary and the ECO". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.

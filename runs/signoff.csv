@@ -17,16 +17,16 @@ cabac_engine,wire_length_um,173156
 wanaka_cabac,bench_group_cycles,34
 wanaka_cabac,bench_one_engine_group_cycles,15
 wanaka_cabac,bench_small_tu_group_cycles,41
-wanaka_cabac,cell_area_um2,2459.49
+wanaka_cabac,cell_area_um2,2459.92
 wanaka_cabac,core_area_um2,5212.41
 wanaka_cabac,die_area_um2,47709.5
 wanaka_cabac,excepted_endpoints,3154
 wanaka_cabac,exceptions,20
-wanaka_cabac,hold_slack_ns,0.018314
+wanaka_cabac,hold_slack_ns,0.018322
 wanaka_cabac,max_delays_ns,12
 wanaka_cabac,period_ns,1.25
-wanaka_cabac,power_mw,48.3897
-wanaka_cabac,setup_slack_ns,0.097199
+wanaka_cabac,power_mw,48.398
+wanaka_cabac,setup_slack_ns,0.093104
 wanaka_cabac,synth_cells,12506
 wanaka_cabac,timed_endpoints,21964
-wanaka_cabac,wire_length_um,191173
+wanaka_cabac,wire_length_um,191217
