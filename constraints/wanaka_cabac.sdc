@@ -125,13 +125,20 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[11]}]
 
 # Asynchronous inputs
 # Each reset enters a two-flop synchronizer of its own clock. The bound keeps the
-# synchronizer's first stage near the west pins, and hold means nothing there.
+# synchronizer's first stage near the west pins, and hold means nothing there. The block
+# asks nothing of the chip about when a reset arrives, and the bound starts at the pin. A
+# timing view cannot carry that bound and would time the resets as ordinary inputs against
+# the capture clock's latency, so the chip's views give them no arc instead.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports reg_rst_n]
-set_false_path -hold -from [get_ports reg_rst_n]
+if {[info exists ::env(SDC_NO_DRIVING_CELL)]} {
+  set_false_path -from [get_ports {rst_n reg_rst_n}]
+} else {
+  set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+  set_max_delay 1250 -ignore_clock_latency -from [get_ports reg_rst_n]
+  set_false_path -hold -from [get_ports reg_rst_n]
+}
 
 # pwr_sw_rst_n has its own clk synchronizer beside that of rst_n. The bound holds the
 # controller's 4.5 ns and the wire to the west edge, and hold means nothing there.
