@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # Integration checks, as CI runs them
 .PHONY: ci
@@ -30,7 +31,7 @@ signoff:
 	printf 'commit\t%s\t%s threads\n' "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo +changes)" "$(THREADS)" > $(RUN_RECORD)
 	$(call timed,flow-engine,$(MAKE) final-engine views-engine)
 	$(call timed,signoff-engine,signoff run signoff/cabac_engine.toml -j $(THREADS) $(SIGNOFF_RECORD))
-	$(call timed,flow-top,$(MAKE) final-top)
+	$(call timed,flow-top,$(MAKE) final-top views-top)
 	$(call timed,signoff-top,signoff run signoff/wanaka_cabac.toml -j $(THREADS) $(SIGNOFF_RECORD))
 	-$(call timed,check-floorplan,$(MAKE) check-floorplan)
 	-$(call timed,pin-order,$(MAKE) pin-order-check)

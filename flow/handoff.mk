@@ -1,0 +1,212 @@
+# Hand-off to chip integration: the views of the last run in $(BUILD) and the checks on them
+
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_RECORD = $(HANDOFF_WORK)/checks.tsv
+HANDOFF_FILES = $(HANDOFF_WORK)/files.tsv
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_LEVELS := cabac_engine wanaka_cabac
+HANDOFF_NETS_cabac_engine := VDD VSS
+HANDOFF_NETS_wanaka_cabac := VDD VDD_SW VSS
+HANDOFF_MODES_cabac_engine = $(ENGINE_MODES)
+HANDOFF_MODES_wanaka_cabac = $(TOP_MODES)
+
+# A view and the block may differ by 2 ps at a port. The view's delay tables are interpolated
+# between loads of 0.295 and 5.76 fF and its session counts the pin's own capacitance into the
+# 5 fF load, which moved clock-to-output arcs by up to 1.4 ps at SS. 2 ps is a fifth of the
+# hold uncertainty and 0.16% of the clk period.
+HANDOFF_TOLERANCE ?= 2
+
+# Inputs whose bounds are path exceptions, which the views cannot carry: the port table shows
+# them, and the exceptions table judges them.
+HANDOFF_EXCEPTION_PORTS := pwr_iso_en pwr_sw_rst_n
+
+handoff_role = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+handoff_macro_libs = $(if $(filter cabac_engine,$(1)),$(SRAM_LIBS),$(TOP_ENGINE_VIEWS)/cabac_engine_$(call handoff_role,$(2)).lib)
+
+# Commits: the working tree's for what the hand-off writes, a file's last for repository
+# files, and the run record's for the build, where the build has one
+head_commit = $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo +changes)
+file_commit = $$(git log -1 --format=%h -- $(1))$$(git diff --quiet HEAD -- $(1) || echo +changes)
+build_commit = $$(if [ -f $(RUN_RECORD) ]; then awk -F '\t' '$$1 == "commit" { print $$2 }' $(RUN_RECORD); \
+	else echo "not recorded in the build"; fi)
+
+# handoff_file PATH,WHAT,STEP,COMMIT,CHECKS: a file of the hand-off for the manifest
+handoff_file = printf '%s\t%s\t%s\t%s\t%s\n' "$(1)" "$(2)" "$(3)" "$(4)" "$(5)" >> $(HANDOFF_FILES)
+
+# handoff_check NAME,REPORT,COMMAND: one check, its output kept in REPORT, and its result and
+# wall time in the check record. A check whose command cannot run fails.
+handoff_check = (start=$$(date +%s); ( $(3) ) > $(2) 2>&1; status=$$?; \
+	printf '%s\t%s\t%s\t%s\n' "$(1)" "$$(if [ $$status -eq 0 ]; then echo pass; else echo FAIL; fi)" \
+	  "$$(( $$(date +%s) - $$start ))" "$(patsubst $(HANDOFF)/%,%,$(2))" >> $(HANDOFF_RECORD); \
+	tail -n 2 $(2); exit $$status)
+
+.PHONY: handoff handoff-collect handoff-generate handoff-checks handoff-ports-doc
+handoff:
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_WORK)/ports $(addprefix $(HANDOFF)/,gds lef lib verilog spef sdc upf ir checks)
+	: > $(HANDOFF_RECORD)
+	: > $(HANDOFF_FILES)
+	start=$$(date +%s); $(MAKE) --no-print-directory handoff-collect && $(call stamp,handoff-collect,$$start)
+	start=$$(date +%s); $(MAKE) --no-print-directory handoff-generate && $(call stamp,handoff-generate,$$start)
+	-start=$$(date +%s); $(MAKE) --no-print-directory -k handoff-checks; $(call stamp,handoff-checks,$$start)
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --files $(HANDOFF_FILES) --record $(HANDOFF_RECORD) \
+	  --title "Wanaka-CABAC hand-off"; manifest=$$?; \
+	cat $(HANDOFF_RECORD); \
+	awk -F '\t' '$$2 != "pass" { print "failed: " $$1; failed = 1 } END { exit failed }' $(HANDOFF_RECORD) && \
+	test $$manifest -eq 0
+
+# Views and figures of the build and of sign-off, as they stand
+handoff-collect:
+	cp $(TOP_FINAL)/wanaka_cabac.gds $(HANDOFF)/gds/
+	$(call handoff_file,gds/wanaka_cabac.gds,merged GDS of the top with the engines' layout in it and the SRAMs as empty cells,make final-top,$(build_commit),signoff-wanaka_cabac build-wanaka_cabac)
+	cp $(TOP_DIR)/views/wanaka_cabac.lef $(HANDOFF)/lef/
+	$(call handoff_file,lef/wanaka_cabac.lef,LEF abstract of the top,make views-top,$(build_commit),lef-pins build-wanaka_cabac)
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(TOP_DIR)/views/wanaka_cabac_$(call handoff_role,$(corner)).lib $(HANDOFF)/lib/ && \
+	  $(call handoff_file,lib/wanaka_cabac_$(call handoff_role,$(corner)).lib,Liberty of the top at $(corner) without the driving cell,make views-top,$(build_commit),port-timing exceptions build-wanaka_cabac) && ) true
+	$(foreach level,$(HANDOFF_LEVELS),cp $(BUILD)/$(level)/final/$(level).v $(HANDOFF)/verilog/ && \
+	  $(call handoff_file,verilog/$(level).v,final netlist of $(level) without physical cells,make final-$(if $(filter cabac_engine,$(level)),engine,top),$(build_commit),build-$(level) $(foreach corner,$(HANDOFF_CORNERS),spef-$(level)-$(corner)) $(foreach mode,$(HANDOFF_MODES_$(level)),sdc-$(level)-$(mode))) && ) true
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),cp $(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef $(HANDOFF)/spef/$(level)_$(corner).spef && \
+	  $(call handoff_file,spef/$(level)_$(corner).spef,sign-off's extraction of $(level) read at $(corner),signoff run,$(build_commit),spef-$(level)-$(corner) signoff-$(level)) && )) true
+	cp upf/wanaka_cabac.upf $(HANDOFF)/upf/
+	$(call handoff_file,upf/wanaka_cabac.upf,power intent with PD_AON and PD_SW,repository file,$(call file_commit,upf/wanaka_cabac.upf),power-intent-wanaka_cabac)
+	cp doc/pin_order.txt $(HANDOFF)/
+	$(call handoff_file,pin_order.txt,edge and order of every signal pin,make pin-order,$(call file_commit,doc/pin_order.txt),lef-pins pin-order-file)
+	$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory ir-maps LEVEL=$(level) IR_MAPS=$(HANDOFF_WORK)/ir/$(level) && \
+	  $(foreach net,$(HANDOFF_NETS_$(level)),cp $(HANDOFF_WORK)/ir/$(level)/$(net).png $(HANDOFF)/ir/$(level)_$(net).png && \
+	    $(call handoff_file,ir/$(level)_$(net).png,static drop map of $(net) in $(level) from sign-off,make ir-maps LEVEL=$(level),$(head_commit),signoff-$(level) ir-share) && ) ) true
+	$(call handoff_file,ir/drop.tsv,worst drop of each supply net against the level's share from sign-off's report,make handoff,$(head_commit),ir-share $(foreach level,$(HANDOFF_LEVELS),signoff-$(level)))
+
+# Netlists with supply connections, and each mode's constraints resolved on the final layout
+handoff-generate:
+	$(ENGINE_LAYOUT) FLOW_DB=$(ENGINE_DIR)/eco.odb HANDOFF_NETLIST=$(HANDOFF)/verilog/cabac_engine.pg.v \
+	  $(call layout,scripts/handoff_pg_netlist.tcl,$(HANDOFF_WORK)/pg_cabac_engine.log)
+	$(call handoff_file,verilog/cabac_engine.pg.v,netlist of cabac_engine with supply ports and connections without physical cells,make handoff,$(head_commit),power-intent-cabac_engine)
+	$(TOP_LAYOUT) FLOW_DB=$(TOP_DIR)/eco.odb HANDOFF_NETLIST=$(HANDOFF)/verilog/wanaka_cabac.pg.v \
+	  $(call layout,scripts/handoff_pg_netlist.tcl,$(HANDOFF_WORK)/pg_wanaka_cabac.log)
+	$(call handoff_file,verilog/wanaka_cabac.pg.v,netlist of the top with supply ports and connections without physical cells,make handoff,$(head_commit),power-intent-wanaka_cabac)
+	for mode in $(ENGINE_MODES); do \
+	  $(ENGINE_LAYOUT) FLOW_CORNERS="$(HANDOFF_CORNERS)" FLOW_DB=$(ENGINE_DIR)/eco.odb HANDOFF_MODE=$$mode \
+	    HANDOFF_SDC=$(HANDOFF)/sdc/cabac_engine_$$mode.sdc \
+	    $(call layout,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_cabac_engine_$$mode.log) || exit 1; \
+	  $(call handoff_file,sdc/cabac_engine_$$mode.sdc,constraints of cabac_engine in mode $$mode as plain SDC,make handoff,$(head_commit),sdc-cabac_engine-$$mode); \
+	done
+	for mode in $(TOP_MODES); do \
+	  $(TOP_LAYOUT) FLOW_CORNERS="$(HANDOFF_CORNERS)" FLOW_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) FLOW_DB=$(TOP_DIR)/eco.odb \
+	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/sdc/wanaka_cabac_$$mode.sdc \
+	    $(call layout,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_wanaka_cabac_$$mode.log) || exit 1; \
+	  $(call handoff_file,sdc/wanaka_cabac_$$mode.sdc,constraints of the top in mode $$mode as plain SDC,make handoff,$(head_commit),sdc-wanaka_cabac-$$mode); \
+	done
+
+# Checks, in this order, since the exceptions read the port timing's tables
+handoff-checks: handoff-check-build handoff-check-signoff handoff-check-pins handoff-check-ports \
+  handoff-check-exceptions handoff-check-spef handoff-check-sdc handoff-check-power handoff-check-ir
+
+# The final files and views of each level come from its database after the ECO, and sign-off
+# passed on that layout.
+.PHONY: handoff-check-build handoff-check-signoff
+handoff-check-build:
+	-$(foreach level,$(HANDOFF_LEVELS),$(call handoff_check,build-$(level),$(HANDOFF)/checks/build_$(level).txt,\
+	  python3 scripts/check_build_consistency.py --level-dir $(BUILD)/$(level) --level $(level) \
+	    --views $(wildcard $(BUILD)/$(level)/views/*)); )
+handoff-check-signoff:
+	-$(foreach level,$(HANDOFF_LEVELS),$(call handoff_check,signoff-$(level),$(HANDOFF)/checks/signoff_$(level).txt,\
+	  python3 scripts/check_signoff_current.py --report $(SIGNOFF_OUT)/$(level)/report.json \
+	    --layout $(BUILD)/$(level)/final/$(level).def $(BUILD)/$(level)/final/$(level).gds); )
+
+# Pins of the LEF against the pin order file, and the file against the RTL's ports
+.PHONY: handoff-check-pins
+handoff-check-pins:
+	-$(call handoff_check,lef-pins,$(HANDOFF)/checks/lef_pins.txt,\
+	  python3 scripts/check_lef_pins.py --lef $(HANDOFF)/lef/wanaka_cabac.lef --macro wanaka_cabac \
+	    --order $(HANDOFF)/pin_order.txt --supplies $(HANDOFF_NETS_wanaka_cabac) --supply-layers M8 M9 --strap-layer M9)
+	-$(call handoff_check,pin-order-file,$(HANDOFF)/checks/pin_order_file.txt,\
+	  python3 scripts/write_pin_order.py --rtl rtl/wanaka_cabac.v --out $(HANDOFF_WORK)/pin_order.txt && \
+	  cmp $(HANDOFF)/pin_order.txt $(HANDOFF_WORK)/pin_order.txt && echo "pin order: as the RTL's ports give")
+
+# The Liberty views against the top's own timing at its ports, corner by corner, in the
+# session that the views step builds; then each path exception of that session
+.PHONY: handoff-port-times handoff-check-ports handoff-check-exceptions
+handoff-port-times:
+	python3 scripts/handoff_view_harness.py --netlist $(TOP_FINAL)/wanaka_cabac.v --module wanaka_cabac \
+	  --out $(HANDOFF_WORK)/ports/harness.v
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(TOP_LAYOUT) FLOW_CORNERS=$(corner) FLOW_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) SDC_NO_DRIVING_CELL=1 FLOW_DB=$(TOP_DIR)/eco.odb \
+	    HANDOFF_PORT_TIMES=$(HANDOFF_WORK)/ports/block_$(corner).tsv \
+	    $(call layout,scripts/handoff_port_timing.tcl,$(HANDOFF_WORK)/ports/block_$(corner).log) && \
+	  HANDOFF_VIEW=$(HANDOFF)/lib/wanaka_cabac_$(call handoff_role,$(corner)).lib HANDOFF_TOP=wanaka_cabac \
+	    HANDOFF_HARNESS=$(HANDOFF_WORK)/ports/harness.v HANDOFF_PORT_TIMES=$(HANDOFF_WORK)/ports/block_$(corner).tsv \
+	    HANDOFF_VIEW_TIMES=$(HANDOFF_WORK)/ports/view_$(corner).tsv \
+	    $(STA) -no_splash -threads 1 -exit scripts/handoff_view_timing.tcl > $(HANDOFF_WORK)/ports/view_$(corner).log 2>&1 && ) true
+handoff-check-ports:
+	-$(call handoff_check,port-timing,$(HANDOFF)/checks/port_timing.txt,\
+	  $(MAKE) --no-print-directory handoff-port-times && \
+	  python3 scripts/handoff_port_compare.py --tolerance $(HANDOFF_TOLERANCE) --out $(HANDOFF)/checks/port_timing.rst \
+	    --exception-ports $(HANDOFF_EXCEPTION_PORTS) \
+	    --run "the top's final layout (DEF sha256 $$(sha256sum $(TOP_FINAL)/wanaka_cabac.def | cut -c1-12)) at commit $(head_commit)" \
+	    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_WORK)/ports/block_$(corner).tsv $(HANDOFF_WORK)/ports/view_$(corner).tsv))
+handoff-check-exceptions:
+	-$(call handoff_check,exceptions,$(HANDOFF)/checks/exceptions.txt,\
+	  $(foreach corner,$(HANDOFF_CORNERS),\
+	    $(TOP_LAYOUT) FLOW_CORNERS=$(corner) FLOW_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) SDC_NO_DRIVING_CELL=1 FLOW_DB=$(TOP_DIR)/eco.odb \
+	      HANDOFF_EXCEPTIONS=$(HANDOFF_WORK)/ports/exceptions_$(corner).tsv \
+	      $(call layout,scripts/handoff_exceptions.tcl,$(HANDOFF_WORK)/ports/exceptions_$(corner).log) && ) \
+	  python3 scripts/handoff_exception_table.py --tolerance $(HANDOFF_TOLERANCE) --out $(HANDOFF)/checks/exceptions.rst \
+	    --run "the top's final layout (DEF sha256 $$(sha256sum $(TOP_FINAL)/wanaka_cabac.def | cut -c1-12)) at commit $(head_commit)" \
+	    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_WORK)/ports/exceptions_$(corner).tsv \
+	      $(HANDOFF_WORK)/ports/view_$(corner).tsv $(HANDOFF)/lib/wanaka_cabac_$(call handoff_role,$(corner)).lib))
+
+# Each level's extraction at each corner read back onto its netlist, and each written SDC
+# read back alone, side by side in one-thread timer sessions
+HANDOFF_SPEF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),handoff-spef-$(level)-$(corner)))
+HANDOFF_SDC_CHECKS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)),handoff-sdc-$(level)-$(mode)))
+.PHONY: handoff-check-spef handoff-check-sdc
+handoff-check-spef:
+	-$(MAKE) --no-print-directory -k -j$(THREADS) $(HANDOFF_SPEF_CHECKS)
+handoff-check-sdc:
+	-$(MAKE) --no-print-directory -k -j$(THREADS) $(HANDOFF_SDC_CHECKS)
+
+handoff-spef-%:
+	$(call handoff_check,spef-$*,$(HANDOFF)/checks/spef_$*.txt,\
+	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CORNER=$(lastword $(subst -, ,$*)) CHECK_TOP=$(firstword $(subst -, ,$*)) \
+	    CHECK_MACRO_LIBS="$(call handoff_macro_libs,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)))" \
+	    CHECK_NETLIST=$(HANDOFF)/verilog/$(firstword $(subst -, ,$*)).v \
+	    CHECK_SPEF=$(HANDOFF)/spef/$(firstword $(subst -, ,$*))_$(lastword $(subst -, ,$*)).spef \
+	    $(STA) -no_splash -threads 1 -exit scripts/check_spef_annotation.tcl)
+handoff-sdc-%:
+	$(call handoff_check,sdc-$*,$(HANDOFF)/checks/sdc_$*.txt,\
+	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_TOP=$(firstword $(subst -, ,$*)) \
+	    CHECK_MACRO_LIBS="$(call handoff_macro_libs,$(firstword $(subst -, ,$*)),SS)" \
+	    CHECK_NETLIST=$(HANDOFF)/verilog/$(firstword $(subst -, ,$*)).v \
+	    CHECK_SDC=$(HANDOFF)/sdc/$(firstword $(subst -, ,$*))_$(lastword $(subst -, ,$*)).sdc \
+	    $(STA) -no_splash -threads 1 -exit scripts/check_sdc_readback.tcl)
+
+# The netlists with supply connections against the power intent, read by the router, since
+# OpenROAD's reader lacks the UPF's supply commands. The engine has no UPF of its own and keeps
+# every cell on VDD and VSS.
+.PHONY: handoff-check-power
+handoff-check-power:
+	-$(call handoff_check,power-intent-cabac_engine,$(HANDOFF)/checks/power_intent_cabac_engine.txt,\
+	  CHECK_TOP=cabac_engine CHECK_NETLIST=$(HANDOFF)/verilog/cabac_engine.pg.v CHECK_MACRO_LEFS="$(SRAM_LEFS)" \
+	    CHECK_MACRO_LIBS="$(SRAM_LIBS)" CHECK_UPF= CHECK_SUPPLIES="$(HANDOFF_NETS_cabac_engine)" \
+	    $(call layout,scripts/check_power_intent.tcl,$(HANDOFF_WORK)/power_intent_cabac_engine.log); \
+	  status=$$?; grep -E '^(power intent:|PASS |FAIL )|[0-9]+ passed' $(HANDOFF_WORK)/power_intent_cabac_engine.log; exit $$status)
+	-$(call handoff_check,power-intent-wanaka_cabac,$(HANDOFF)/checks/power_intent_wanaka_cabac.txt,\
+	  CHECK_TOP=wanaka_cabac CHECK_NETLIST=$(HANDOFF)/verilog/wanaka_cabac.pg.v CHECK_MACRO_LEFS="$(ENGINE_DIR)/views/cabac_engine.lef" \
+	    CHECK_MACRO_LIBS="$(TOP_ENGINE_VIEWS)/cabac_engine_slow.lib" CHECK_UPF=$(HANDOFF)/upf/wanaka_cabac.upf CHECK_SUPPLIES= \
+	    $(call layout,scripts/check_power_intent.tcl,$(HANDOFF_WORK)/power_intent_wanaka_cabac.log); \
+	  status=$$?; grep -E '^(power intent:|PASS |FAIL )|[0-9]+ passed' $(HANDOFF_WORK)/power_intent_wanaka_cabac.log; exit $$status)
+
+# Each supply net's drop in sign-off's report against the level's share
+.PHONY: handoff-check-ir
+handoff-check-ir:
+	-$(call handoff_check,ir-share,$(HANDOFF)/checks/ir_share.txt,\
+	  python3 scripts/handoff_ir_figures.py --out $(HANDOFF)/ir/drop.tsv \
+	    $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(SIGNOFF_OUT)/$(level)/report.json \
+	      signoff/$(level).limits.toml "$(HANDOFF_NETS_$(level))"))
+
+# The port and exception tables of the last hand-off, for the integration notes
+handoff-ports-doc:
+	cat $(HANDOFF)/checks/port_timing.rst > doc/handoff_ports.rst
+	echo >> doc/handoff_ports.rst
+	cat $(HANDOFF)/checks/exceptions.rst >> doc/handoff_ports.rst
