@@ -2,137 +2,190 @@
 Wanaka-CABAC integration notes
 ==============================
 
-Wanaka-CABAC is handed over as one hard block, ``wanaka_cabac``, which holds
-four placed copies of the hardened engine ``cabac_engine``. The chip sees a
-die of 258.336 x 184.680 um, fixed at RTL freeze, with its pins on the south, west and
-east edges, four rows of five bumps on a 50 um grid over the whole die, and
-two supplies, VDD and VDD_SW, over a common VSS. The ports, records,
-registers and sequences are specified in the interface specification, and the
-floorplan and budgets in the specification.
+Wanaka-CABAC is handed over as one hard block, ``wanaka_cabac``, which holds four placed
+copies of the hardened engine ``cabac_engine``. The chip sees a die of 258.336 x 184.680 um
+(47,709 um2), fixed at RTL freeze, with its signal pins on the south, west and east edges,
+20 bumps on a 50 um grid over the whole die, and two supplies, VDD and VDD_SW, over a common
+VSS. The ports, records, registers and sequences are specified in the interface
+specification, and the floorplan and budgets in the specification. This note tells the chip
+team how to use the block and what comes with it.
 
-Views
-=====
+Clocks and budgets
+==================
 
-Both levels are routed and signed off. The Makefile builds every view below from a clean
-checkout (``make final-engine views-engine final-top views-top``); the SDC, UPF and pin
-order are kept in the repository.
-
-================  =========================================================================
-View              Contents
-================  =========================================================================
-netlists          synthesized, placed and final Verilog of both levels
-databases         floorplan, placement, tree and route of both levels, with a DEF beside
-                  each
-GDS               ``wanaka_cabac.gds``, the top's layout with each engine's own layout in
-                  it, streamed without timestamps
-LEF and Liberty   ``wanaka_cabac.lef`` and Liberty at SS, TT and FF for the chip, and the
-                  same for the engine, which the top is timed against; each corner is
-                  written in a session of its own from an SDC without the driving cell
-SPEF              the flow's extraction of each level, and sign-off's at each corner
-SDC               constraints for ``func``, ``func_sw_off`` and ``scan_shift``
-UPF               ``upf/wanaka_cabac.upf``, domains ``PD_AON`` and ``PD_SW``, supplies,
-                  isolation and the two states of VDD_SW
-pin order         ``doc/pin_order.txt``, every pin's edge and place in the order, generated
-                  from the port list
-bump map          the bumps of the top's floorplan and the feed points that sign-off takes
-                  from them
-IR maps           ``doc/images/ir/``, static drop of each supply net of each level at the
-                  workload's power, from sign-off
-================  =========================================================================
-
-The top's Liberty views leave out path exceptions with -through or -to, as the writer
-warns; the top's own exceptions are asynchronous inputs and the register port's crossing,
-so those views may be tighter than the block there. The SRAM macros have a typical view
-only, so every arc that passes through an SRAM is an estimate, derated by 10% at the other
-corners.
-
-The IR maps are drawn by ``scripts/ir_maps.py`` (``make ir-maps LEVEL=NAME``) from the
-sign-off runs of commit d40e8a3 (engine and top). In the engine the worst drop
-is 1.75 mV (0.251%) on VDD at the context store and 1.75 mV on VSS. At the top, with each
-engine at its own run's 10.96 mW, it is 4.37 mV (0.625%) on VDD at the east end of the hub
-band, 4.47 mV (0.638%) on VDD_SW at engine 2's pins, and 3.04 mV (0.435%) on VSS.
-
-Besides sign-off, the project runs its own checks. An equivalence proof shows the placed
-engine netlist equal to its RTL, with scan held off and the reference's x values taken as
-don't care. A floorplan check holds utilization, the SRAM keep-outs, the aspect ratio, the
-lanes, the pin sides and order, the routing layers and the scan chains to their targets. A
-script counts the SLVT share over all levels, a scan shift check passes patterns through
-every chain, a four-state simulation of the final netlists checks isolation with engines 2
-and 3 unknown, another checks the control outputs after reset from an all-unknown start,
-flat timing times both final netlists with each level's extraction in every mode and
-corner, and a clock report measures register arrival across the levels. Their targets are
-``equiv-engine``, ``check-floorplan``, ``slvt-share``, ``scan-check-engine``,
-``scan-check-top``, ``isolation-check``, ``reset-check``, ``flat-timing`` and
-``clock-tree-report``, and ``tools/README.rst`` names the tools behind them.
-
-Clocks and resets
-=================
-
-===================  =========================================================
+===================  ==========================================================================
 Input                What the chip provides
-===================  =========================================================
-``clk``              800 MHz in operation, where it must be at least four
-                     times ``reg_clk``, and 100 MHz in scan shift
+===================  ==========================================================================
+``clk``              800 MHz (1.25 ns) in operation, at least four times ``reg_clk``, and
+                     100 MHz in scan shift
 ``reg_clk``          100 MHz, asynchronous to ``clk``, also in scan shift
-``rst_n``            asynchronous, low for at least 8 ``clk`` cycles with
-                     ``clk`` running
-``reg_rst_n``        asynchronous, low for at least 4 ``reg_clk`` cycles with
-                     ``reg_clk`` running
-``pwr_iso_en``       from the power controller, active without a clock
-``pwr_sw_rst_n``     from the power controller, low for at least 8 ``clk``
-                     cycles
-===================  =========================================================
+``rst_n``            asynchronous, low for at least 8 ``clk`` cycles with ``clk`` running
+``reg_rst_n``        asynchronous, low for at least 4 ``reg_clk`` cycles with ``reg_clk``
+                     running
+``pwr_iso_en``       from the power controller, within 4.5 ns of a ``clk`` edge
+``pwr_sw_rst_n``     from the power controller, within 4.5 ns of a ``clk`` edge, low for at
+                     least 8 ``clk`` cycles
+===================  ==========================================================================
 
-The resets are synchronized inside the block and may be released in any
-order. ``clk`` must keep running while VDD_SW is off, because the hub and
-engines 0 and 1 stay in use.
+The block was signed off with 30 ps of setup and 10 ps of hold uncertainty on both clocks,
+5% OCV on cells and wires, a BUFx4 driver and a 5 fF load at every port. Its port budgets
+count from the mean clock arrival of its registers, 288.9 ps after the ``clk`` pin at SS,
+and the views' arcs include that latency. A chip tree that balances the block's ``clk`` pin
+with its own registers therefore clocks the block's registers 288.9 ps late, and should tap
+the block's clock about that much earlier.
 
-Power controller
-================
+======================================  ===========  ============  ==========================
+Ports                                   Clock        Input delay   Output delay
+======================================  ===========  ============  ==========================
+``coef_*``                              ``clk``      500 ps        500 ps
+``ss*_ready``, ``ss*_valid``, data      ``clk``      560 ps        560 ps
+register port                           ``reg_clk``  4.5 ns        4.5 ns
+``pwr_iso_en``, ``pwr_sw_rst_n``        ``clk``      4.5 ns        --
+``scan_in``, ``scan_out``               own chain    40% of the    40% of the period
+                                                     period
+======================================  ===========  ============  ==========================
 
-The board regulator switches VDD_SW, and the chip's power controller drives
-``pwr_iso_en`` and ``pwr_sw_rst_n``. It follows the steps and least times of
-the interface specification, section Power sequence. In short, isolation
-rises only after software has seen engines 2 and 3 idle and disabled them,
-and after power-up it stays on for at least 22 ``clk`` cycles once
-``pwr_sw_rst_n`` has risen. The isolation clamps sit in the always-on hub and
-take ``pwr_iso_en`` without a flop, so no level shifters or retention cells
-are needed.
+The resets are synchronized inside the block, may be released in any order and need no
+timing from the chip, so the Liberty views give ``rst_n`` and ``reg_rst_n`` no arc. The
+block bounds ``pwr_iso_en`` and ``pwr_sw_rst_n`` with path exceptions (5.75 ns and 5.0 ns
+from a ``clk`` edge, which hold the controller's 4.5 ns), and a Liberty view cannot carry
+those. The views therefore time them as ordinary ``clk`` inputs, which is tighter than the
+block (they ask ``pwr_iso_en`` to settle 0.54 ns before the next edge at SS, where the block
+allows 3.7 ns after it). The chip should time the controller into these two pins with a
+multicycle of four ``clk`` cycles, or accept the tighter arcs.
+
+Pins
+====
+
+``doc/pin_order.txt`` gives every signal pin's edge and place, generated from the port list
+in the neighbour's order. The coefficient bus and the substreams (610 pins) are on the south
+edge, the register port, power inputs, clocks and resets (81) on the west edge, and the scan
+ports (26) on the east edge. South pins are on M5 and west and east pins on M4, and no
+signal of the block runs above M7.
+
+Bumps and rails
+===============
+
+The block carries its own bump array: 20 pads of 16 um on a 50 um grid, 7 on VDD, 10 on VSS
+and 3 on VDD_SW, every other pad of the north row, two of them over the lanes of engines 2
+and 3. The M8 and M9
+grid runs VDD and VSS over the hub and engines 0 and 1, and VDD_SW over engines 2 and 3. The
+top's LEF gives the M9 straps of all three nets as pins. Sign-off measured the static drop
+at the workload's power with the bumps as feed points. The maps in ``doc/images/ir/`` are
+drawn by ``scripts/ir_maps.py`` (``make ir-maps LEVEL=NAME``) from the sign-off runs of the
+release (commit 6cf24ef), and each engine counts at its own run's 10.96 mW at the top:
+
+=======  =====================  ================  =============
+Net      Engine (share 0.3%)    Top (share 2.1%)  Worst place
+=======  =====================  ================  =============
+VDD      0.251%                 0.626%            east end of the hub band
+VDD_SW   --                     0.638%            engine 2
+VSS      0.250%                 0.435%            hub band, under lanes E0 and E2
+=======  =====================  ================  =============
+
+Power sequence and clamps
+=========================
+
+The board regulator switches VDD_SW, and the chip's power controller drives ``pwr_iso_en``
+and ``pwr_sw_rst_n`` in the steps of the interface specification, section "Power sequence".
+To power down, software waits until engines 2 and 3 are idle and disables them, the
+controller raises ``pwr_iso_en`` and then lowers ``pwr_sw_rst_n``, and VDD_SW may go off 4
+``clk`` cycles later. To power up, VDD_SW comes on with isolation on and the switched reset
+low, ``pwr_sw_rst_n`` rises 8 ``clk`` cycles after the rail is stable, and ``pwr_iso_en``
+falls at least 22 cycles after that.
+
+Every output of engines 2 and 3 (304 nets) passes an AND clamp in the always-on hub, enabled
+by the inverse of ``pwr_iso_en``, so it reads 0 while isolation is on. The clamps take
+``pwr_iso_en`` without a flop, and the block needs no level shifters or retention cells. A
+``clk`` copy of ``pwr_iso_en`` makes the hub drop and count records for engines 2 and 3,
+skip them as wavefront sources and mark their BIST as not run. ``clk`` must keep running
+while VDD_SW is off, because the hub and engines 0 and 1 stay in use. A four-state
+simulation of the final netlist with every output of engines 2 and 3 unknown shows no
+always-on flop or output unknown, and engines 0 and 1 giving the model's substreams.
 
 Bus rules
 =========
 
-The CTU pipeline must keep the order rules of the interface specification,
-section Order rules for the pipeline. It sends each engine's records in
-coding order, serves the engines in turns of at most one TU, offers a record
-for engine k only while ``coef_room[k]`` is high, and does not make one
-substream's ready wait on another. The coefficient bus is timed with 500 ps of
-input and output delay, the substreams with 560 ps, and the register port and
-power inputs with 4.5 ns, each with a BUFx4 driver and a 5 fF load at the
-neighbour. All outputs but ``scan_out`` leave straight from a register.
+The CTU pipeline must keep the order rules of the interface specification, section "Order
+rules for the pipeline". It sends each engine's records in coding order, serves the engines
+in turns of at most one TU, offers a record for engine k only while ``coef_room[k]`` is
+high, and does not make one substream's ready wait on another. All outputs but
+``scan_out`` leave straight from a register.
 
 Scan
 ====
 
-Scan flops are swapped in at the floorplan and the chains stitched after the
-first global placement, so the RTL ties ``scan_out`` to 0. In ``scan_shift``
-both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high and
-``pwr_iso_en`` low. The tester gets 40% of the shift period at each end of a
-chain, and the other ports keep their functional budgets in that mode.
+Scan flops are swapped in at the floorplan and the chains stitched by location after the
+first global placement, so the RTL ties ``scan_out`` to 0. In ``scan_shift`` both clocks run
+at 100 MHz with ``scan_en`` and ``test_mode`` high and ``pwr_iso_en`` low. Every chain stays
+within one clock, so no chain has a lockup latch. ASAP7's scan flop has only an inverted
+output, so a chain inverts where it passes an odd number of them.
 
-==========  ================================================================
-Chains      Flops
-==========  ================================================================
-0 to 7      engine k on chains 2k and 2k + 1
-8 to 10     top level in the ``clk`` domain
-11          top level in the ``reg_clk`` domain
-==========  ================================================================
+==========  ===========  ==========  =======  =========================================
+Chain       Clock        Flops       Inverts  Where
+==========  ===========  ==========  =======  =========================================
+0 to 7      ``clk``      2,459 each  yes      engine k on chains 2k and 2k + 1
+8, 9        ``clk``      1,010 each  no       hub
+10          ``clk``      1,011       yes      hub
+11          ``reg_clk``  79          yes      hub, register port side
+==========  ===========  ==========  =======  =========================================
 
-Status of the figures
-=====================
+Hand-off files
+==============
 
-Every figure of the block comes from sign-off runs of the routed levels (engine
-and top at commit d40e8a3) or from the own checks on the same final layout; the run
-record "Top routed and signed off" lists them. Timing at the top is by the engine's
-Liberty views, with flat timing beside it. The SRAM figures rest on the macros' typical
-view and are estimates.
+``make handoff`` builds every file below from the final databases and sign-off outputs of
+the last run in the build folder, into ``build/handoff``, and writes ``manifest.rst`` there
+with each file's step, commit, checksum and checks. The generated views are not kept in the
+repository.
+
+==================================  ========================================================
+File                                Contents
+==================================  ========================================================
+``gds/wanaka_cabac.gds``            the top's layout with each engine's own layout in it,
+                                    streamed without timestamps; the SRAMs are empty cells
+``lef/wanaka_cabac.lef``            abstract with every pin on its edge and the M8 and M9
+                                    shapes of VDD, VDD_SW and VSS
+``lib/wanaka_cabac_*.lib``          Liberty at SS, TT and FF (slow, typical, fast), each
+                                    written in a session of its own from an SDC without the
+                                    driving cell
+``verilog/*.v``, ``*.pg.v``         final netlist of each level, and a power-aware one with
+                                    the supply connections
+``spef/*_{SS,TT,FF}.spef``          sign-off's extraction of each level at each corner (one
+                                    set of RC rules serves all three)
+``sdc/*_{mode}.sdc``                each mode's constraints of each level, resolved on the
+                                    final layout
+``upf/wanaka_cabac.upf``            ``PD_AON`` and ``PD_SW``, supplies, isolation and the two
+                                    states of VDD_SW
+``pin_order.txt``                   every pin's edge and place
+``ir/*.png``                        static drop maps of each level and net
+==================================  ========================================================
+
+The hand-off checks each view as the chip will use it. The LEF's pins are compared with the
+pin order file, side and order. The Liberty's arcs at each corner are compared with the
+block's own timing at its ports within 2 ps, and each path exception that the views leave
+out is listed with its effect. Each extraction is read back with every net of its netlist
+annotated, each SDC is read back alone, and the power-aware netlists are read with the UPF
+(by the router, whose reader takes the whole file), which checks both domains, every
+instance's supplies and the clamps on every output of the switched domain. The tables of
+the last hand-off follow.
+
+.. include:: handoff_ports.rst
+
+SRAMs
+=====
+
+The SRAM macros have a typical view only. Every arc that passes through an SRAM, in the
+block's sign-off, in the engine's views and so in the top's views, is an estimate, derated
+by 10% at the other corners. Their power and drop are what their Liberty gives, and their
+layout is an empty cell in the GDS, so DRC and LVS treat them as black boxes by their LEF.
+
+Open items
+==========
+
+- The SRAMs' views, power and layout are stand-ins, as above.
+- Sign-off's DRC deck ran on a sample of windows (36 of the engine's 112, 99 of the top's
+  494); the rest were not checked.
+- The views' arcs on ``pwr_iso_en`` and ``pwr_sw_rst_n`` are tighter than the block, as
+  above.
+- The README's "Known gaps" list the rest, among them the equivalent mutants and the bench's
+  limits.

@@ -173,9 +173,18 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - outline goal met; flat +34.3 / +17.3; engines within 6.0 ps
+   * - release 1.0: make signoff under the release bars, make handoff
+     - 6cf24ef
+     - SIGNOFF PASS
+     - +34.3, +93.1
+     - 0
+     - +18.6, +18.3
+     - 0
+     - 0
+     - same GDS as 88d413c; 22 of 22 hand-off checks
 
 The records in this folder tell the cause and fix behind each group of rows: "First
 synthesis and the choice of RAW_BITS", "First placement of both levels and drop estimate",
 "Engine area reduction", "Both levels placed at full size", "Engine partition signed
-off", "Top's first route, open", "Top routed and signed off" and "Hold margin at the
-boundary and the ECO". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
+off", "Top's first route, open", "Top routed and signed off", "Hold margin at the
+boundary and the ECO" and "Release 1.0". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
