@@ -144,7 +144,9 @@ File                                Contents
 ``gds/wanaka_cabac.gds``            the top's layout with each engine's own layout in it,
                                     streamed without timestamps; the SRAMs are empty cells
 ``lef/wanaka_cabac.lef``            abstract with every pin on its edge and the M8 and M9
-                                    shapes of VDD, VDD_SW and VSS
+                                    shapes of VDD, VDD_SW and VSS; VDD_SW's M8 straps lie
+                                    inside the engines, so its pin gives the M9 straps and
+                                    their vias' landings on M8
 ``lib/wanaka_cabac_*.lib``          Liberty at SS, TT and FF (slow, typical, fast), each
                                     written in a session of its own from an SDC without the
                                     driving cell
