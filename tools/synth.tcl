@@ -55,8 +55,25 @@ if {[llength $kept]} {
   set_dont_touch $kept
 }
 
-# The stages guide the equivalence check and leave the netlist as it is.
+# Register clock gating (release 1.1): synthesis turns the registers' enables into the kit's
+# latch-based clock gate, one gate for each enable, with no least bank width. The registers
+# named by SYNTH_UNGATED keep their hold multiplexers. The gate's test enable is tied off here
+# and joined to scan_en after the floorplan (flow/scan_swap.tcl).
+set gating [expr {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""}]
+if {$gating} {
+  set except {}
+  if {[info exists ::env(SYNTH_UNGATED)] && [llength $::env(SYNTH_UNGATED)]} {
+    set except [list -except $::env(SYNTH_UNGATED)]
+  }
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 1 {*}$except
+}
+
+# The stages guide the equivalence check and leave the netlist as it is; with clock gates the
+# hints that pair each gate with the enable it replaces go with them.
 synthesize -effort medium -stages $out/stages
+if {$gating} {
+  write_hints $out/stages
+}
 
 write_netlist $out/$top.v
 report_results > $out/results.rpt
