@@ -116,3 +116,9 @@ ir-maps:
 
 .PHONY: FORCE
 FORCE:
+
+# Idle fraction of every inferred register clock gate on the workload, from the synthesized
+# netlists of both levels
+.PHONY: enable-activity
+enable-activity: $(TOP_DIR)/synth/wanaka_cabac.v $(ENGINE_DIR)/synth/cabac_engine.v
+	python3 scripts/enable_activity.py --build $(BUILD)

@@ -15,7 +15,7 @@ CELL_FILES = [
     "empty.v",
 ]
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.S | re.M)
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\)\s*;", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 
 
@@ -133,8 +133,8 @@ def model_files(tool, work):
     return files
 
 
-def run(tool, variable, files, top, work, seed, plusargs, earlier=(0, 0)):
-    """Runs the simulator command of the make variable, keeps its log and ends with the summary."""
+def simulate(tool, variable, files, top, work, seed, plusargs):
+    """Runs the simulator command of the make variable, keeps its log and returns the result with its path."""
     simulator = os.environ.get(variable)
     if not simulator:
         fail(tool, f"{variable} is not set (see tools/tools.mk)")
@@ -150,6 +150,12 @@ def run(tool, variable, files, top, work, seed, plusargs, earlier=(0, 0)):
     log_path = os.path.join(work, "simulation.log")
     with open(log_path, "w") as log:
         log.write(result.stdout)
+    return result, log_path
+
+
+def run(tool, variable, files, top, work, seed, plusargs, earlier=(0, 0)):
+    """Runs the simulator command of the make variable, keeps its log and ends with the summary."""
+    result, log_path = simulate(tool, variable, files, top, work, seed, plusargs)
     for line in result.stdout.splitlines():
         if line.startswith(("check ", "note ", "case ")):
             print(line)
