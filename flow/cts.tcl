@@ -77,6 +77,8 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_
   -max_skew 25
 
 # Leaf nets of the register tree, each with its driver
+# Only nets that a tree buffer drives count. A net behind a register clock gate carries that
+# gate's enable, and an SRAM hung there would lose clock edges.
 set leaves {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -85,7 +87,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     dict set leaves [$net getName] [list $net [$driver getInst]]
   }
 }
@@ -165,7 +167,7 @@ foreach entry $detached {
     $iterm disconnect
     set driver [$net getFirstOutput]
     set net "NULL"
-    if {$driver ne "NULL"} {
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       foreach input [[$driver getInst] getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
           set net [$input getNet]

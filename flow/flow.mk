@@ -24,6 +24,28 @@ ENGINE_LIB ?= $(ENGINE_DIR)/early/cabac_engine_slow.lib
 
 FLOW_SETUP := flow/read_design.tcl flow/sizes.tcl
 
+# Register clock gating
+# Synthesis gates each register enable with the kit's latch-based clock gate, one gate an
+# enable, split by the gate's drive. The coder's range and low load on the one-cycle loop of
+# the arithmetic coder, whose enable cannot lose a gate's setup time, so they keep their hold
+# multiplexers. The other registers listed are banks whose idle cycles on the workload save
+# less clock power than a gate draws (run record "Register clock gating, measured").
+CLOCK_GATE_CELL ?= ICGx1_ASAP7_75t_L
+ENGINE_UNGATED ?= u_backend.u_coder.range* u_backend.u_coder.low* \
+	u_init.stream_waiting_last u_init.word_count[*] u_binarizer.tu_first u_binarizer.sub[*] \
+	u_binarizer.u_level.append_valid u_binarizer.u_level.coded_valid_first \
+	u_binarizer.u_level.coded_valid_second u_binarizer.u_level.rice_valid_first \
+	u_binarizer.u_level.rice_valid_second u_binarizer.u_level.u_code_first.split_valid \
+	u_binarizer.u_level.u_code_first.field_valid u_binarizer.u_level.u_code_second.split_valid \
+	u_binarizer.u_level.u_code_second.field_valid
+TOP_UNGATED ?= u_wavefront_link.gen_source[*].grant_row[*] u_wavefront_link.gen_source[*].grant_consumer[*]
+
+# The gating settings count like sources, so that a changed list synthesizes again.
+$(BUILD)/settings/gating-%.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(CLOCK_GATE_CELL) $(if $(filter engine,$*),$(ENGINE_UNGATED),$(TOP_UNGATED))' | cmp -s - $@ || \
+	  echo '$(CLOCK_GATE_CELL) $(if $(filter engine,$*),$(ENGINE_UNGATED),$(TOP_UNGATED))' > $@
+
 # Sources count by their content, so that a fresh checkout over an older build redoes only
 # the stages whose sources changed.
 content = $(patsubst %,$(BUILD)/content/%.md5,$(1))
@@ -43,11 +65,12 @@ synth-top: $(TOP_DIR)/synth/wanaka_cabac.v
 place-top: $(TOP_DIR)/place.def $(TOP_DIR)/place.png
 
 # Engine
-$(ENGINE_DIR)/synth/cabac_engine.v: $(call content,$(ENGINE_RTL) constraints/cabac_engine.sdc tools/synth.tcl)
+$(ENGINE_DIR)/synth/cabac_engine.v: $(BUILD)/settings/gating-engine.txt $(call content,$(ENGINE_RTL) constraints/cabac_engine.sdc tools/synth.tcl)
 	mkdir -p $(@D)
 	start=$$(date +%s); \
 	SYNTH_FILES="$(ENGINE_RTL)" SYNTH_BLACKBOXES="$(SRAMS)" SYNTH_SDC=constraints/cabac_engine.sdc \
 	SYNTH_MACRO_LIBS="$(SRAM_LIBS)" SYNTH_MACRO_LEFS="$(SRAM_LEFS)" \
+	SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_UNGATED="$(ENGINE_UNGATED)" \
 	$(call synthesize,cabac_engine,$(@D)) && \
 	$(call stamp,synth-engine,$$start)
 
@@ -94,11 +117,12 @@ ENGINE_EARLY_VARS = -D engine_lef=$(ENGINE_DIR)/early/cabac_engine.lef \
 	$(foreach role,slow typical fast,-D engine_$(role)=$(ENGINE_DIR)/early/cabac_engine_$(role).lib)
 
 # Top, with each engine as a macro by the partition's views
-$(TOP_DIR)/synth/wanaka_cabac.v: $(ENGINE_LEF) $(ENGINE_LIB) $(call content,$(TOP_RTL) constraints/wanaka_cabac.sdc tools/synth.tcl)
+$(TOP_DIR)/synth/wanaka_cabac.v: $(ENGINE_LEF) $(ENGINE_LIB) $(BUILD)/settings/gating-top.txt $(call content,$(TOP_RTL) constraints/wanaka_cabac.sdc tools/synth.tcl)
 	mkdir -p $(@D)
 	start=$$(date +%s); \
 	SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES="cabac_engine" SYNTH_SDC=constraints/wanaka_cabac.sdc \
 	SYNTH_MACRO_LIBS="$(ENGINE_LIB)" SYNTH_MACRO_LEFS="$(ENGINE_LEF)" \
+	SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_UNGATED="$(TOP_UNGATED)" \
 	$(call synthesize,wanaka_cabac,$(@D)) && \
 	$(call stamp,synth-top,$$start)
 
@@ -217,7 +241,8 @@ $(ENGINE_FINAL)/cabac_engine.gds: $(ENGINE_DIR)/eco.def $(ENGINE_DIR)/eco.v $(ca
 
 # Final views from the partition after the ECO, each corner in a session of its own, without the
 # SDC's driving cell
-ENGINE_VIEWS := $(foreach role,slow typical fast,$(ENGINE_DIR)/views/cabac_engine_$(role).lib)
+ENGINE_VIEWS := $(foreach role,slow typical fast,$(ENGINE_DIR)/views/cabac_engine_$(role).lib \
+	$(ENGINE_DIR)/views/cabac_engine_$(role).arrival)
 $(ENGINE_DIR)/views/cabac_engine.lef $(ENGINE_VIEWS) &: $(ENGINE_DIR)/eco.def $(call content,flow/engine/abstract.tcl)
 	mkdir -p $(ENGINE_DIR)/views
 	start=$$(date +%s); \

@@ -68,3 +68,43 @@ foreach inst $flops {
 }
 
 puts "scan swap: $swapped flops swapped, [llength $first_stages] synchroniser first stages kept"
+
+# Test enables of the inferred clock gates
+# Synthesis ties the test enable of the register clock gates that it infers. They join
+# scan_en here, so that shift clocks every chain; the RTL's own gates (gate_cell) keep the
+# test_mode that the RTL gives them. Tie cells left without a load go.
+set rejoined 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match *gate_cell [$inst getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set old [$test_enable getNet]
+  if {$old ne "NULL"} {
+    $test_enable disconnect
+    dict set ties [$old getName] $old
+  }
+  $test_enable connect $scan_enable
+  incr rejoined
+}
+set removed 0
+dict for {name net} $ties {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        incr removed
+      }
+    }
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan swap: $rejoined inferred clock gates on scan_en, $removed tie cells removed"

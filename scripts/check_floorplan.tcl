@@ -327,6 +327,40 @@ proc check_chains {level file passing_rule} {
   }
 }
 
+# Clock gate test enables
+# Register clock gates that synthesis infers take scan_en, so that shift clocks every chain
+# whatever the enables hold. The RTL's own gates (the wrapper's gate_cell) keep test_mode.
+proc check_gate_test_enables {level} {
+  check "$level clock gate test enables" {
+    set inferred 0
+    set wrapped 0
+    set faults {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set name [$inst getName]
+      if {[string match *gate_cell $name]} {
+        set expected test_mode
+        incr wrapped
+      } else {
+        set expected scan_en
+        incr inferred
+      }
+      set net [[$inst findITerm SE] getNet]
+      set source [expr {$net eq "NULL" ? [list none $name/SE] : [source_of $net]}]
+      if {$source ne [list port $expected]} {
+        lappend faults "$name/SE comes from [join $source { }], not port $expected"
+      }
+    }
+    if {[llength $faults]} {
+      list 0 "[llength $faults] gates: [join [lrange $faults 0 4] {; }]"
+    } else {
+      list 1 "$inferred inferred gates on scan_en, $wrapped RTL gates on test_mode"
+    }
+  }
+}
+
 # Engine
 read_db $::env(CHECK_ENGINE_DB)
 set block [ord::get_db_block]
@@ -440,6 +474,7 @@ check "engine pin sides" {
 }
 
 check_layers engine
+check_gate_test_enables engine
 check_chains engine $::env(CHECK_ENGINE_CHAINS) {apply {{index} {error "the engine has no chain through a block"}}}
 
 # Top
@@ -570,6 +605,7 @@ check "top engine orientation and lanes" {
 }
 
 check_layers top
+check_gate_test_enables top
 check_chains top $::env(CHECK_TOP_CHAINS) {apply {{index} {list u_engine_[expr {$index / 2}] [expr {$index % 2}]}}}
 
 # Flow settings

@@ -7,6 +7,12 @@ synth = "build/cabac_engine/synth/cabac_engine.v"
 def = "build/cabac_engine/final/cabac_engine.def"
 gds = "build/cabac_engine/final/cabac_engine.gds"
 
+# Release 1.1 gates the register clocks, and takes one engine to 20% under release 1.0's
+# workload power at TT.
+[[goal]]
+figure = "power_mw"
+max = 8.77
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cabac_engine.sdc"]

@@ -15,6 +15,12 @@ synth = "build/wanaka_cabac/synth/wanaka_cabac.v"
 def = "build/wanaka_cabac/final/wanaka_cabac.def"
 gds = "build/wanaka_cabac/final/wanaka_cabac.gds"
 
+# Release 1.1 gates the register clocks, and takes the whole block to 20% under release 1.0's
+# workload power at TT.
+[[goal]]
+figure = "power_mw"
+max = 38.7
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wanaka_cabac.sdc"]
