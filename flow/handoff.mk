@@ -17,6 +17,11 @@ HANDOFF_MODES_wanaka_cabac = $(TOP_MODES)
 # hold uncertainty and 0.16% of the clk period.
 HANDOFF_TOLERANCE ?= 2
 
+# The release that the top must stay a drop-in for, outline and pins, and its pin table.
+# make release-pins RELEASE_HANDOFF=DIR writes the table again from that release's hand-off.
+RELEASE ?= 1.0
+RELEASE_PINS ?= doc/release_$(subst .,_,$(RELEASE))_pins.tsv
+
 # Inputs whose bounds are path exceptions, which the views cannot carry: the port table shows
 # them, and the exceptions table judges them.
 HANDOFF_EXCEPTION_PORTS := pwr_iso_en pwr_sw_rst_n
@@ -61,7 +66,7 @@ handoff-collect:
 	cp $(TOP_FINAL)/wanaka_cabac.gds $(HANDOFF)/gds/
 	$(call handoff_file,gds/wanaka_cabac.gds,merged GDS of the top with the engines' layout in it and the SRAMs as empty cells,make final-top,$(build_commit),signoff-wanaka_cabac build-wanaka_cabac)
 	cp $(TOP_DIR)/views/wanaka_cabac.lef $(HANDOFF)/lef/
-	$(call handoff_file,lef/wanaka_cabac.lef,LEF abstract of the top,make views-top,$(build_commit),lef-pins build-wanaka_cabac)
+	$(call handoff_file,lef/wanaka_cabac.lef,LEF abstract of the top,make views-top,$(build_commit),lef-pins release-pins build-wanaka_cabac)
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(TOP_DIR)/views/wanaka_cabac_$(call handoff_role,$(corner)).lib $(HANDOFF)/lib/ && \
 	  $(call handoff_file,lib/wanaka_cabac_$(call handoff_role,$(corner)).lib,Liberty of the top at $(corner) without the driving cell,make views-top,$(build_commit),port-timing exceptions build-wanaka_cabac) && ) true
 	$(foreach level,$(HANDOFF_LEVELS),cp $(BUILD)/$(level)/final/$(level).v $(HANDOFF)/verilog/ && \
@@ -114,15 +119,24 @@ handoff-check-signoff:
 	  python3 scripts/check_signoff_current.py --report $(SIGNOFF_OUT)/$(level)/report.json \
 	    --layout $(BUILD)/$(level)/final/$(level).def $(BUILD)/$(level)/final/$(level).gds); )
 
-# Pins of the LEF against the pin order file, and the file against the RTL's ports
-.PHONY: handoff-check-pins
+# Pins of the LEF against the pin order file and against the release's pin table, and the
+# file against the RTL's ports
+.PHONY: handoff-check-pins release-pins
 handoff-check-pins:
 	-$(call handoff_check,lef-pins,$(HANDOFF)/checks/lef_pins.txt,\
 	  python3 scripts/check_lef_pins.py --lef $(HANDOFF)/lef/wanaka_cabac.lef --macro wanaka_cabac \
 	    --order $(HANDOFF)/pin_order.txt --supplies $(HANDOFF_NETS_wanaka_cabac) --supply-layers M8 M9 --strap-layer M9)
+	-$(call handoff_check,release-pins,$(HANDOFF)/checks/release_pins.txt,\
+	  python3 scripts/check_pins_against_release.py --table $(RELEASE_PINS) \
+	    --lef $(HANDOFF)/lef/wanaka_cabac.lef --macro wanaka_cabac)
 	-$(call handoff_check,pin-order-file,$(HANDOFF)/checks/pin_order_file.txt,\
 	  python3 scripts/write_pin_order.py --rtl rtl/wanaka_cabac.v --out $(HANDOFF_WORK)/pin_order.txt && \
 	  cmp $(HANDOFF)/pin_order.txt $(HANDOFF_WORK)/pin_order.txt && echo "pin order: as the RTL's ports give")
+
+release-pins:
+	@test -n "$(RELEASE_HANDOFF)" || { echo "release-pins: set RELEASE_HANDOFF to the hand-off folder of release $(RELEASE)"; exit 1; }
+	python3 scripts/write_lef_pin_table.py --handoff $(RELEASE_HANDOFF) --lef lef/wanaka_cabac.lef --macro wanaka_cabac \
+	  --release $(RELEASE) --out $(RELEASE_PINS)
 
 # The Liberty views against the top's own timing at its ports, corner by corner, in the
 # session that the views step builds; then each path exception of that session
