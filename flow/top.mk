@@ -13,9 +13,19 @@ TOP_ENGINE_GDS ?= $(ENGINE_DIR)/final/cabac_engine.gds
 TOP_STAGE = $(TOP_LAYOUT) FLOW_CORNERS="$(REPAIR_CORNERS)" FLOW_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS)
 TOP_READ := $(call content,flow/top/read_top.tcl flow/report.tcl) $(TOP_ENGINE_VIEWS)/cabac_engine_slow.lib
 
-$(TOP_DIR)/cts.def: $(TOP_DIR)/place.def $(call content,flow/top/cts.tcl) $(TOP_READ)
+# The tree is built against copies of the views whose clock tree path is the mean arrival of
+# the engine's registers, not the latest, so that the engines' registers and the hub's are
+# clocked together on the whole. The ECO's balance takes what remains.
+TOP_CTS_VIEWS := $(TOP_DIR)/cts_views
+$(TOP_CTS_VIEWS)/cabac_engine_%.lib: $(TOP_ENGINE_VIEWS)/cabac_engine_%.lib $(call content,scripts/engine_cts_view.py)
+	mkdir -p $(@D)
+	python3 scripts/engine_cts_view.py $< $(TOP_ENGINE_VIEWS)/cabac_engine_$*.arrival $@
+
+$(TOP_DIR)/cts.def: $(TOP_DIR)/place.def $(call content,flow/top/cts.tcl) $(TOP_READ) \
+  $(foreach role,slow typical fast,$(TOP_CTS_VIEWS)/cabac_engine_$(role).lib)
 	start=$$(date +%s); \
-	$(TOP_STAGE) FLOW_DB=$(TOP_DIR)/place.odb $(call layout,flow/top/cts.tcl,$(TOP_DIR)/cts.log) && \
+	$(TOP_STAGE) FLOW_ENGINE_VIEWS=$(TOP_CTS_VIEWS) FLOW_DB=$(TOP_DIR)/place.odb \
+	  $(call layout,flow/top/cts.tcl,$(TOP_DIR)/cts.log) && \
 	$(call stamp,cts-top,$$start)
 
 $(TOP_DIR)/route.def $(TOP_DIR)/route.v $(TOP_DIR)/route.spef &: $(TOP_DIR)/cts.def $(call content,flow/top/route.tcl) \
