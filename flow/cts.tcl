@@ -77,8 +77,23 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_
   -max_skew 25
 
 # Leaf nets of the register tree, each with its driver
-# Only nets that a tree buffer drives count. A net behind a register clock gate carries that
-# gate's enable, and an SRAM hung there would lose clock edges.
+# Only nets that reach the clock port through tree buffers alone count. A net behind a
+# register clock gate carries that gate's enable, and an SRAM hung there would lose clock
+# edges.
+proc ungated {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  expr {[llength [$net getBTerms]] > 0}
+}
+
 set leaves {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -87,7 +102,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver ne "NULL" && [ungated $net]} {
     dict set leaves [$net getName] [list $net [$driver getInst]]
   }
 }

@@ -31,7 +31,7 @@ set engine_area [expr {$cell_area + $macro_area}]
 source $::env(FLOW_DIR)/sizes.tcl
 set hub_area $::env(HUB_CELL_AREA)
 set design_area [expr {4 * $engine_area + $hub_area}]
-set core_width [expr {ceil(30.0 / $lane_step) * $lane_step}]
+set core_width [expr {max(ceil(30.0 / $lane_step) * $lane_step, $frozen_engine_width - 2 * $engine_margin)}]
 while 1 {
   set die_width [expr {$core_width + 2 * $engine_margin}]
   set top_core_width [expr {4 * $die_width}]
