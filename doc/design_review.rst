@@ -4,7 +4,8 @@ Wanaka-CABAC design review
 
 Before design work the plan was reviewed against the requirements by working
 concrete cases through it by hand, with no flow or simulation run. Rows DR1 to
-DR11 come from that review and rows SR1 to SR4 from a second review. The fixes
+DR11 come from that review and rows SR1 to SR4 from a second review. Rows DR12
+to DR15 come from the review of release 1.1's register clock gating. The fixes
 are part of the specification and the interface specification, and each row
 names the testbench run, sign-off check or estimate that covers it.
 
@@ -169,3 +170,46 @@ names the testbench run, sign-off check or estimate that covers it.
      - two_consumers (engine 0 asks engine 3 early for a later row while
        engine 1 asks it for the offered row, and engine 1 must be served
        first; the run fails if the two requests never meet)
+   * - DR12
+     - A least bank width of 8 left the context set ungated. Each context is
+       7 registers with its own write enable, written about once in 200
+       cycles, so the engine's largest idle set (about 1,400 registers) kept
+       its multiplexers and the engine came to about 9.25 mW against its
+       8.77 mW goal.
+     - serious
+     - No fixed least width. A bank is gated where its idle cycles on the
+       1.0 workload save more than the gate draws, and each context gets its
+       own gate where its enable meets the gate's setup time.
+     - Run record "Register clock gating, measured" (idle fraction and
+       expected saving of each class), run record "Release 1.1" (power by
+       group before and after), the engine's sign-off power goal
+   * - DR13
+     - The saving counted no power of the gates, whose latch and output
+       switch on every edge, and assumed the hub also saves 20% without a
+       breakdown. With every engine at its goal and the hub 10% lower, the
+       block draws 39.18 mW against 38.7 mW.
+     - moderate
+     - The hub is broken down from 1.0's power table, the gates' power is
+       counted, and the goal follows from the clock power of a register
+       (0.93 uW) with the contexts gated. The goal stays at 20%.
+     - The same run records, per level and per group (registers, clock
+       tree, gates, other logic, SRAMs), and the top's sign-off power goal
+   * - DR14
+     - Removing the hold multiplexers raises the SLVT share by the ratio of
+       the instance counts, which would pass 35% from a 1.0 share above
+       30.7%.
+     - not a fault
+     - None. The 1.0 share is 3.6%, so it rises to about 4%.
+     - SLVT share check on the final netlists (``make slvt-share``)
+   * - DR15
+     - Removing the hold multiplexer makes a register's next state ``d``
+       where the RTL has ``en ? d : r``, with its clock through a gate, so a
+       proof that pairs registers one by one fails unless the checker takes
+       a gate as an enable.
+     - moderate
+     - Sign-off's equivalence and RTL checks take gates as enables, and the
+       project's own proof of the placed engine uses the gating hints that
+       synthesis writes. It ran on the first gated engine netlist before the
+       change landed.
+     - CI's equivalence step on the gated engine, sign-off's equiv and rtl
+       checks at both levels

@@ -8,7 +8,8 @@ set pin_order_file $::env(CHECK_PIN_ORDER)
 # every SRAM, over the core area of the level: at the top, its own cells and four times the
 # engine's cells and SRAMs as counted in the engine's database, over the top's core. Taps,
 # end caps and fillers do not count. The placed databases carry the scan enable tree and the
-# buffers of electrical repair, so the tolerance is two points either way.
+# buffers of electrical repair, so the outline, fixed at 52%, holds up to two points more.
+# Release 1.1 keeps that outline with the hold multiplexers gone, so it may come out lower.
 set target_utilization 0.52
 set utilization_tolerance 0.02
 
@@ -491,10 +492,10 @@ check "top utilization" {
   }
   set contents [expr {$top_cells + $top_srams + [llength $engines] * ($engine_cells + $engine_srams)}]
   set value [expr {$contents / $top_core}]
-  list [expr {abs($value - $target_utilization) <= $utilization_tolerance}] [format \
-    "%.1f%% (top cells %.0f um2, 4 engines of %.0f um2 cells and %.0f um2 SRAMs, core %.0f um2), target %.0f%% within %.0f points" \
+  list [expr {$value - $target_utilization <= $utilization_tolerance}] [format \
+    "%.1f%% (top cells %.0f um2, 4 engines of %.0f um2 cells and %.0f um2 SRAMs, core %.0f um2), %+.1f points against the %.0f%% at which the outline was fixed, at most %.0f points above" \
     [expr {100 * $value}] $top_cells $engine_cells $engine_srams $top_core \
-    [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+    [expr {100 * ($value - $target_utilization)}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 }
 
 # The die is a whole number of rows tall, so the ratio may miss 1.4 by up to a row.
