@@ -88,6 +88,28 @@ if {[llength $blocks]} {
 }
 
 # Verdict of the mode and corner
+# Clock gate enables
+# The worst setup and hold at the enable of every clock gate, the RTL's and the inferred
+# register gates alike. A gate's enable must settle before the clock reaches the gate, which
+# is earlier than at its registers, so these are the paths that gating costs.
+set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+set enables [get_pins -quiet -of_objects $gates -filter "direction == input && name == ENA"]
+puts "\nClock gate enables ($mode, $corner): [llength $gates] gates"
+set gating [open $out/gating.txt w]
+foreach {side check} {max setup min hold} {
+  set paths [find_timing_paths -to $enables -path_delay $side -group_path_count 1]
+  if {[llength $gates] && ![llength $paths]} {
+    error "flat_timing: no $check path to the enables of [llength $gates] clock gates"
+  }
+  foreach path_end $paths {
+    set line [format "%s %s %s clock gate enable %s %.1f ps at %s" $mode $corner [llength $gates] $check \
+      [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]]
+    puts $line
+    puts $gating $line
+  }
+}
+close $gating
+
 lassign [dict get $results setup] setup_worst setup_total setup_failing
 lassign [dict get $results hold] hold_worst hold_total hold_failing
 set verdict PASS
