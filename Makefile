@@ -40,6 +40,7 @@ signoff:
 	-$(call timed,slvt-share,$(MAKE) slvt-share SLVT_TOP_NETLIST=$(FINAL_TOP_NETLIST) SLVT_ENGINE_NETLIST=$(FINAL_ENGINE_NETLIST))
 	-$(call timed,isolation,$(MAKE) isolation-check CHECK_TOP_NETLIST=$(FINAL_TOP_NETLIST) CHECK_ENGINE_NETLIST=$(FINAL_ENGINE_NETLIST))
 	-$(call timed,reset,$(MAKE) reset-check CHECK_TOP_NETLIST=$(FINAL_TOP_NETLIST) CHECK_ENGINE_NETLIST=$(FINAL_ENGINE_NETLIST))
+	-$(call timed,reset-gates,$(MAKE) reset-gates RESET_GATES_NETLIST=$(FINAL_ENGINE_NETLIST))
 	-$(call timed,flat-timing-engine,$(MAKE) flat-timing FLAT_LEVEL=cabac_engine)
 	-$(call timed,flat-timing-top,$(MAKE) flat-timing FLAT_LEVEL=wanaka_cabac)
 	-$(call timed,clock-tree-report,$(MAKE) clock-tree-report FLAT_CORNERS=SS)

@@ -122,3 +122,10 @@ FORCE:
 .PHONY: enable-activity
 enable-activity: $(TOP_DIR)/synth/wanaka_cabac.v $(ENGINE_DIR)/synth/cabac_engine.v
 	python3 scripts/enable_activity.py --build $(BUILD)
+
+# Every register clock gate over registers with a synchronous reset reads the engine's reset
+# in its enable, so that a reset always reaches them
+RESET_GATES_NETLIST ?= $(ENGINE_DIR)/final/cabac_engine.v
+.PHONY: reset-gates
+reset-gates:
+	python3 scripts/check_reset_gates.py --netlist $(RESET_GATES_NETLIST) --reset rst_n
