@@ -126,6 +126,13 @@ The flow's lists ``ENGINE_UNGATED`` and ``TOP_UNGATED`` hold the first three row
 contexts takes one gate per context (7 registers each), since each has its own write
 enable and synthesis splits no set below the gate's drive of seven registers.
 
+The script checks that the bench passes on the netlists, that each gate's output pulses
+match its enabled edges, and that no enable is unknown after the resets. It fails on a
+netlist whose gate over ``head_record`` is held shut (the bench fails) and on an engine
+netlist without gates. The pulse check was seen to fail only on an enable driven from
+``reg_clk``, through a race of the simulator, and the check of known enables was never seen
+to fail.
+
 What was not measured
 =====================
 
