@@ -130,8 +130,20 @@ The script checks that the bench passes on the netlists, that each gate's output
 match its enabled edges, and that no enable is unknown after the resets. It fails on a
 netlist whose gate over ``head_record`` is held shut (the bench fails) and on an engine
 netlist without gates. The pulse check was seen to fail only on an enable driven from
-``reg_clk``, through a race of the simulator, and the check of known enables was never seen
-to fail.
+``reg_clk``, through a race of the simulator.
+
+The check of known enables was seen to fail on a copy of the engine's synthesized netlist
+from commit 4117e6e in which the gate over bits 0 to 6 of ``context_word[5]`` has its enable
+ORed with a register without reset, clocked by that gate with its input at 1, so that the
+enable is unknown until the gate's first enabled edge (``scripts/unknown_enable_netlist.py``
+writes it). The bench still passed on it, and both other checks caught it::
+
+   check bench: PASS case workload, 20027 clk and 2503 reg_clk edges counted after both resets
+   check pulses: FAIL 2624 of 2628 gates pulse as their enable allows
+     u_engine_0.clockgate$_449: 39 enabled, 1825 pulses
+   check known enables: FAIL 4 gates saw an unknown enable after the resets
+
+The same netlists without the change gave 3 passed, 0 failed.
 
 What was not measured
 =====================
