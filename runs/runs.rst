@@ -182,9 +182,55 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - same GDS as 88d413c; 22 of 22 hand-off checks
+   * - register clock gating measured: every enable gated, workload on the netlists
+     - b0fb395
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 601 and 272 gates; 21,180 and 10,387 cells
+   * - first gated layout: the lane rule shrank the outline
+     - d0b1c49
+     - top floorplan
+     -
+     -
+     -
+     -
+     -
+     - die 251.4 x 179.8 um against the frozen 258.3 x 184.7
+   * - gated engine: SRAM clocks hung behind register gates
+     - d0b1c49
+     - engine sign-off, FAIL
+     - +42.2
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - equiv and the bench on the final netlist fail
+   * - gated design: make signoff, recorded
+     - 80ccc72
+     - SIGNOFF PASS
+     - +56.5, +96.5
+     - 0
+     - +15.6, +17.6
+     - 0
+     - 0
+     - 7.97 and 35.15 mW; 21,132 and 10,431 cells
+   * - release 1.1: make signoff under the release bars, make handoff
+     - 4117e6e
+     - SIGNOFF PASS
+     - +56.5, +96.5
+     - 0
+     - +15.6, +17.6
+     - 0
+     - 0
+     - 35.15 mW; hand-off 23 of 23 checks, LEF as 1.0
 
 The records in this folder tell the cause and fix behind each group of rows: "First
 synthesis and the choice of RAW_BITS", "First placement of both levels and drop estimate",
 "Engine area reduction", "Both levels placed at full size", "Engine partition signed
 off", "Top's first route, open", "Top routed and signed off", "Hold margin at the
-boundary and the ECO" and "Release 1.0". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
+boundary and the ECO", "Release 1.0", "Register clock gating, measured", "Register clock
+gating, first layouts" and "Release 1.1". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
