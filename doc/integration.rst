@@ -10,6 +10,46 @@ VSS. The ports, records, registers and sequences are specified in the interface
 specification, and the floorplan and budgets in the specification. This note tells the chip
 team how to use the block and what comes with it.
 
+Release 1.1 replaces release 1.0 as a drop-in. It gates the register clocks inside both
+levels, which takes the block's workload power from 48.40 to 35.15 mW at TT. For the chip
+only the timing and power views change, with the netlists, extraction and GDS behind them.
+The outline, bumps, power grid, every pin's name, layer, shape and position, the pin order,
+the UPF, the constraints and the port budgets are those of 1.0, and the hand-off checks the
+LEF against 1.0's pin table (``doc/release_1_0_pins.tsv``); the LEF of 1.1 is byte for byte
+the LEF of 1.0. The scan chains keep their order and length; ``scan_en`` now also opens the
+register clock gates, so shift needs nothing new from the tester.
+
+The views' port timing changes within the same budgets, since the registers behind the
+clock gates are clocked later than their neighbours and the registers' mean clock arrival,
+which the arcs include, moves from 288.9 to 295.1 ps after the ``clk`` pin at SS. At SS,
+from the hand-off tables of both releases (ps; an input's setup and hold are the times
+before and after the edge at the block's clock pin for which it must be stable, an output's
+figures its latest and earliest arrival after the edge):
+
+==========================  ===============  ===============  ===============  ===============
+Port group                  Setup or latest  Setup or latest  Hold or          Hold or
+                            1.0              1.1              earliest 1.0     earliest 1.1
+==========================  ===============  ===============  ===============  ===============
+coefficient bus inputs      320.3            206.4            184.8            188.0
+substream ready             201.9            173.9            172.9            168.7
+register port inputs        346.4            166.9            -26.6            11.4
+scan inputs on ``clk``      168.3            187.0            144.6            204.7
+scan input on ``reg_clk``   251.9            260.4            -160.3           -154.0
+coefficient bus outputs     521.8            509.2            400.9            402.5
+substream outputs           544.0            515.3            397.0            384.3
+register port outputs       260.5            302.6            182.6            210.5
+scan outputs                914.1            876.9            435.4            439.1
+==========================  ===============  ===============  ===============  ===============
+
+Inputs need less setup and outputs arrive earlier, except the scan inputs (19 ps more
+setup on ``clk``, 8.5 ps on ``reg_clk``) and the register port's outputs (42 ps later). The
+hold requirements rise for the register port inputs (38 ps), the scan inputs (60 ps on
+``clk``, 6.3 ps on ``reg_clk``) and the coefficient bus (3.2 ps), and the substream outputs'
+earliest arrival comes 12.7 ps sooner. All stay inside the port
+budgets below, against which both releases are signed off, so a chip that meets the budgets
+needs no change; a chip timed against 1.0's views with less margin than the budgets gives
+should time again with 1.1's.
+
 Clocks and budgets
 ==================
 
@@ -29,9 +69,9 @@ Input                What the chip provides
 
 The block was signed off with 30 ps of setup and 10 ps of hold uncertainty on both clocks,
 5% OCV on cells and wires, a BUFx4 driver and a 5 fF load at every port. Its port budgets
-count from the mean clock arrival of its registers, 288.9 ps after the ``clk`` pin at SS,
+count from the mean clock arrival of its registers, 295.1 ps after the ``clk`` pin at SS,
 and the views' arcs include that latency. A chip tree that balances the block's ``clk`` pin
-with its own registers therefore clocks the block's registers 288.9 ps late, and should tap
+with its own registers therefore clocks the block's registers 295.1 ps late, and should tap
 the block's clock about that much earlier.
 
 ======================================  ===========  ============  ==========================
@@ -73,14 +113,14 @@ grid runs VDD and VSS over the hub and engines 0 and 1, and VDD_SW over engines 
 top's LEF gives the M9 straps of all three nets as pins. Sign-off measured the static drop
 at the workload's power with the bumps as feed points. The maps in ``doc/images/ir/`` are
 drawn by ``scripts/ir_maps.py`` (``make ir-maps LEVEL=NAME``) from the sign-off runs of the
-release (commit 6cf24ef), and each engine counts at its own run's 10.96 mW at the top:
+release 1.1, and each engine counts at its own run's 7.97 mW at the top:
 
 =======  =====================  ================  =============
 Net      Engine (share 0.3%)    Top (share 2.1%)  Worst place
 =======  =====================  ================  =============
-VDD      0.251%                 0.626%            east end of the hub band
-VDD_SW   --                     0.638%            engine 2
-VSS      0.250%                 0.435%            hub band, under lanes E0 and E2
+VDD      0.250%                 0.467%            east end of the hub band
+VDD_SW   --                     0.464%            engine 2
+VSS      0.234%                 0.361%            hub band, under lane E2
 =======  =====================  ================  =============
 
 Power sequence and clamps
@@ -163,7 +203,10 @@ File                                Contents
 ==================================  ========================================================
 
 The hand-off checks each view as the chip will use it. The LEF's pins are compared with the
-pin order file, side and order. The Liberty's arcs at each corner are compared with the
+pin order file, side and order, and with release 1.0's pin table: the macro's size, and for
+every pin its direction, use and each port shape (a rectangle by layer and corners, a via
+by its definition and place), exactly. Any difference fails the check and is listed in
+``checks/release_pins.txt``; obstructions are not compared. The Liberty's arcs at each corner are compared with the
 block's own timing at its ports within 2 ps, and each path exception that the views leave
 out is listed with its effect. Each extraction is read back with every net of its netlist
 annotated, each SDC is read back alone, and the power-aware netlists are read with the UPF

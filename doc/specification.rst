@@ -550,27 +550,45 @@ pad held at supply (run record "First placement of both levels and drop
 estimate"). Sign-off now measures the drop of both routed levels at the
 workload's power.
 
-Figures are from the clean run of commit 88d413c (both levels), run record "Hold margin
-at the boundary and the ECO", unless another run is named.
+Release 1.1 gates the register clocks. Synthesis turns every register enable into the
+kit's latch-based clock gate (``ICGx1``), one gate for at most seven registers, and the
+registers lose their hold multiplexers. A gate's latch and output switch on every clock
+edge, so a bank earns its gate only where its idle cycles save more clock power than the
+gate draws; on the 1.0 workload that held for all but six small engine banks and the
+wavefront grants, which stay ungated with the coder's ``range`` and ``low`` on the coder's
+one-cycle loop (run record "Register clock gating, measured"). Each context of the
+context set (7 registers, written about once in 200 cycles) has its own gate. The test
+enable of every inferred gate is ``scan_en``, so shift clocks every chain, and capture uses
+the functional enables; the RTL's own engine and SRAM gates keep ``test_mode``. The engine
+has 591 inferred gates and the hub 264. The outline stays as fixed at RTL freeze, and the
+whole design fills 49.9% of the top's core after placement, against 53.2% at 1.0.
 
-=======================  =========  ======================  =================
-Result                   Budget     Run or check            Measured
-=======================  =========  ======================  =================
-group cycles, workload   36         workload run            34
-group cycles, small_tu   41.1       small_tu run            40.87
-cells, engine            20,000     synthesis size check    26,064
+Release 1.1's own goals are 20% below 1.0's workload power at TT: at most 8.77 mW an
+engine and 38.7 mW for the block. They stand in the project's sign-off configurations.
+
+Figures are from the release run of release 1.1, run record "Release 1.1", unless another
+run is named; release 1.0's are beside them.
+
+=======================  =========  ======================  =================  =================
+Result                   Budget     Run or check            Release 1.0        Release 1.1
+=======================  =========  ======================  =================  =================
+group cycles, workload   36         workload run            34                 34
+group cycles, small_tu   41.1       small_tu run            40.87              40.87
+cells, engine            20,000     synthesis size check    26,064             21,132
                          (30,000)
-cells, hub               16,000     synthesis size check    12,506
+cells, hub               16,000     synthesis size check    12,506             10,431
                          (24,000)
-setup slack at SS        0 ps       sign-off timing         +34.3 ps engine,
-                                                            +93.1 ps top
-hold slack at FF         0 ps       sign-off timing         +18.6 ps engine,
-                                                            +18.3 ps top
-IR drop, engine          0.3%       sign-off, each net      0.251%
-IR drop, top             2.1%       sign-off, each net      0.638% (VDD_SW)
-SLVT share               35%        project script          3.6%
-utilization              52%        project script          53.2% placed
-=======================  =========  ======================  =================
+setup slack at SS        0 ps       sign-off timing         +34.3 ps engine,   +56.5 ps engine,
+                                                            +93.1 ps top       +96.5 ps top
+hold slack at FF         0 ps       sign-off timing         +18.6 ps engine,   +15.6 ps engine,
+                                                            +18.3 ps top       +17.6 ps top
+IR drop, engine          0.3%       sign-off, each net      0.251%             0.250%
+IR drop, top             2.1%       sign-off, each net      0.638% (VDD_SW)    0.467% (VDD)
+SLVT share               35%        project script          3.6%               3.0%
+utilization              52%        project script          53.2% placed       49.9% placed
+power, engine            8.77 mW    sign-off power          10.96 mW           7.97 mW
+power, block             38.7 mW    sign-off power          48.40 mW           35.15 mW
+=======================  =========  ======================  =================  =================
 
 The plan sized the block at 10,000 cells an engine and 8,000 in the hub,
 about 50,000 instances in all, counting a register as one cell. In ASAP7 a
@@ -581,14 +599,15 @@ The engine's 4,900 registers therefore come to about 14,700 cells and the hub's
 12,500 in the hub and about 117,000 in all. The cell budgets are the locked
 settings, twice the first estimates, and sign-off fails synthesis above 1.5
 times the setting, the ceiling in parentheses. The engine stays under its
-ceiling only after the area reduction of commit 4dc0274. Together the levels
-hold 116,762 cells at synthesis (four engines of 26,064 and a hub of 12,506)
-and 12 SRAMs. Slack is a floor, and the other budgets are
-ceilings. The estimate, on the placed floorplan's grid with currents placed by
-our own rule, had given 1.76% on VDD and 1.81% on VDD_SW at the workload's
-power; sign-off, which counts each engine by its own run's power, measures
-0.626% and 0.638%. The difference has not been traced. The workload takes 48.40 mW at TT, 10.96 mW
-of it in each engine. The die is fixed at RTL freeze.
+ceiling only after the area reduction of commit 4dc0274. At 1.0 the levels held
+116,762 cells at synthesis (four engines of 26,064 and a hub of 12,506) and 12
+SRAMs; the clock gates of 1.1 take most hold multiplexers out, for 94,959 (four
+engines of 21,132 and a hub of 10,431). Slack is a floor, and the other budgets
+are ceilings. The estimate, on the placed floorplan's grid with currents placed
+by our own rule, had given 1.76% on VDD and 1.81% on VDD_SW at 1.0's workload
+power; sign-off, which counts each engine by its own run's power, measured
+0.626% and 0.638% at 1.0. The difference has not been traced. The die is fixed
+at RTL freeze.
 
 Risks
 =====
@@ -596,7 +615,7 @@ Risks
 The coder's loops must meet 1.25 ns at SS with OCV and 30 ps of uncertainty
 while SLVT is capped. VDD_SW reaches each switched engine from one bump whose
 farthest cells are about 140 um away, which makes its drop the main risk of
-the floorplan; sign-off measures 0.64% against the top's 2.1%. The hub band
+the floorplan; sign-off measures 0.64% (1.0) and 0.46% (1.1) against the top's 2.1%. The hub band
 carries the record, the substream of E2 and the wavefront words; at 21.6 um it
 routes clean, with 117% of what detailed routing can fill at its tightest spot
 after global routing. The substream of E2 runs under the whole of E1, the wavefront link from E3 to E0
