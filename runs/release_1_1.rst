@@ -136,9 +136,18 @@ with release 1.0's pin table::
    release pins: 720 pins in the table, 720 pins and 18663 shapes in the LEF
    release pins: outline and every pin shape, direction and use as doc/release_1_0_pins.tsv gives
 
-and compared the views' port arcs with the block's own timing (0 differences beyond 2 ps;
-the tables are in the integration notes, ``doc/handoff_ports.rst``, regenerated from this
-run). The layout picture (``make layout-picture``) and the IR maps drawn from this run are
+On copies of this run's LEF with ``coef_data[0]`` moved by one M5 track, and with it
+renamed, the same check failed (exit status 1)::
+
+   FAIL pin coef_data[0] port 1: M5 RECT 39.12 0 39.144 0.24 moved by 0.144 0 to M5 RECT 39.264 0 39.288 0.24
+   release pins: 1 difference from doc/release_1_0_pins.tsv
+   FAIL pin coef_data[0] missing, its shapes are those of the new pin coef_datx[0]
+   FAIL pin coef_datx[0] extra, not in the release
+   release pins: 2 differences from doc/release_1_0_pins.tsv
+
+The hand-off also compared the views' port arcs with the block's own timing (0 differences
+beyond 2 ps; the tables are in the integration notes, ``doc/handoff_ports.rst``,
+regenerated from this run). The layout picture (``make layout-picture``) and the IR maps drawn from this run are
 byte for byte those committed from the development run of 80ccc72.
 
 Not run
