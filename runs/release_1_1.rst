@@ -147,8 +147,8 @@ renamed, the same check failed (exit status 1)::
 
 The hand-off also compared the views' port arcs with the block's own timing (0 differences
 beyond 2 ps; the tables are in the integration notes, ``doc/handoff_ports.rst``,
-regenerated from this run). The layout picture (``make layout-picture``) and the IR maps drawn from this run are
-byte for byte those committed from the development run of 80ccc72.
+regenerated from this run). The layout picture (``make layout-picture``) and the IR maps
+drawn from this run are byte for byte those committed from the development run of 80ccc72.
 
 Not run
 =======
