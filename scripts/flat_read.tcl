@@ -70,10 +70,16 @@ source $::env(FLAT_SDC)
 cd $here
 
 # The timer passes no clock edge through a clock gate whose test enable is held at 1, so in
-# shift every register behind the engines' gates would go untimed. test_mode is left free
-# there instead, which times the gates' outputs as clocks with either value.
-if {$mode eq "scan_shift" && [llength [get_ports -quiet test_mode]]} {
-  unset_case_analysis [get_ports test_mode]
+# shift every register behind a gate would go untimed: those behind the RTL's gates, whose
+# test enable is test_mode, and since release 1.1 those behind the inferred register gates,
+# whose test enable is scan_en. Both are left free there instead, which times the gates'
+# outputs as clocks with either value, and each register's shift and functional paths alike.
+if {$mode eq "scan_shift"} {
+  foreach port {test_mode scan_en} {
+    if {[llength [get_ports -quiet $port]]} {
+      unset_case_analysis [get_ports $port]
+    }
+  }
 }
 foreach clock [all_clocks] {
   set_propagated_clock $clock

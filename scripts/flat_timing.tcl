@@ -14,6 +14,40 @@ if {!$top_annotated} {
   puts "note: the top's nets carry no parasitics (no extraction of the top was given)"
 }
 
+# Coverage: every register has a timed check, setup or hold, at its data or scan input, so
+# that no register goes untimed behind a clock that the constraints stop. The first stages of
+# the synchronizers are excused: their input is a constant (the reset synchronizers) or an
+# asynchronous signal, and the crossing check of sign-off judges them.
+set registers [get_cells -hierarchical -quiet -filter "ref_name =~ *DF*"]
+if {![llength $registers]} {
+  error "flat_timing: no registers found"
+}
+set register_inputs [get_pins -quiet -of_objects $registers -filter "direction == input && (name == D || name == SI)"]
+set timed_registers [dict create]
+foreach side {min max} {
+  foreach path_end [find_timing_paths -to $register_inputs -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
+    dict set timed_registers [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]] 1
+  }
+}
+set untimed {}
+set excused 0
+foreach register $registers {
+  set name [get_full_name $register]
+  if {[dict exists $timed_registers $name]} {
+    continue
+  }
+  if {[string match {*_sync.first_stage*} $name]} {
+    incr excused
+  } else {
+    lappend untimed $name
+  }
+}
+puts "registers timed: [expr {[llength $registers] - [llength $untimed] - $excused}] of [llength $registers],\
+  $excused synchronizer first stages excused, [llength $untimed] untimed"
+foreach name [lrange $untimed 0 9] {
+  puts "  untimed: $name"
+}
+
 # Totals
 set results {}
 foreach {side check} {max setup min hold} {
@@ -113,11 +147,14 @@ close $gating
 lassign [dict get $results setup] setup_worst setup_total setup_failing
 lassign [dict get $results hold] hold_worst hold_total hold_failing
 set verdict PASS
-if {$setup_worst < 0 || $hold_worst < 0} {
+if {$setup_worst < 0 || $hold_worst < 0 || [llength $untimed]} {
   set verdict FAIL
 }
 set line [format "%s %s %s setup %s ps (TNS %s, %d failing) hold %s ps (TNS %s, %d failing)" \
   $verdict $mode $corner $setup_worst $setup_total $setup_failing $hold_worst $hold_total $hold_failing]
+if {[llength $untimed]} {
+  append line ", [llength $untimed] of [llength $registers] registers untimed"
+}
 if {!$top_annotated} {
   append line ", top unannotated"
 }
