@@ -150,6 +150,40 @@ beyond 2 ps; the tables are in the integration notes, ``doc/handoff_ports.rst``,
 regenerated from this run). The layout picture (``make layout-picture``) and the IR maps
 drawn from this run are byte for byte those committed from the development run of 80ccc72.
 
+Found after the release run: flat timing in shift
+==================================================
+
+The release run's flat timing in ``scan_shift`` timed only the registers outside the
+inferred gates. The constraints hold ``scan_en`` at 1 in shift, ``scan_en`` is the test
+enable of every inferred gate, and the timer passes no clock edge through a gate whose test
+enable is held at 1, so 3,895 of each engine's 4,918 registers had no check there. Sign-off
+times them and passed; the own check did not see it, since it reported slack without
+counting what it timed. Commit a956a29 leaves ``scan_en`` free in shift, as ``test_mode``
+already was, and makes every mode and corner count the registers with a setup or hold check
+at D or SI and fail if any is untimed (synchronizer first stages excused). With the old
+handling of ``scan_en`` the new count fails on this run's engine::
+
+   registers timed: 1023 of 4918, 0 synchronizer first stages excused, 3895 untimed
+   FAIL scan_shift SS setup 8823.9 ps (TNS 0.0, 0 failing) hold 47.9 ps (TNS 0.0, 0 failing), 3895 of 4918 registers untimed
+
+With a956a29, on this run's final netlists and extraction (``make flat-timing`` and ``make
+clock-tree-report`` with ``BUILD`` and ``SIGNOFF_OUT`` on the release build):
+
+==========================  =================  =======================================
+Run                         Release run        a956a29 on the release's layout
+==========================  =================  =======================================
+engine scan_shift SS        +8823.9, +47.9 ps  +8806.5, +44.0 ps, 4,918 of 4,918 timed
+engine scan_shift FF hold   +18.8 ps           +17.8 ps
+top scan_shift SS           +95.2, +47.9 ps    +95.2, +44.0 ps, 22,788 of 22,788 timed
+top scan_shift FF hold      +19.1 ps           +17.6 ps
+func and func_sw_off        as in the table    unchanged; 22,787 timed, 1 excused
+clock report, scan_shift    -0.8 to +6.5 ps    -2.6 to +4.7 ps (as in func)
+==========================  =================  =======================================
+
+Every run passes, and the shift figures lie within 5 ps of each level's own sign-off figures
+(hold +15.6 ps in the engine and +17.6 ps at the top at FF). The excused register in the
+functional modes is a reset synchronizer's first stage, whose input is a constant.
+
 Not run
 =======
 

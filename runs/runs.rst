@@ -227,6 +227,15 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - 35.15 mW; hand-off 23 of 23 checks, LEF as 1.0
+   * - flat timing in shift counts its registers, on the release's layout
+     - a956a29
+     - flat timing
+     - +56.5, +95.2
+     - 0
+     - +15.5, +17.6
+     - 0
+     -
+     - all registers timed; 3,895 of 4,918 engine registers untimed before
 
 The records in this folder tell the cause and fix behind each group of rows: "First
 synthesis and the choice of RAW_BITS", "First placement of both levels and drop estimate",
