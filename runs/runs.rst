@@ -218,7 +218,7 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - 7.97 and 35.15 mW; 21,132 and 10,431 cells
-   * - release 1.1: make signoff under the release bars, make handoff
+   * - release 1.1, first run: make signoff under the release bars, make handoff
      - 4117e6e
      - SIGNOFF PASS
      - +56.5, +96.5
@@ -236,6 +236,15 @@ a run reaches global and detailed routing.
      - 0
      -
      - all registers timed; 3,895 of 4,918 engine registers untimed before
+   * - release 1.1: make signoff under the release bars, make handoff
+     - 090f5b9
+     - SIGNOFF PASS
+     - +56.5, +96.5
+     - 0
+     - +15.6, +17.6
+     - 0
+     - 0
+     - same GDS and figures as 4117e6e; every register timed flat; hand-off 23 of 23
 
 The records in this folder tell the cause and fix behind each group of rows: "First
 synthesis and the choice of RAW_BITS", "First placement of both levels and drop estimate",
