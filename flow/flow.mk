@@ -85,7 +85,7 @@ $(ENGINE_DIR)/floorplan.def: $(ENGINE_DIR)/synth/cabac_engine.v \
 	$(ENGINE_LAYOUT) $(call layout,flow/engine/floorplan.tcl,$(ENGINE_DIR)/floorplan.log) && \
 	$(call stamp,floorplan-engine,$$start)
 
-$(ENGINE_DIR)/place.def $(ENGINE_DIR)/place.v &: $(ENGINE_DIR)/floorplan.def $(call content,flow/place.tcl flow/scan_stitch.tcl)
+$(ENGINE_DIR)/place.def $(ENGINE_DIR)/place.v &: $(ENGINE_DIR)/floorplan.def $(call content,flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_rule.tcl)
 	start=$$(date +%s); \
 	$(ENGINE_LAYOUT) FLOW_DB=$(ENGINE_DIR)/floorplan.odb $(call layout,flow/place.tcl,$(ENGINE_DIR)/place.log) && \
 	$(call stamp,place-engine,$$start)
@@ -138,7 +138,7 @@ $(TOP_DIR)/floorplan.def: $(TOP_DIR)/synth/wanaka_cabac.v $(call content,$(TOP_F
 	$(TOP_LAYOUT) $(call layout,flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log) && \
 	$(call stamp,floorplan-top,$$start)
 
-$(TOP_DIR)/place.def: $(TOP_DIR)/floorplan.def $(call content,flow/place.tcl flow/scan_stitch.tcl)
+$(TOP_DIR)/place.def: $(TOP_DIR)/floorplan.def $(call content,flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_rule.tcl)
 	start=$$(date +%s); \
 	$(TOP_LAYOUT) FLOW_DB=$(TOP_DIR)/floorplan.odb $(call layout,flow/place.tcl,$(TOP_DIR)/place.log) && \
 	$(call stamp,place-top,$$start)

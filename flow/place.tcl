@@ -88,6 +88,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 if {$::env(FLOW_TOP) eq "wanaka_cabac"} {
   source $::env(FLOW_DIR)/top/clamp_nets.tcl
 }
+source $::env(FLOW_DIR)/spare_rule.tcl
+source $::env(FLOW_DIR)/spares.tcl
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 source $::env(FLOW_DIR)/scan_stitch.tcl
 if {$::env(FLOW_TOP) eq "wanaka_cabac"} {

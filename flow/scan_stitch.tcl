@@ -65,9 +65,15 @@ proc clock_root {net} {
 }
 
 # Scan flops by clock
+# An unused spare flop joins no chain: its clock and inputs stay on its group's tie (rule in
+# spare_rule.tcl). A used one is stitched like any other, and one left on a tied clock stops
+# the stitch below.
 set flops_of_clock {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [unused_spare $inst]} {
+    incr spare_flops
+  } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
     set clock [clock_root [[$inst findITerm CLK] getNet]]
     if {![dict exists $chain_plan $clock]} {
       error "scan stitch: [$inst getName] runs on $clock, which has no chain"
@@ -245,6 +251,7 @@ while {[$enable_net getITermCount] > $enable_fanout} {
   incr tree_level
 }
 
+puts "scan stitch: $spare_flops unused spare flops left out of the chains"
 puts "scan stitch: [dict size $chains] chains stitched, [dict size $passing] passing through blocks,\
   $buffer_count scan enable buffers in $tree_level levels"
 dict for {index chain} $chains {
