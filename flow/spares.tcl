@@ -48,8 +48,9 @@ set tap_cell ICGx1_ASAP7_75t_R
 
 # Grid of each level, in um from the core's lower left corner: pitch and first point in x and
 # y, and the clocks that get a tap in every group. The engine's grid of 15 by 20 um keeps 27
-# points clear of the SRAMs and leaves no site farther than 17.2 um from a centre; the top's
-# single row of 15 groups across the band leaves none farther than 19.1 um.
+# points clear of the SRAMs and leaves no site farther than 18.7 um from a centre; the top's
+# single row of 16 groups across the band leaves none farther than 18.8 um. Fifteen would
+# leave 19.1 um, too little room for a group that a tap column widens.
 set band_top 0
 if {$level eq "wanaka_cabac"} {
   foreach inst [$block getInsts] {
@@ -67,7 +68,7 @@ if {$level eq "cabac_engine"} {
   set tap_clocks {}
 } elseif {$level eq "wanaka_cabac"} {
   set band_height [expr {($band_top - [$core yMin]) / double($dbu)}]
-  set pitch [expr {$core_width / 15}]
+  set pitch [expr {$core_width / 16}]
   set grid [list $pitch [expr {2 * $band_height}] [expr {$pitch / 2}] [expr {$band_height / 2}]]
   set tap_clocks {clk reg_clk}
 } else {
@@ -186,8 +187,7 @@ foreach point $points {
   }
   set span [expr {max([lindex $widths 0], [lindex $widths 1])}]
 
-  # The two rows whose common edge lies nearest the point, and the first x on the site grid
-  # from which both rows are clear of fixed cells, tried outwards from the centred position
+  # The two rows whose common edge lies nearest the point
   set y_dbu [expr {round($y * $dbu)}]
   set lower [spare_row_at [expr {round($x * $dbu)}] [expr {$y_dbu - $row_height / 2}]]
   if {$lower eq "NULL"} {
@@ -199,39 +199,40 @@ foreach point $points {
     error "spares: $name at ($x, $y) has no row above its first"
   }
   set origin_x [lindex [$lower getOrigin] 0]
-  set centred [expr {$origin_x + round((round($x * $dbu) - $span / 2 - $origin_x) / double($site_width)) * $site_width}]
-  set start ""
-  for {set step 0} {$step < 200} {incr step} {
-    foreach sign {1 -1} {
-      set candidate [expr {$centred + $sign * $step * $site_width}]
-      if {$start eq "" && [spare_clear $candidate $lower_y [expr {$candidate + $span}] [expr {$lower_y + 2 * $row_height}]]} {
-        set start $candidate
-      }
-    }
-    if {$start ne ""} {
-      break
-    }
-  }
-  if {$start eq ""} {
-    error "spares: no room for $name near ($x, $y)"
-  }
+  set start [expr {$origin_x + round((round($x * $dbu) - $span / 2 - $origin_x) / double($site_width)) * $site_width}]
 
   # Place, fix and tie
+  # Each row is filled from the centred start. A cell that would cover a tap or another fixed
+  # cell steps past it, so that a tap column widens the group by a tap rather than pushing the
+  # whole group off its grid point.
   set tie_net [odb::dbNet_create $block ${name}_tielo]
   set members {}
+  set left ""
+  set right ""
   foreach row [list $lower $upper] cells_of_row $rows {
     set cursor $start
+    set row_y [[$row getBBox] yMin]
     foreach cell $cells_of_row {
       lassign $cell instance master
+      set width [[$db findMaster $master] getWidth]
+      set steps 0
+      while {![spare_clear $cursor $row_y [expr {$cursor + $width}] [expr {$row_y + $row_height}]]} {
+        set cursor [expr {$cursor + $site_width}]
+        if {[incr steps] > 200} {
+          error "spares: no room for $instance near ($x, $y)"
+        }
+      }
       set inst [spare_make $instance $master]
       $inst setOrient [$row getOrient]
-      $inst setLocation $cursor [[$row getBBox] yMin]
+      $inst setLocation $cursor $row_y
       $inst setPlacementStatus FIRM
-      set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
+      lappend occupied [list $cursor $row_y [expr {$cursor + $width}] [expr {$row_y + $row_height}]]
+      set left [expr {$left eq "" ? $cursor : min($left, $cursor)}]
+      set cursor [expr {$cursor + $width}]
+      set right [expr {$right eq "" ? $cursor : max($right, $cursor)}]
       lappend members $inst
     }
   }
-  lappend occupied [list $start $lower_y [expr {$start + $span}] [expr {$lower_y + 2 * $row_height}]]
   foreach inst $members {
     set cell [[$inst getMaster] getName]
     foreach iterm [$inst getITerms] {
@@ -256,7 +257,7 @@ foreach point $points {
     }
   }
   lappend report [format "spares: %s at (%.2f, %.2f), %d cells, %.2f um wide" $name \
-    [expr {($start + $span / 2.0) / $dbu}] [expr {($lower_y + $row_height) / double($dbu)}] [llength $members] [expr {$span / double($dbu)}]]
+    [expr {($left + $right) / 2.0 / $dbu}] [expr {($lower_y + $row_height) / double($dbu)}] [llength $members] [expr {($right - $left) / double($dbu)}]]
   incr group
 }
 
