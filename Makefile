@@ -34,6 +34,7 @@ signoff:
 	$(call timed,flow-top,$(MAKE) final-top views-top)
 	$(call timed,signoff-top,signoff run signoff/wanaka_cabac.toml -j $(THREADS) $(SIGNOFF_RECORD))
 	-$(call timed,check-floorplan,$(MAKE) check-floorplan)
+	-$(call timed,spare-check,$(MAKE) spare-check)
 	-$(call timed,pin-order,$(MAKE) pin-order-check)
 	-$(call timed,scan-shift,$(MAKE) scan-check-engine scan-check-top)
 	-$(call timed,equivalence-engine,$(MAKE) equiv-engine)

@@ -173,6 +173,63 @@ check-floorplan: $(ENGINE_DIR)/place.def $(TOP_DIR)/place.def doc/pin_order.txt 
 	grep -E '^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/check_floorplan.log; \
 	exit $$status
 
+# The spare items of the floorplan check on the final databases, where the clock tree and its
+# leaves are the ones that a metal-only change joins
+.PHONY: spare-check
+spare-check: $(ENGINE_DIR)/eco.def $(TOP_DIR)/eco.def
+	FLOW_DIR=flow CHECK_PIN_ORDER=doc/pin_order.txt CHECK_ONLY_SPARES=1 \
+	CHECK_ENGINE_DB=$(ENGINE_DIR)/eco.odb CHECK_ENGINE_CHAINS=$(ENGINE_DIR)/scan/chains.txt \
+	CHECK_TOP_DB=$(TOP_DIR)/eco.odb CHECK_TOP_CHAINS=$(TOP_DIR)/scan/chains.txt \
+	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/spare_check.log); \
+	status=$$?; \
+	grep -E '^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/spare_check.log; \
+	exit $$status
+
+# The floorplan check on bad copies of the placed databases, each with the other level's good
+# one. Every bad copy must fail its item by a line that gives the measure or the fault, which a
+# check that could not run does not. The copy without an inner group must still pass the reach,
+# and a used spare flop, on no chain, must fail the chain check.
+SPARE_FAULT_DIR = $(BUILD)/spare_faults
+FLOOR_CHECK_VARS = FLOW_DIR=flow CHECK_PIN_ORDER=doc/pin_order.txt \
+	CHECK_ENGINE_CHAINS=$(ENGINE_DIR)/scan/chains.txt CHECK_TOP_CHAINS=$(TOP_DIR)/scan/chains.txt
+
+# spare_fault NAME,LEVEL,FAULT,CELL,PATTERN: the bad copy of the level's placed database, the
+# check on it, and the line that the check's log must hold
+spare_fault = \
+	FLOW_DIR=flow SPARE_FAULT=$(3) SPARE_FAULT_CELL=$(4) SPARE_FAULT_IN=$(BUILD)/$(2)/place.odb \
+	  SPARE_FAULT_OUT=$(SPARE_FAULT_DIR)/$(1).odb \
+	  $(call layout,scripts/spare_faults.tcl,$(SPARE_FAULT_DIR)/$(1)_make.log) && \
+	{ $(FLOOR_CHECK_VARS) \
+	  CHECK_ENGINE_DB=$(if $(filter cabac_engine,$(2)),$(SPARE_FAULT_DIR)/$(1).odb,$(ENGINE_DIR)/place.odb) \
+	  CHECK_TOP_DB=$(if $(filter wanaka_cabac,$(2)),$(SPARE_FAULT_DIR)/$(1).odb,$(TOP_DIR)/place.odb) \
+	  $(call layout,scripts/check_floorplan.tcl,$(SPARE_FAULT_DIR)/$(1).log); \
+	  grep -E '$(5)' $(SPARE_FAULT_DIR)/$(1).log || \
+	  { echo "$(1): $(SPARE_FAULT_DIR)/$(1).log holds no line like $(5)"; exit 1; }; }
+
+.PHONY: check-floorplan-faults
+check-floorplan-faults: $(ENGINE_DIR)/place.odb $(TOP_DIR)/place.odb scripts/check_floorplan.tcl \
+  scripts/spare_faults.tcl scripts/spare_groups.tcl
+	mkdir -p $(SPARE_FAULT_DIR)
+	$(call spare_fault,engine_corner,cabac_engine,corner,,^FAIL engine spare reach: [0-9.]+ um from)
+	$(call spare_fault,engine_inner,cabac_engine,inner,,^PASS engine spare reach: )
+	$(call spare_fault,engine_missing,cabac_engine,missing,spare_g10_xor2,^FAIL engine spare mix: .*spare_g10 has no xor2)
+	$(call spare_fault,engine_used,cabac_engine,used,spare_g05_nand2/A,^FAIL engine spare mix: .*spare_g05_nand2 is used)
+	$(call spare_fault,engine_used_flop,cabac_engine,used,spare_g07_dff0/D,^FAIL engine scan chains: .*1 scan flops on no chain)
+	$(call spare_fault,engine_sparse,cabac_engine,sparse,,^FAIL engine spare amount: [0-9.]+%)
+	$(call spare_fault,top_taps,wanaka_cabac,taps,,^FAIL top spare clock leaves: [0-9]+ farther)
+
+# Table of the spare groups of both levels, from the placed databases unless SPARE_TABLE_DB
+# names others of the same folders (eco.odb). The databases are read as they stand, so that
+# the table never starts a layout run.
+SPARE_TABLE_DB ?= place.odb
+SPARE_TABLE_FILE ?= $(BUILD)/spare_groups.tsv
+.PHONY: spare-table
+spare-table:
+	FLOW_DIR=flow SPARE_ENGINE_DB=$(ENGINE_DIR)/$(SPARE_TABLE_DB) SPARE_TOP_DB=$(TOP_DIR)/$(SPARE_TABLE_DB) \
+	SPARE_UPF=upf/wanaka_cabac.upf SPARE_TABLE=$(SPARE_TABLE_FILE) \
+	$(call layout,scripts/spare_table.tcl,$(BUILD)/spare_table.log)
+	tail -n 1 $(BUILD)/spare_table.log
+
 # The SLVT share counts the placed netlists unless the final ones are given.
 SLVT_ENGINE_NETLIST ?= $(ENGINE_DIR)/place.v
 SLVT_TOP_NETLIST ?= $(TOP_DIR)/place.v

@@ -49,7 +49,7 @@ handoff_check = (start=$$(date +%s); ( $(3) ) > $(2) 2>&1; status=$$?; \
 .PHONY: handoff handoff-collect handoff-generate handoff-checks handoff-ports-doc
 handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
-	mkdir -p $(HANDOFF_WORK)/ports $(addprefix $(HANDOFF)/,gds lef lib verilog spef sdc upf ir checks)
+	mkdir -p $(HANDOFF_WORK)/ports $(addprefix $(HANDOFF)/,gds lef lib verilog spef sdc upf ir spares checks)
 	: > $(HANDOFF_RECORD)
 	: > $(HANDOFF_FILES)
 	start=$$(date +%s); $(MAKE) --no-print-directory handoff-collect && $(call stamp,handoff-collect,$$start)
@@ -90,6 +90,8 @@ handoff-generate:
 	$(TOP_LAYOUT) FLOW_DB=$(TOP_DIR)/eco.odb HANDOFF_NETLIST=$(HANDOFF)/verilog/wanaka_cabac.pg.v \
 	  $(call layout,scripts/handoff_pg_netlist.tcl,$(HANDOFF_WORK)/pg_wanaka_cabac.log)
 	$(call handoff_file,verilog/wanaka_cabac.pg.v,netlist of the top with supply ports and connections without physical cells,make handoff,$(head_commit),power-intent-wanaka_cabac)
+	$(MAKE) --no-print-directory spare-table SPARE_TABLE_DB=eco.odb SPARE_TABLE_FILE=$(HANDOFF)/spares/spare_groups.tsv
+	$(call handoff_file,spares/spare_groups.tsv,spare groups of both levels with place and rail and cells and the nearest ungated leaf of each clock,make spare-table,$(head_commit),spares)
 	for mode in $(ENGINE_MODES); do \
 	  $(ENGINE_LAYOUT) FLOW_CORNERS="$(HANDOFF_CORNERS)" FLOW_DB=$(ENGINE_DIR)/eco.odb HANDOFF_MODE=$$mode \
 	    HANDOFF_SDC=$(HANDOFF)/sdc/cabac_engine_$$mode.sdc \
@@ -105,7 +107,13 @@ handoff-generate:
 
 # Checks, in this order, since the exceptions read the port timing's tables
 handoff-checks: handoff-check-build handoff-check-signoff handoff-check-pins handoff-check-ports \
-  handoff-check-exceptions handoff-check-spef handoff-check-sdc handoff-check-power handoff-check-ir
+  handoff-check-exceptions handoff-check-spef handoff-check-sdc handoff-check-power handoff-check-ir \
+  handoff-check-spares
+
+# Reach, amount, mix and clock leaves of the spare groups in the final databases
+.PHONY: handoff-check-spares
+handoff-check-spares:
+	-$(call handoff_check,spares,$(HANDOFF)/checks/spares.txt,$(MAKE) --no-print-directory spare-check)
 
 # The final files and views of each level come from its database after the ECO, and sign-off
 # passed on that layout.

@@ -1,15 +1,18 @@
 # Floorplan and scan targets, held against the placed databases of the engine and the top
 
 source $::env(FLOW_DIR)/sizes.tcl
+source $::env(FLOW_DIR)/spare_rule.tcl
+source [file join [file dirname [info script]] spare_groups.tcl]
 set pin_order_file $::env(CHECK_PIN_ORDER)
 
 # Targets
 # Utilization is the area of every standard cell that has a function, at every level, plus
 # every SRAM, over the core area of the level: at the top, its own cells and four times the
-# engine's cells and SRAMs as counted in the engine's database, over the top's core. Taps,
-# end caps and fillers do not count. The placed databases carry the scan enable tree and the
-# buffers of electrical repair, so the outline, fixed at 52%, holds up to two points more.
-# Release 1.1 keeps that outline with the hold multiplexers gone, so it may come out lower.
+# engine's cells and SRAMs as counted in the engine's database, over the top's core. Spare
+# cells and clock taps count, used or not, while well taps, end caps and fillers do not. The
+# placed databases carry the scan enable tree and the buffers of electrical repair, so the
+# outline, fixed at 52%, holds up to two points more. Release 1.1 keeps that outline with the
+# hold multiplexers gone, so it may come out lower.
 set target_utilization 0.52
 set utilization_tolerance 0.02
 
@@ -28,6 +31,14 @@ set top_sides {
   east {scan_* test_mode}
 }
 
+# Spare groups
+# Every register, by its cell's centre, lies within 20 um (Manhattan) of a group's centre, and
+# so does a pin of an ungated net of each clock. Unused spares take 1% to 3% of the level's
+# cell area.
+set spare_reach 20.0
+set leaf_reach 20.0
+set spare_share {0.01 0.03}
+
 set passed 0
 set failed 0
 proc report {ok item detail} {
@@ -41,7 +52,13 @@ proc report {ok item detail} {
 }
 
 # Runs one check body, which returns {ok detail}. A check that cannot run fails.
+# On the final databases only the spare items run (CHECK_ONLY_SPARES), since the others hold
+# a placed database to bounds set for placement, before the tree and repair.
+set only_spares [info exists ::env(CHECK_ONLY_SPARES)]
 proc check {item body} {
+  if {$::only_spares && ![string match "* spare *" $item]} {
+    return
+  }
   if {[catch {uplevel 1 $body} result]} {
     report 0 $item "could not run: $result"
   } elseif {[llength $result] != 2} {
@@ -306,9 +323,19 @@ proc check_chains {level file passing_rule} {
       }
       lappend summary "$index $clock $length"
     }
+
+    # An unused spare flop joins no chain, so it is left out here. It stays unused while every
+    # input, its clock included, is on its own group's tie (rule of flow/spare_rule.tcl). A
+    # used spare must be on a chain like any other flop.
     set off_chain 0
+    set spare_flops 0
     foreach inst [$block getInsts] {
-      if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+      if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[unused_spare $inst]} {
+        incr spare_flops
+      } elseif {![dict exists $on_chain [$inst getName]]} {
         incr off_chain
       }
     }
@@ -323,7 +350,8 @@ proc check_chains {level file passing_rule} {
     if {[llength $faults]} {
       list 0 "[join [lrange $faults 0 4] {; }][expr {[llength $faults] > 5 ? "; and [expr {[llength $faults] - 5}] more" : ""}]"
     } else {
-      list 1 "[dict size $chains] chains for $ports scan_in ports, each on one clock ([join $summary {, }])"
+      list 1 "[dict size $chains] chains for $ports scan_in ports, each on one clock ([join $summary {, }]),\
+        $spare_flops unused spare flops on none"
     }
   }
 }
@@ -331,13 +359,27 @@ proc check_chains {level file passing_rule} {
 # Clock gate test enables
 # Register clock gates that synthesis infers take scan_en, so that shift clocks every chain
 # whatever the enables hold. The RTL's own gates (the wrapper's gate_cell) keep test_mode.
+# An unused spare gate is left out, since its enables stay on its group's tie until a change
+# uses it (rule of flow/spare_rule.tcl). A used one must take scan_en like any other. A gate
+# whose output drives nothing, such as a clock tap, gates no register and is left out too.
 proc check_gate_test_enables {level} {
   check "$level clock gate test enables" {
     set inferred 0
     set wrapped 0
+    set spares 0
+    set open 0
     set faults {}
     foreach inst [[ord::get_db_block] getInsts] {
       if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[unused_spare $inst]} {
+        incr spares
+        continue
+      }
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output eq "NULL" || ([$output getITermCount] == 1 && ![llength [$output getBTerms]])} {
+        incr open
         continue
       }
       set name [$inst getName]
@@ -357,7 +399,150 @@ proc check_gate_test_enables {level} {
     if {[llength $faults]} {
       list 0 "[llength $faults] gates: [join [lrange $faults 0 4] {; }]"
     } else {
-      list 1 "$inferred inferred gates on scan_en, $wrapped RTL gates on test_mode"
+      list 1 "$inferred inferred gates on scan_en, $wrapped RTL gates on test_mode,\
+        $spares unused spares and $open gates with open outputs left out"
+    }
+  }
+}
+
+# Spare groups of the loaded level
+# Registers are all its sequential cells, clock gates and taps included. An unused spare is
+# no register, while a used one counts like any other (rule of flow/spare_rule.tcl).
+proc check_spares {level} {
+  global spare_reach leaf_reach spare_share
+  check "$level spare reach" {
+    set groups [spare_groups]
+    if {![dict size $groups]} {
+      error "no spare group"
+    }
+    set count 0
+    set worst {-1 {} {}}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![$master isSequential] || [unused_spare $inst]} {
+        continue
+      }
+      incr count
+      set box [$inst getBBox]
+      set x [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+      set y [dbu_to_um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+      set nearest {}
+      dict for {group data} $groups {
+        lassign [dict get $data centre] centre_x centre_y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $group]
+        }
+      }
+      if {[lindex $nearest 0] > [lindex $worst 0]} {
+        set worst [list {*}$nearest [$inst getName]]
+      }
+    }
+    if {!$count} {
+      error "no register"
+    }
+    lassign $worst distance group name
+    list [expr {$distance <= $spare_reach}] [format \
+      "%.2f um from %s to the centre of spare_g%s, the farthest of %d registers from its nearest of %d groups, at most %.1f um" \
+      $distance $name $group $count [dict size $groups] $spare_reach]
+  }
+
+  check "$level spare amount" {
+    lassign [level_areas] cells
+    set area 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match spare_* [$inst getName]] && [unused_spare $inst]} {
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        incr count
+      }
+    }
+    if {!$count} {
+      error "no unused spare"
+    }
+    lassign $spare_share low high
+    set share [expr {$area / $cells}]
+    list [expr {$share >= $low && $share <= $high}] [format \
+      "%.2f%% (%d unused spare cells of %.1f um2 in %.0f um2 of cells), %.0f%% to %.0f%%" \
+      [expr {100 * $share}] $count $area $cells [expr {100 * $low}] [expr {100 * $high}]]
+  }
+
+  # Groups are numbered from 00 without a gap, so a deleted group shows unless it is the last.
+  check "$level spare mix" {
+    set setup [spare_mix $::env(FLOW_DIR)/spares.tcl]
+    set mix [dict get $setup mix]
+    set tie_cell [dict get $setup tie]
+    set groups [spare_groups]
+    if {![dict size $groups]} {
+      error "no spare group"
+    }
+    set faults {}
+    set numbers [lmap group [dict keys $groups] {scan $group %d}]
+    for {set number 0} {$number < [tcl::mathfunc::max {*}$numbers]} {incr number} {
+      if {$number ni $numbers} {
+        lappend faults [format "spare_g%02d missing" $number]
+      }
+    }
+    dict for {group data} $groups {
+      set members [dict get $data members]
+      dict for {suffix cell} $mix {
+        if {![dict exists $members $suffix]} {
+          lappend faults "spare_g$group has no $suffix"
+          continue
+        }
+        set inst [dict get $members $suffix]
+        set master [[$inst getMaster] getName]
+        if {$master ne $cell} {
+          lappend faults "spare_g${group}_$suffix is a $master, not $cell"
+        } elseif {![unused_spare $inst]} {
+          lappend faults "spare_g${group}_$suffix is used"
+        }
+      }
+      set tie [dict get $data tie]
+      if {$tie eq "NULL"} {
+        lappend faults "spare_g$group has no tie"
+      } elseif {[[$tie getMaster] getName] ne $tie_cell} {
+        lappend faults "spare_g${group}_tie is a [[$tie getMaster] getName], not $tie_cell"
+      } elseif {![unused_spare $tie]} {
+        lappend faults "spare_g${group}_tie drives no net"
+      }
+    }
+    if {[llength $faults]} {
+      list 0 "[join [lrange $faults 0 9] {; }][expr {[llength $faults] > 10 ? "; and [expr {[llength $faults] - 10}] more" : ""}]"
+    } else {
+      list 1 "[dict size $groups] groups (spare_g[lindex [dict keys $groups] 0] to spare_g[lindex [dict keys $groups] end]),\
+        each with the [dict size $mix] cells of the mix and its tie, all unused"
+    }
+  }
+
+  check "$level spare clock leaves" {
+    set groups [spare_groups]
+    if {![dict size $groups]} {
+      error "no spare group"
+    }
+    set leaves [ungated_leaves $groups]
+    set faults {}
+    set worst {}
+    dict for {group clocks} $leaves {
+      dict for {clock leaf} $clocks {
+        lassign $leaf net distance
+        if {$distance > $leaf_reach} {
+          lappend faults [format "spare_g%s %s %.2f um (%s)" $group $clock $distance $net]
+        }
+        if {![dict exists $worst $clock] || $distance > [lindex [dict get $worst $clock] 0]} {
+          dict set worst $clock [list $distance $group $net]
+        }
+      }
+    }
+    set summary [lmap {clock entry} $worst {
+      lassign $entry distance group net
+      format "%s %.2f um at spare_g%s (%s)" $clock $distance $group $net
+    }]
+    if {[llength $faults]} {
+      list 0 "[llength $faults] farther than $leaf_reach um: [join [lrange $faults 0 9] {; }]"
+    } else {
+      list 1 "[dict size $groups] groups, nearest ungated leaf at worst [join $summary {, }], at most $leaf_reach um"
     }
   }
 }
@@ -477,6 +662,7 @@ check "engine pin sides" {
 check_layers engine
 check_gate_test_enables engine
 check_chains engine $::env(CHECK_ENGINE_CHAINS) {apply {{index} {error "the engine has no chain through a block"}}}
+check_spares engine
 
 # Top
 ord::clear
@@ -608,6 +794,7 @@ check "top engine orientation and lanes" {
 check_layers top
 check_gate_test_enables top
 check_chains top $::env(CHECK_TOP_CHAINS) {apply {{index} {list u_engine_[expr {$index / 2}] [expr {$index % 2}]}}}
+check_spares top
 
 # Flow settings
 # Every routing layer setting of the flow's scripts keeps signals and clocks on M2 to M7.
@@ -646,5 +833,9 @@ check "flow floorplan settings" {
     "utilization $utilization, aspect $aspect_ratio, SRAM halo $sram_halo um"
 }
 
+# Four spare items a level
+if {$only_spares && $passed + $failed != 8} {
+  report 0 "spare items" "[expr {$passed + $failed}] of 8 ran"
+}
 puts "$passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]
