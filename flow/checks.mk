@@ -18,7 +18,8 @@ ENGINE_NETLIST ?= $(call level_netlist,cabac_engine)
 ENGINE_SPEF_SS ?= $(call level_spef,cabac_engine,SS)
 ENGINE_SPEF_FF ?= $(call level_spef,cabac_engine,FF)
 
-# The top before its routing: FLAT_TOP_NETLIST=$(TOP_DIR)/place.v FLAT_TOP_SPEF_SS= FLAT_TOP_SPEF_FF=
+# The top before its routing: FLAT_TOP_NETLIST=$(TOP_DIR)/place.v FLAT_TOP_SPEF_SS= FLAT_TOP_SPEF_FF=,
+# and the engine likewise: ENGINE_NETLIST=$(ENGINE_DIR)/place.v ENGINE_SPEF_SS= ENGINE_SPEF_FF=
 FLAT_ENGINE_SDC ?= constraints/cabac_engine.sdc
 FLAT_TOP_SDC ?= constraints/wanaka_cabac.sdc
 FLAT_TOP_NETLIST ?= $(call level_netlist,wanaka_cabac)
@@ -94,8 +95,8 @@ ifeq ($(FLAT_LEVEL),cabac_engine)
 	cat $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/insertion.tsv) > $(FLAT_DIR)/insertion.tsv
 endif
 
-# The report fails where an engine's registers are more than 10 ps from the hub's at SS, except
-# where the ECO reads it to balance them (CLOCK_AIM_CHECK=0).
+# The report fails where an engine's registers are more than 10 ps from the hub's at SS, or where
+# a register is reached by no clock, except where the ECO reads it to balance them (CLOCK_AIM_CHECK=0).
 CLOCK_AIM_CHECK ?= 1
 clock-tree-runs: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/clock_arrival.tsv)
 

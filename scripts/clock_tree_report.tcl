@@ -38,6 +38,7 @@ proc drives_clock {instance} {
   return 0
 }
 
+set clocked_pins [dict create]
 set table [open $out/clock_arrival.tsv w]
 puts $table "clock\tmode\tcorner\tgroup\tcount\tmin_ps\tmean_ps\tmax_ps"
 
@@ -49,11 +50,12 @@ foreach clock [all_clocks] {
   foreach edge {rise fall} {
     foreach pin [all_registers -clock_pins -edge_triggered -${edge}_clock $clock] {
       set instance [get_cells -of_objects $pin]
-      if {[drives_clock $instance]} {
-        continue
-      }
       set time [arrival $pin $edge $clock]
       if {$time eq ""} {
+        continue
+      }
+      dict set clocked_pins [get_full_name $pin] 1
+      if {[drives_clock $instance]} {
         continue
       }
       set group [level_of $pin $blocks]
@@ -184,4 +186,32 @@ foreach clock [all_clocks] {
   }
 }
 close $table
+
+# Registers that no clock reaches
+# An unused spare flop has its clock pin on its group's tie and is left out (unused_spare). A used
+# one is a register like any other, and fails here while its clock is still tied.
+set registers {}
+set spare_flops 0
+foreach register [get_cells -hierarchical -quiet -filter "ref_name =~ *DF*"] {
+  if {[unused_spare $register]} {
+    incr spare_flops
+  } else {
+    lappend registers $register
+  }
+}
+set unclocked {}
+foreach register $registers {
+  set pin [get_pins -quiet -of_objects $register -filter "name == CLK"]
+  if {[llength $pin] != 1 || ![dict exists $clocked_pins [get_full_name $pin]]} {
+    lappend unclocked [get_full_name $register]
+  }
+}
+puts "\nregisters clocked in $mode: [expr {[llength $registers] - [llength $unclocked]}] of [llength $registers],\
+  $spare_flops unused spare flops left out"
+if {[llength $unclocked]} {
+  puts "FAIL $mode: [llength $unclocked] registers reached by no clock, [lindex $unclocked 0] the first"
+}
+foreach name [lrange $unclocked 0 9] {
+  puts "  unclocked: $name"
+}
 puts "\nclock report of $mode $corner written"

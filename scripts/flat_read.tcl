@@ -46,11 +46,16 @@ set blocks {}
 if {[info exists ::env(FLAT_BLOCK_INSTANCES)]} {
   set blocks $::env(FLAT_BLOCK_INSTANCES)
 }
+set blocks_annotated 0
 foreach instance $blocks {
   if {[get_cells -quiet $instance] eq ""} {
     error "flat_read: no instance $instance in $top"
   }
+  if {$::env(FLAT_BLOCK_SPEF) eq ""} {
+    continue
+  }
   read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
+  set blocks_annotated 1
   stage "parasitics of $instance read"
 }
 set top_annotated 0
@@ -105,4 +110,36 @@ proc level_of {pin blocks} {
     return port
   }
   return $::top
+}
+
+# Spare cells
+# A spare counts as unused, and is left out of the register counts, only while every input,
+# its clock pin included, is on the net of its own group's tie cell (spare_gNN_tie) and that
+# cell is the net's one driver, which is the rule of the placement's spare insertion. The name
+# alone is not enough: a spare that a change has connected is a register or gate like any other.
+proc unused_spare {cell} {
+  if {![regexp {^(.*/)?(spare_g[0-9]+)_[^/]+$} [get_full_name $cell] -> path group]} {
+    return 0
+  }
+  set tie [get_cells -quiet ${path}${group}_tie]
+  if {[llength $tie] != 1 || ![string match TIELO* [get_property $tie ref_name]]} {
+    return 0
+  }
+  set tie_pin [get_pins -quiet -of_objects $tie -filter "direction == output"]
+  if {[llength $tie_pin] != 1} {
+    return 0
+  }
+  set tie_net [get_nets -quiet -of_objects $tie_pin]
+  if {$tie_net in {"" NULL}} {
+    return 0
+  }
+  if {[get_pins -quiet -of_objects $tie_net -filter "direction == output"] ne $tie_pin} {
+    return 0
+  }
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {[get_nets -quiet -of_objects $pin] ne $tie_net} {
+      return 0
+    }
+  }
+  return 1
 }

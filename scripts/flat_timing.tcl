@@ -13,12 +13,25 @@ puts "unannotated drivers: $unannotated"
 if {!$top_annotated} {
   puts "note: the top's nets carry no parasitics (no extraction of the top was given)"
 }
+if {[llength $blocks] && !$blocks_annotated} {
+  puts "note: the blocks' nets carry no parasitics (no extraction of the block was given)"
+}
 
 # Coverage: every register has a timed check, setup or hold, at its data or scan input, so
 # that no register goes untimed behind a clock that the constraints stop. The first stages of
 # the synchronizers are excused: their input is a constant (the reset synchronizers) or an
 # asynchronous signal, and the crossing check of sign-off judges them.
-set registers [get_cells -hierarchical -quiet -filter "ref_name =~ *DF*"]
+# An unused spare flop has its clock on a constant, so it has no timed check and is left out
+# (unused_spare). A used one counts, and goes untimed here while its clock is still tied.
+set registers {}
+set spare_flops 0
+foreach register [get_cells -hierarchical -quiet -filter "ref_name =~ *DF*"] {
+  if {[unused_spare $register]} {
+    incr spare_flops
+  } else {
+    lappend registers $register
+  }
+}
 if {![llength $registers]} {
   error "flat_timing: no registers found"
 }
@@ -43,7 +56,7 @@ foreach register $registers {
   }
 }
 puts "registers timed: [expr {[llength $registers] - [llength $untimed] - $excused}] of [llength $registers],\
-  $excused synchronizer first stages excused, [llength $untimed] untimed"
+  $excused synchronizer first stages excused, [llength $untimed] untimed, $spare_flops unused spare flops left out"
 foreach name [lrange $untimed 0 9] {
   puts "  untimed: $name"
 }
@@ -157,6 +170,9 @@ if {[llength $untimed]} {
 }
 if {!$top_annotated} {
   append line ", top unannotated"
+}
+if {[llength $blocks] && !$blocks_annotated} {
+  append line ", blocks unannotated"
 }
 puts "\n$line"
 set result [open $out/result.txt w]

@@ -35,7 +35,8 @@ def cell_dir(tool):
 
 
 def cell_ports(directory):
-    """Output pins and the sequential flag of every RVT kit cell, by base name without flavour."""
+    """Output pins, the sequential flag and the input pins of every RVT kit cell, by base name
+    without flavour."""
     cells = {}
     for name in CELL_FILES[:-1]:
         text = open(os.path.join(directory, name)).read()
@@ -43,7 +44,9 @@ def cell_ports(directory):
             body = match.group(0)
             outputs = re.findall(r"^\s*output\s+(\w+)\s*;", body, re.M)
             flop = re.search(r"^\s*altos_dff\s*\(", body, re.M) is not None
-            cells[match.group(1)] = (outputs, flop)
+            inputs = [pin.strip() for line in re.findall(r"^\s*input\s+([^;]+);", body, re.M)
+                      for pin in line.split(",")]
+            cells[match.group(1)] = (outputs, flop, inputs)
     return cells
 
 
@@ -92,6 +95,41 @@ def read_instances(text):
         pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
         found.append((match.group(1), match.group(2).rstrip(), pins, match.start(), match.end()))
     return found
+
+
+def unused_spares(instances, cells):
+    """Names of the spare cells of one module that are still unused.
+
+    A spare (spare_gNN_*) is unused only while every input pin of its cell, the clock included,
+    is on the output net of its group's own tie-low cell spare_gNN_tie, and that cell is the one
+    driver of the net. The tie cell then counts as unused too. A spare that a change has
+    connected is a cell like any other. Instances are (cell, name, {pin: net}).
+    """
+    by_name = {name: (cell, pins) for cell, name, pins in instances}
+    drivers = {}
+    for cell, name, pins in instances:
+        base = base_cell(cell)
+        # A macro's pins are not in the models, so any of them may drive.
+        outputs = cells[base][0] if base in cells else list(pins)
+        for pin in outputs:
+            if pin in pins:
+                drivers.setdefault(pins[pin], []).append(name)
+    unused = set()
+    for cell, name, pins in instances:
+        group = re.fullmatch(r"(spare_g\d+)_\w+", name)
+        base = base_cell(cell)
+        if not group or base not in cells:
+            continue
+        tie = f"{group.group(1)}_tie"
+        if tie not in by_name or not by_name[tie][0].startswith("TIELO"):
+            continue
+        tie_base = base_cell(by_name[tie][0])
+        tie_nets = [by_name[tie][1].get(pin) for pin in cells.get(tie_base, ([],))[0]]
+        if len(tie_nets) != 1 or tie_nets[0] is None or drivers.get(tie_nets[0]) != [tie]:
+            continue
+        if all(pins.get(pin) == tie_nets[0] for pin in cells[base][2]):
+            unused.add(name)
+    return unused
 
 
 def flops(text, cells):

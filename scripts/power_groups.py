@@ -8,6 +8,10 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import netlist_sim
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 GATE_WRAPPER = "cabac_clock_gate"
 CLAMP_WRAPPER = "cabac_clamp"
@@ -29,6 +33,7 @@ GROUPS = (
     ("registers", "Registers"),
     ("rtl_gates", "Clock gates, RTL"),
     ("inferred_gates", "Clock gates, inferred"),
+    ("other_gates", "Clock gates, taps and others"),
     ("clock_tree", "Clock tree"),
     ("buffers", "Other buffers and inverters"),
     ("enable_muxes", "Enable multiplexers"),
@@ -36,6 +41,7 @@ GROUPS = (
     ("srams", "SRAMs"),
     ("engines", "Engines"),
     ("logic", "Other logic"),
+    ("spares", "Spare cells, unused"),
     ("physical", "Physical-only cells"),
 )
 
@@ -194,6 +200,14 @@ def main():
     gate_holders, gate_cells = wrapper_names(options.rtl, GATE_WRAPPER)
     clamp_holders, clamp_cells = wrapper_names(options.rtl, CLAMP_WRAPPER)
 
+    # Unused spare cells
+    # A spare joins the spare group only while its inputs are all on its own group's tie, so that
+    # its leakage shows apart. A spare that a change has connected is grouped by what it is.
+    kit = netlist_sim.cell_ports(netlist_sim.cell_dir("power_groups"))
+    single = [(master, name, {pin: nets[0] if len(nets) == 1 else None for pin, nets in pins.items()})
+              for name, (master, pins) in instances.items()]
+    spares = netlist_sim.unused_spares(single, kit)
+
     # Table against layout
     for name, (master, _) in instances.items():
         if name not in rows:
@@ -249,7 +263,7 @@ def main():
     # Hold multiplexers
     # The cell that drives a register's D, through buffers and inverters, counts as its hold multiplexer
     # when one of its inputs is the register's own output, again through buffers and inverters.
-    registers = {name for name, (master, _) in instances.items() if REGISTER.match(kind(master))}
+    registers = {name for name, (master, _) in instances.items() if REGISTER.match(kind(master)) and name not in spares}
 
     def source(net):
         """Driver of a net, looking through buffers and inverters."""
@@ -302,6 +316,7 @@ def main():
 
     # Groups
     totals = {key: [0, [0.0] * 4] for key, _ in GROUPS}
+    spare_sequential_w = 0.0
     for name, (master, values) in rows.items():
         cell = kind(master)
         if name not in instances:
@@ -312,13 +327,18 @@ def main():
             group = "engines"
         elif not STANDARD.match(master):
             fail(f"{name}: master {master} is neither a kit cell, an SRAM nor {ENGINE}")
+        elif name in spares:
+            group = "spares"
         elif cell.startswith("ICG"):
             if under_wrapper(name, gate_holders, gate_cells):
                 group = "rtl_gates"
             elif INFERRED_GATE.search(name):
                 group = "inferred_gates"
+            elif instances[name][1].get("CLK", [None])[0] in seen:
+                # clock taps, and gates that a change has added
+                group = "other_gates"
             else:
-                fail(f"{name}: clock gate {master} is neither under {GATE_WRAPPER} nor named clockgate$_N")
+                fail(f"{name}: clock gate {master} is neither under {GATE_WRAPPER}, named clockgate$_N nor on a clock")
         elif under_wrapper(name, clamp_holders, clamp_cells):
             if not re.match(r"^(AND|OR|INV)", cell):
                 fail(f"{name}: {master} under {CLAMP_WRAPPER} is not an AND, OR or inverter")
@@ -337,6 +357,8 @@ def main():
             fail(f"{name}: cell {master} fits no group")
         totals[group][0] += 1
         totals[group][1] = [sum(pair) for pair in zip(totals[group][1], values)]
+        if group == "spares" and REGISTER.match(cell):
+            spare_sequential_w += values[3]
 
     # Table sums against the report
     table_mw = [sum(values[index] for _, values in rows.values()) * 1e3 for index in range(4)]
@@ -353,13 +375,17 @@ def main():
         fail(f"table without macros plus macro_power_mw is {total_mw:.6f} mW, the report's power_mw {figures['power_mw']:.6f} mW")
     # The timer puts every cell with an output on a clock network into its clock group, and the
     # remaining cells with sequential arcs into its sequential group, so both compare with our own groups.
-    clock_network = (totals["clock_tree"][1][3] + totals["rtl_gates"][1][3] + totals["inferred_gates"][1][3]) * 1e3
+    clock_network = sum(totals[key][1][3] for key in ("clock_tree", "rtl_gates", "inferred_gates", "other_gates")) * 1e3
     if not close(clock_network, figures["clock_power_mw"]):
         fail(f"clock tree and clock gates {clock_network:.6f} mW, the report's clock_power_mw "
              f"{figures['clock_power_mw']:.6f} mW: the clock trace missed or added cells")
+    # The timer counts the unused spare flops as sequential too. An unused spare clock gate, whose
+    # output carries no clock, falls in its combinational group, and a clock tap in its clock group.
     register_mw = totals["registers"][1][3] * 1e3
-    if not close(register_mw, figures["sequential_power_mw"]):
-        fail(f"registers {register_mw:.6f} mW, the report's sequential_power_mw {figures['sequential_power_mw']:.6f} mW")
+    spare_sequential_mw = spare_sequential_w * 1e3
+    if not close(register_mw + spare_sequential_mw, figures["sequential_power_mw"]):
+        fail(f"registers {register_mw:.6f} mW and unused spare flops {spare_sequential_mw:.6f} mW, "
+             f"the report's sequential_power_mw {figures['sequential_power_mw']:.6f} mW")
     if totals["srams"][0] and totals["engines"][0]:
         fail("SRAMs and engines on one level: macro_power_mw cannot be split between them")
     engine_mw = None
@@ -444,6 +470,7 @@ def main():
     print(f"Clock tree and clock gates (mW)                    {clock_network:.4f}")
     print(f"Report clock_power_mw (mW)                         {figures['clock_power_mw']:.4f}")
     print(f"Registers (mW)                                     {register_mw:.4f}")
+    print(f"Unused spare flops (mW)                            {spare_sequential_mw:.4f}")
     print(f"Report sequential_power_mw (mW)                    {figures['sequential_power_mw']:.4f}")
     print("=================================================  ==========")
     print()
