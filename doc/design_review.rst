@@ -5,7 +5,8 @@ Wanaka-CABAC design review
 Before design work the plan was reviewed against the requirements by working
 concrete cases through it by hand, with no flow or simulation run. Rows DR1 to
 DR11 come from that review and rows SR1 to SR4 from a second review. Rows DR12
-to DR15 come from the review of release 1.1's register clock gating. The fixes
+to DR15 come from the review of release 1.1's register clock gating, and rows
+DR16 to DR20 from the review of release 1.2's spare cells. The fixes
 are part of the specification and the interface specification, and each row
 names the testbench run, sign-off check or estimate that covers it.
 
@@ -213,3 +214,61 @@ names the testbench run, sign-off check or estimate that covers it.
        change landed.
      - CI's equivalence step on the gated engine, sign-off's equiv and rtl
        checks at both levels
+   * - DR16
+     - Release 1.2 uses no spare. The only step that works on a routed
+       database, the post-route ECO, removes the fillers, repairs, legalizes
+       and fills again, so a functional change made with it would move cells
+       in the base layers, which a metal-only change must keep.
+     - moderate
+     - No spare is used in 1.2, and the integration notes say so. The first
+       metal-only change, the next job on this base, needs a script of its own
+       on the routed database that moves no cell and no filler. No trial
+       change was made on a copy, because the next job is a real change on
+       this base.
+     - The integration notes ("Spare cells") until then, and the next job's
+       sign-off with the base layers held by its ``[frozen]`` entries
+   * - DR17
+     - "The nearest leaf net" of a spare flop's clock is, over most of the
+       engine, the output of a register clock gate (3,883 of 4,918 registers
+       sit behind 591 gates). A spare flop joined there is clocked only under
+       an unrelated enable, as two SRAMs were in release 1.1's first gated
+       layout, where equivalence and BIST failed.
+     - moderate
+     - A spare flop joins the nearest ungated leaf, which reaches the clock
+       port through tree buffers only, with the group's own clock gate
+       allowed between. The group table names that net for each group and
+       clock. At the top, where reg_clk reaches only the west end of the band,
+       each group carries a clock tap of each clock, so that the tree ends
+       beside every group.
+     - The group table (``make spare-table``, in the hand-off) and the
+       floorplan check's leaf item at both levels
+   * - DR18
+     - Leaving ``spare_*`` out by name alone goes on after a spare is used.
+       A change that makes a spare flop a register but leaves its clock on
+       the tie would be passed by flat timing, and sign-off takes a register
+       with a constant clock pin as tied, so only equivalence would catch it,
+       late.
+     - moderate
+     - A spare is left out only while it is unused: its clock pin and every
+       input still on its own group's tie net.
+     - Each check that leaves spares out, seen to fail once on a spare with
+       one input taken off its tie
+   * - DR19
+     - The plan's fallback, "clock the spares if sign-off rejects an
+       unclocked spare flop", could never be taken: sign-off's timing takes a
+       constant clock pin as tied and drops constant pins from its
+       unconstrained endpoints, and no tree exists when the groups are fixed.
+     - not a fault
+     - The fallback is dropped. Unused spare flops need no timing exception.
+     - Sign-off's timing at both levels with the spares present
+   * - DR20
+     - The plan did not say how reach is measured. By straight-line distance,
+       14 engine groups (0.7% of cell area) would do, below the 1% floor, and
+       at a 20 um pitch removing an inner group still leaves its registers
+       within reach of a neighbour, so a seeded failure that removes an inner
+       group would pass.
+     - not a fault
+     - Reach is Manhattan distance, which a metal-only change routes: about
+       27 engine groups and 16 in the hub band. The reach check's seeded
+       failure removes an edge or corner group.
+     - The floorplan check's reach figure and its seeded failure

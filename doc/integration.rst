@@ -216,6 +216,51 @@ the last hand-off follow.
 
 .. include:: handoff_ports.rst
 
+Spare cells
+===========
+
+Release 1.2 puts groups of spare cells in the base layers of both levels, so that a later
+change of function can be made in the metal layers alone. A group is a fixed cluster of
+cells on two rows: two of the design's scan flops (``SDFHx1``), one clock gate (``ICGx1``),
+and the gates that the released netlists use most (two inverters, NAND2, NOR2, AND2, AOI21,
+OAI21, AO21, AO22, AO32, XOR2 and a ``BUFx4`` for a long net), all RVT, with a tie-low cell
+of its own. Every instance is named ``spare_gNN_<cell>`` (for example ``spare_g07_dff1``), and
+its tie is ``spare_gNN_tie`` on net ``spare_gNN_tielo``. Every input of every spare, the
+flops' clocks included, is on that net, and every output is open. A spare flop joins no scan
+chain.
+
+The engine carries 27 groups on a 15 by 20 um grid over its standard-cell area, clear of the
+SRAMs, so every engine copy has the same spares on its own rail (VDD in ``u_engine_0`` and
+``u_engine_1``, VDD_SW in ``u_engine_2`` and ``u_engine_3``). The hub band carries 16 groups
+in one row on VDD. Every register of each level lies within 20 um of a group's centre,
+counted as the Manhattan distance that a change routes. ``build/handoff/spares/spare_groups.tsv``
+lists every group, each engine copy's groups included, with its centre, rail, cells and the
+nearest ungated leaf net of each clock; ``make spare-table`` writes it from the final
+databases.
+
+No spare is used in release 1.2. A metal-only change on this base must:
+
+- touch only the signal routing layers M2 to M7 and the vias V1 to V6, where V1 lands on the
+  cells' M1 pins. Every layer below V1 (the cells, their M1 pins and the M1 rails), the M2
+  rails and the power grid on M5 to M9 stay as they are.
+- move no cell, filler, tap or spare, and resize none. The post-route ECO stage of this
+  flow removes and reinserts fillers and legalizes repaired cells, so it cannot make such a
+  change. The first change needs a script of its own on the routed database that cuts the
+  ties of the spares it takes, routes their new connections and leaves every other wire in
+  place.
+- join a spare flop's clock pin to the ungated leaf net that the table names for its group
+  and clock (``clk``, and at the top ``reg_clk``), directly or through the group's own clock
+  gate. That net reaches the clock port through tree buffers only. Most leaf nets of the
+  engine are outputs of register clock gates and would clock the flop only under an
+  unrelated enable. At the top, each group holds a clock tap of each clock
+  (``clktap_gNN_clk``, ``clktap_gNN_reg_clk``), a clock gate held off whose clock pin keeps a
+  leaf of that clock's tree beside the group. A spare clock gate that is used takes
+  ``scan_en`` at its test enable, as every inferred gate does, and a used spare flop that
+  stays out of the chains is listed as unscanned.
+- be signed off again at both levels with the base layers held, and pass the project's own
+  checks, which count a spare as a register or gate like any other once any input has left
+  its tie.
+
 SRAMs
 =====
 

@@ -76,8 +76,9 @@ if {$level eq "cabac_engine"} {
 }
 lassign $grid pitch_x pitch_y first_x first_y
 
-# Keep-out: each SRAM with its halo and the 3 um hold-buffer room beside its pin edge, plus
-# 1.5 um more so that a group never touches either, and 3 um along the core edges.
+# Keep-out: a grid point is dropped within 3.5 um of an SRAM, or 6.5 um on its pin edge,
+# where the halo and the 3 um hold-buffer room lie, and within 3 um of the core's edges. A
+# group of about 4 um around a kept point reaches at most to the edge of that room.
 set keep_out {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && $level eq "cabac_engine"} {
