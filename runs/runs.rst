@@ -245,10 +245,28 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - same GDS and figures as 4117e6e; every register timed flat; hand-off 23 of 23
+   * - spare groups, first layouts: both levels signed off but the top's wire length against 1.1's record
+     - c6216bd
+     - SIGNOFF PASS (engine), FAIL (top, record)
+     - +78.7, +84.6
+     - 0
+     - +12.5, +18.6
+     - 0
+     - 0
+     - 7.84 and 34.58 mW; 27 and 15 groups
+   * - spare groups step past taps, 16 in the hub band
+     - 3fea568
+     - route and ECO
+     - +67.5, +75.1
+     - 0
+     - +18.0, +18.5
+     - 0
+     -
+     - reach 17.90 and 18.44 um; 1.48% and 1.45% of cell area
 
 The records in this folder tell the cause and fix behind each group of rows: "First
 synthesis and the choice of RAW_BITS", "First placement of both levels and drop estimate",
 "Engine area reduction", "Both levels placed at full size", "Engine partition signed
 off", "Top's first route, open", "Top routed and signed off", "Hold margin at the
 boundary and the ECO", "Release 1.0", "Register clock gating, measured", "Register clock
-gating, first layouts" and "Release 1.1". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
+gating, first layouts", "Release 1.1", "Spare cells, first layouts" and "Release 1.2". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.

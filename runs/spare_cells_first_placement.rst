@@ -4,8 +4,10 @@ Spare cells, first layouts
 
 Release 1.2 adds groups of spare cells to the base layers of both levels. The groups were
 placed in the layout of release 1.1's netlists (the RTL, synthesis and floorplan are
-unchanged), first at commit c6216bd and then, after the two faults below, at 3fea568. The
-figures are from the development flow of 3fea568 in a build of its own, with 4 threads.
+unchanged). A first try, before any commit, could not be read by sign-off; commit c6216bd
+fixed that and was signed off at both levels, and 3fea568 fixed the grid of the hub band
+(section "Two faults"). The figures are from the development flow of 3fea568 in a build of
+its own, with 4 threads, unless they name c6216bd.
 
 The mix
 =======
@@ -65,8 +67,8 @@ from the worst group and that of ``clk`` 1.1 um. The engine needs no taps: its 5
 Two faults
 ==========
 
-The first layouts (c6216bd) routed at both levels, but sign-off's rtl, structure and equiv
-checks could not read the engine's final netlist:
+The first try routed at both levels, but sign-off's rtl, structure and equiv checks could
+not read the engine's final netlist:
 
 ::
 
@@ -76,6 +78,11 @@ checks could not read the engine's final netlist:
 The tie net had the tie cell's name, which a Verilog netlist cannot hold. The net is now
 ``spare_gNN_tielo``, and the rule that excuses an unused spare finds it from the tie cell's
 output rather than by name.
+
+With that fixed (c6216bd), both levels passed every sign-off check, the engine at 7.84 mW
+with +78.7 ps of setup at SS and +12.5 ps of hold at FF, and the top at 34.58 mW with +84.6
+and +18.6 ps. The top's record check alone failed, since the taps' leaves and the ties made
+its wire 3.8% longer than release 1.1's recorded figure, which a recording run renews.
 
 At the top, a tap column inside a group's span pushed the whole group up to 2.2 um off its
 grid point (``spare_g01`` to x = 29.78 um against 27.56), which left a site of the band
@@ -119,3 +126,35 @@ The floorplan check's spare items were seen to fail on bad copies of the placed 
 The first is the removal of the corner group ``spare_g00``. Removing the inner group
 ``spare_g13`` leaves the reach within 20 um, as expected at this pitch, so an inner group is
 not a test of the reach.
+
+Checks that leave spares out
+============================
+
+Each script that stitches, counts or times registers leaves a spare out only while every
+input, its clock included, is on its own group's tie. ``scripts/spare_fault_netlist.py``
+moves one input of one spare onto a design net, and ``scripts/spare_faults.tcl`` does the
+same in a copy of a placed database. On such copies of the layouts of c6216bd:
+
+==========================  ===========================================================
+Check                       On a spare with one input off its tie
+==========================  ===========================================================
+flat timing, engine         ``FAIL func SS ... 1 of 4919 registers untimed``
+                            (``spare_g00_dff0/D`` moved)
+flat timing, top            ``FAIL func SS ... 1 of 22789 registers untimed``
+                            (``spare_g03_dff1/D`` moved)
+clock report                ``FAIL func: 1 registers reached by no clock,
+                            spare_g00_dff0 the first``
+power groups                fails on ``spare_g01_icg/ENA`` moved, a clock gate on no
+                            clock; a moved flop or gate joins its own group
+floorplan check             ``spare_g05_nand2 is used`` (mix), ``1 scan flops on no chain``
+unconstrained endpoints     ``Warning: There is 1 unconstrained endpoint.
+(flow's placement step)     spare_g07_dff0/D``, and the step stops; the timer itself
+                            drops the constant pins of unused spares, so the step leaves
+                            nothing out
+==========================  ===========================================================
+
+On the good layouts the same checks pass: flat timing times 4,918 of 4,918 engine
+registers and 22,788 of 22,788 flat, with 54 and 248 unused spare flops left out. The scan
+shift, reset, isolation, reset-gate, enable and SLVT scripts count no spare and needed no
+change. The scan stitch leaves unused spare flops out by the same rule; on a used flop whose
+clock is still on its tie it would stop, since it finds no clock, but that was not run.
