@@ -2,31 +2,31 @@ name,figure,value
 cabac_engine,bench_group_cycles,34
 cabac_engine,bench_one_engine_group_cycles,15
 cabac_engine,bench_small_tu_group_cycles,41
-cabac_engine,cell_area_um2,4003.8
+cabac_engine,cell_area_um2,4060.65
 cabac_engine,core_area_um2,9341.46
 cabac_engine,die_area_um2,9807.56
 cabac_engine,excepted_endpoints,0
 cabac_engine,exceptions,4
-cabac_engine,hold_slack_ns,0.015557
+cabac_engine,hold_slack_ns,0.012528
 cabac_engine,period_ns,1.25
-cabac_engine,power_mw,7.97172
-cabac_engine,setup_slack_ns,0.056501
+cabac_engine,power_mw,7.83686
+cabac_engine,setup_slack_ns,0.078663
 cabac_engine,synth_cells,21132
 cabac_engine,timed_endpoints,21564
-cabac_engine,wire_length_um,153897
+cabac_engine,wire_length_um,156889
 wanaka_cabac,bench_group_cycles,34
 wanaka_cabac,bench_one_engine_group_cycles,15
 wanaka_cabac,bench_small_tu_group_cycles,41
-wanaka_cabac,cell_area_um2,2418.69
+wanaka_cabac,cell_area_um2,2461.89
 wanaka_cabac,core_area_um2,5212.41
 wanaka_cabac,die_area_um2,47709.5
 wanaka_cabac,excepted_endpoints,3154
 wanaka_cabac,exceptions,20
-wanaka_cabac,hold_slack_ns,0.017581
+wanaka_cabac,hold_slack_ns,0.018008
 wanaka_cabac,max_delays_ns,12
 wanaka_cabac,period_ns,1.25
-wanaka_cabac,power_mw,35.1504
-wanaka_cabac,setup_slack_ns,0.096506
-wanaka_cabac,synth_cells,10431
+wanaka_cabac,power_mw,34.7052
+wanaka_cabac,setup_slack_ns,0.083705
+wanaka_cabac,synth_cells,10403
 wanaka_cabac,timed_endpoints,22750
-wanaka_cabac,wire_length_um,168597
+wanaka_cabac,wire_length_um,174584
