@@ -27,7 +27,8 @@ if {[llength $unannotated] != $unannotated_count || [llength $partial] != $parti
 }
 
 # Nets by their drivers. A driver whose net reaches no other pin and no port has no wire by
-# construction, such as an adder's unused carry output, and needs no parasitics.
+# construction, such as an adder's unused carry output, and needs no parasitics; so has an
+# output on no net at all, such as an unused spare's.
 set nets [get_nets *]
 set driven 0
 set undriven {}
@@ -43,7 +44,11 @@ foreach net $nets {
 set without_wire {}
 set missing {}
 foreach driver $unannotated {
-  set net [get_nets -of_objects [get_pins $driver]]
+  set net [get_nets -quiet -of_objects [get_pins $driver]]
+  if {$net in {"" NULL}} {
+    lappend without_wire "$driver (no net)"
+    continue
+  }
   set others [expr {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
   if {$others == 0} {
     lappend without_wire "$driver ([get_full_name $net])"
