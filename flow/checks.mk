@@ -9,8 +9,10 @@ FLAT_CORNERS ?= SS FF
 ENGINE_INSTANCES := u_engine_0 u_engine_1 u_engine_2 u_engine_3
 
 # A level's netlist and extraction: sign-off's own when it ran on the flow's final layout,
-# else the flow's
-signoff_fresh = $(and $(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/SS.spef),$(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/FF.spef),$(shell cmp -s $(SIGNOFF_OUT)/$(1)/layout/final.def $(BUILD)/$(1)/final/$(1).def && echo yes))
+# else the flow's. Sign-off's report holds the checksum of the DEF it read. Its own copy of
+# the DEF is no test, since it lists the supply pins of the spares, which are dont_touch and
+# so keep ordinary connections, in its own way.
+signoff_fresh = $(and $(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/SS.spef),$(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/FF.spef),$(shell python3 scripts/signoff_fresh.py $(SIGNOFF_OUT)/$(1)/report.json $(BUILD)/$(1)/final/$(1).def $(1)))
 level_netlist = $(if $(call signoff_fresh,$(1)),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(BUILD)/$(1)/final/$(1).v)
 level_spef = $(if $(call signoff_fresh,$(1)),$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef,$(BUILD)/$(1)/final/$(1).spef)
 
