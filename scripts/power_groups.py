@@ -317,6 +317,7 @@ def main():
     # Groups
     totals = {key: [0, [0.0] * 4] for key, _ in GROUPS}
     spare_sequential_w = 0.0
+    open_gate_w = 0.0
     for name, (master, values) in rows.items():
         cell = kind(master)
         if name not in instances:
@@ -337,6 +338,8 @@ def main():
             elif instances[name][1].get("CLK", [None])[0] in seen:
                 # clock taps, and gates that a change has added
                 group = "other_gates"
+                if instances[name][1].get("GCLK", [None])[0] is None:
+                    open_gate_w += values[3]
             else:
                 fail(f"{name}: clock gate {master} is neither under {GATE_WRAPPER}, named clockgate$_N nor on a clock")
         elif under_wrapper(name, clamp_holders, clamp_cells):
@@ -375,12 +378,14 @@ def main():
         fail(f"table without macros plus macro_power_mw is {total_mw:.6f} mW, the report's power_mw {figures['power_mw']:.6f} mW")
     # The timer puts every cell with an output on a clock network into its clock group, and the
     # remaining cells with sequential arcs into its sequential group, so both compare with our own groups.
+    # A clock tap's output is on no net, so the timer counts the tap as combinational.
     clock_network = sum(totals[key][1][3] for key in ("clock_tree", "rtl_gates", "inferred_gates", "other_gates")) * 1e3
+    clock_network -= open_gate_w * 1e3
     if not close(clock_network, figures["clock_power_mw"]):
         fail(f"clock tree and clock gates {clock_network:.6f} mW, the report's clock_power_mw "
              f"{figures['clock_power_mw']:.6f} mW: the clock trace missed or added cells")
     # The timer counts the unused spare flops as sequential too. An unused spare clock gate, whose
-    # output carries no clock, falls in its combinational group, and a clock tap in its clock group.
+    # output carries no clock, falls in its combinational group, as a clock tap does.
     register_mw = totals["registers"][1][3] * 1e3
     spare_sequential_mw = spare_sequential_w * 1e3
     if not close(register_mw + spare_sequential_mw, figures["sequential_power_mw"]):
