@@ -10,6 +10,14 @@ VSS. The ports, records, registers and sequences are specified in the interface
 specification, and the floorplan and budgets in the specification. This note tells the chip
 team how to use the block and what comes with it.
 
+Release 1.2 replaces release 1.1 as a drop-in. It adds groups of spare cells to the base
+layers of both levels, so that a later change of function can be made in the metal layers
+alone (section "Spare cells"). For the chip only the timing and power views change, with
+the netlists, extraction and GDS behind them; the outline, bumps, power grid, pins, pin
+order, UPF, constraints and port budgets are those of 1.1, and the hand-off checks the LEF
+against 1.0's pin table again. The views' port timing of 1.2 is in the hand-off tables
+below.
+
 Release 1.1 replaces release 1.0 as a drop-in. It gates the register clocks inside both
 levels, which takes the block's workload power from 48.40 to 35.15 mW at TT. For the chip
 only the timing and power views change, with the netlists, extraction and GDS behind them.
@@ -200,6 +208,9 @@ File                                Contents
                                     states of VDD_SW
 ``pin_order.txt``                   every pin's edge and place
 ``ir/*.png``                        static drop maps of each level and net
+``spares/spare_groups.tsv``         every spare group of both levels, each engine copy's
+                                    groups included, with its centre, rail, cells and the
+                                    nearest ungated leaf net of each clock
 ==================================  ========================================================
 
 The hand-off checks each view as the chip will use it. The LEF's pins are compared with the
@@ -277,5 +288,9 @@ Open items
   494); the rest were not checked.
 - The views' arcs on ``pwr_iso_en`` and ``pwr_sw_rst_n`` are tighter than the block, as
   above.
+- No spare has been used, so the first metal-only change on this base is also the first
+  test of the spares, as in "Spare cells".
+- Voltage drop is analysed statically only. The kit's decoupling cells have no Liberty
+  view, so the block is filled with plain fillers.
 - The README's "Known gaps" list the rest, among them the equivalent mutants and the bench's
   limits.

@@ -462,6 +462,21 @@ across the north channel joins the VDD_SW straps of both lanes, and M9 bars
 below the lanes join their VSS straps to the always-on grid. The drop that
 this grid gives is in `Power, area and mix`_.
 
+Release 1.2 adds spare cells to the base layers, so that a later change of function can
+be made in metal alone. A group is a cluster on two rows of two ``SDFHx1`` flops, one
+``ICGx1``, twelve gates (two inverters, NAND2, NOR2, AND2, AOI21, OAI21, AO21, AO22, AO32,
+XOR2 and a ``BUFx4``) and a tie-low, all RVT, about 2.2 um2; every input is tied and every
+output is open. A change routes in Manhattan distance, in which the farthest point of a
+grid of pitch px by py lies (px + py) / 2 from a centre, so every register must lie within
+20 um of one. The engine's grid is 15 by 20 um, from (7.5, 3.33) um above its core's corner, and drops the points near an SRAM,
+its halo and its hold-buffer room; that keeps 27 groups and leaves no site farther than
+18.7 um. The hub band is 21.6 um tall, so a single row along its middle leaves 9.3 um in x
+for the farthest register, and 16 groups at a pitch of 15.876 um leave no site farther than
+18.8 um. The groups are 1.5% of the engine's cell area and 1.5% of the hub's after the
+tree and repair. Each hub group also carries a clock gate whose clock pin is a sink of
+``clk`` and one of ``reg_clk``, with its enables tied, so that both trees reach every group.
+The integration notes say how a change uses them.
+
 Budgets
 =======
 
@@ -566,28 +581,32 @@ whole design fills 49.9% of the top's core after placement, against 53.2% at 1.0
 Release 1.1's own goals are 20% below 1.0's workload power at TT: at most 8.77 mW an
 engine and 38.7 mW for the block. They stand in the project's sign-off configurations.
 
-Figures are from the release run of release 1.1, run record "Release 1.1", unless another
-run is named; release 1.0's are beside them.
+Figures are from the release run of release 1.2, run record "Release 1.2", unless another
+run is named; release 1.1's are beside them.
 
 =======================  =========  ======================  =================  =================
-Result                   Budget     Run or check            Release 1.0        Release 1.1
+Result                   Budget     Run or check            Release 1.1        Release 1.2
 =======================  =========  ======================  =================  =================
 group cycles, workload   36         workload run            34                 34
 group cycles, small_tu   41.1       small_tu run            40.87              40.87
-cells, engine            20,000     synthesis size check    26,064             21,132
+cells, engine            20,000     synthesis size check    21,132             21,132
                          (30,000)
-cells, hub               16,000     synthesis size check    12,506             10,431
+cells, hub               16,000     synthesis size check    10,431             10,403
                          (24,000)
-setup slack at SS        0 ps       sign-off timing         +34.3 ps engine,   +56.5 ps engine,
-                                                            +93.1 ps top       +96.5 ps top
-hold slack at FF         0 ps       sign-off timing         +18.6 ps engine,   +15.6 ps engine,
-                                                            +18.3 ps top       +17.6 ps top
-IR drop, engine          0.3%       sign-off, each net      0.251%             0.250%
-IR drop, top             2.1%       sign-off, each net      0.638% (VDD_SW)    0.467% (VDD)
-SLVT share               35%        project script          3.6%               3.0%
-utilization              52%        project script          53.2% placed       49.9% placed
-power, engine            8.77 mW    sign-off power          10.96 mW           7.97 mW
-power, block             38.7 mW    sign-off power          48.40 mW           35.15 mW
+setup slack at SS        0 ps       sign-off timing         +56.5 ps engine,   +78.7 ps engine,
+                                                            +96.5 ps top       +83.7 ps top
+hold slack at FF         0 ps       sign-off timing         +15.6 ps engine,   +12.5 ps engine,
+                                                            +17.6 ps top       +18.0 ps top
+IR drop, engine          0.3%       sign-off, each net      0.250%             0.250%
+IR drop, top             2.1%       sign-off, each net      0.467% (VDD)       0.489% (VDD)
+SLVT share               35%        project script          3.0%               3.0%
+utilization              52%        project script          49.9% placed       50.5% placed
+spare reach              20 um      project script          --                 17.90 um engine,
+                                                                               18.44 um hub
+spare share of cells     1% to 3%   project script          --                 1.48% engine,
+                                                                               1.45% hub
+power, engine            8.77 mW    sign-off power          7.97 mW            7.84 mW
+power, block             38.7 mW    sign-off power          35.15 mW           34.71 mW
 =======================  =========  ======================  =================  =================
 
 The plan sized the block at 10,000 cells an engine and 8,000 in the hub,
@@ -602,7 +621,8 @@ times the setting, the ceiling in parentheses. The engine stays under its
 ceiling only after the area reduction of commit 4dc0274. At 1.0 the levels held
 116,762 cells at synthesis (four engines of 26,064 and a hub of 12,506) and 12
 SRAMs; the clock gates of 1.1 take most hold multiplexers out, for 94,959 (four
-engines of 21,132 and a hub of 10,431). Slack is a floor, and the other budgets
+engines of 21,132 and a hub of 10,431), and 1.2 for 94,931, since the hub's synthesis reads the
+engine's views, which the spares changed (10,403). Slack is a floor, and the other budgets
 are ceilings. The estimate, on the placed floorplan's grid with currents placed
 by our own rule, had given 1.76% on VDD and 1.81% on VDD_SW at 1.0's workload
 power; sign-off, which counts each engine by its own run's power, measured

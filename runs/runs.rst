@@ -263,6 +263,33 @@ a run reaches global and detailed routing.
      - 0
      -
      - reach 17.90 and 18.44 um; 1.48% and 1.45% of cell area
+   * - development run of 1.2's layouts: make signoff, figures recorded
+     - 2f59072
+     - SIGNOFF PASS
+     - +78.7, +83.7
+     - 0
+     - +12.5, +18.0
+     - 0
+     - 0
+     - 7.84 and 34.71 mW; runs/signoff.csv recorded
+   * - release 1.2, first run: stopped when the hand-off's extraction check failed on open spare outputs
+     - 0ed789c
+     - flow
+     -
+     -
+     -
+     -
+     -
+     - stopped after 12 minutes; fixed in 824796f
+   * - release 1.2: make signoff under the release bars, make handoff
+     - 824796f
+     - SIGNOFF PASS
+     - +78.7, +83.7
+     - 0
+     - +12.5, +18.0
+     - 0
+     - 0
+     - 34.71 mW; spares 17.90 and 18.44 um reach; hand-off 24 of 24
 
 The records in this folder tell the cause and fix behind each group of rows: "First
 synthesis and the choice of RAW_BITS", "First placement of both levels and drop estimate",
