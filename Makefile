@@ -3,6 +3,7 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/drop_flags.mk
 
 # Integration checks, as CI runs them
 .PHONY: ci

@@ -410,9 +410,10 @@ Address        Name             Access  Bits
 =============  ===============  ======  =======================================
 0x00           ``ID``           RO      [31:0] 0x57434142
 0x01           ``CONTROL``      RW      [3:0] engine_enable, [8] bist_start
-0x02           ``STATUS``       RO      [3:0] engine_idle, [7:4]
-                                        engine_in_reset, [8] sw_isolated, [9]
-                                        bist_busy, [10] bist_done
+0x02           ``STATUS``       RO,     [3:0] engine_idle, [7:4]
+                                W1C     engine_in_reset, [8] sw_isolated, [9]
+                                        bist_busy, [10] bist_done, [14:11]
+                                        dropped (W1C, from release 1.3)
 0x03           ``BIST_RESULT``  RO      [11:0] fail, bit 3k + m for SRAM m of
                                         engine k
 0x04           ``BIST_TESTED``  RO      [11:0] tested, in the same order
@@ -425,13 +426,27 @@ Address        Name             Access  Bits
 
 Bits not listed read 0. Reads of unmapped addresses return 0, and writes to
 read-only or unmapped addresses are ignored. ``reg_rdata`` is 0 after a write.
-``SCRATCH``, the counters and the BIST results reset to 0 with ``rst_n``, and
+``SCRATCH``, the counters, the drop flags and the BIST results reset to 0
+with ``rst_n``, and
 ``engine_enable`` as `Engines`_ states. A write to ``CONTROL`` always sets
 ``engine_enable`` from bits [3:0], so a write that starts BIST must carry the
 current enables. ``bist_start`` reads 0. ``engine_in_reset[k]`` is high while
 engine k is in reset, for engines 2 and 3 including the 16-cycle hold.
 ``ROWS_K`` counts a row when the engine hands its last word to the output
-stage. SRAM m of an engine is 0 for the coefficient buffer, 1 for the context
+stage.
+
+``DROPPED_K`` wraps at 65,536, so from release 1.3 ``STATUS`` also holds a
+sticky flag for each engine. ``dropped[k]`` (bit 11 + k) is set in every cycle
+in which ``DROPPED_K`` increments, that is, by exactly the drops that the
+counter counts, and it holds until cleared. A record lost without a count
+(under ``pwr_sw_rst_n``, or within three cycles of ``pwr_iso_en`` rising) sets
+nothing. The flags are write one to clear in ``STATUS`` itself: a write to
+``STATUS`` with bit 11 + k set clears flag k, and its other bits are ignored
+as before. Software reads ``STATUS`` and writes back the flags it saw, so a
+flag of another engine that is set between the read and the write is kept.
+The clear is not in ``CONTROL``, because each ``CONTROL`` write also loads
+``engine_enable``, and a clear written from a stale copy of the enables could
+enable engines 2 and 3 again during a power-down. SRAM m of an engine is 0 for the coefficient buffer, 1 for the context
 store and 2 for the wavefront save.
 
 An access takes four phases:
@@ -487,10 +502,10 @@ Reset             Effect when asserted alone
                   ``reg_ack`` and ``reg_rdata`` are 0 while it is active. An
                   access in flight is not acknowledged, and it is performed
                   once if the port had already passed it to ``clk``, or not
-                  at all. Registers keep their values. The port takes no
-                  request for five ``reg_clk`` cycles after the reset ends,
-                  two to synchronize it and three for the acknowledge of an
-                  old request to fall. A request held over the reset, or one
+                  at all. Registers, counters and drop flags keep their
+                  values. The port takes no request for five ``reg_clk``
+                  cycles after the reset ends, two to synchronize it and
+                  three for the acknowledge of an old request to fall. A request held over the reset, or one
                   that starts in the first cycle after it, is then taken as a
                   new access and performed normally, up to five cycles late.
                   A write held over the reset can therefore be performed
@@ -504,7 +519,8 @@ Reset             Effect when asserted alone
                   not counted, so no beat of them reaches an engine after the
                   reset. Engines 0 and 1 go on, except that a row which reads
                   a save from engine 2 or 3, or supplies one to it, during the
-                  reset waits until ``rst_n``.
+                  reset waits until ``rst_n``. The drop counters and flags
+                  keep their values.
 ================  ============================================================
 
 A record offered in the first cycle after a reset ends is taken when
@@ -563,4 +579,7 @@ register and BIST      Registers stay accessible during a run. ``CONTROL``
                        busy is ignored.
 counter read           A read during an increment returns the old or the new
                        value.
+drop flag and clear    A drop and a clear of the same flag in one cycle leave
+                       it set. A ``STATUS`` read in the cycle a flag is set
+                       returns the old or the new value.
 =====================  =======================================================

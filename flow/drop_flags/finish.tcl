@@ -1,0 +1,41 @@
+# Drop flags, release 1.3: the changed top's database and netlist from the spliced DEF
+
+set platform $::env(PLATFORM_DIR)
+set out $::env(FLOW_OUT)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach lef $::env(FLOW_MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $out/spliced.def
+set block [ord::get_db_block]
+
+# Every cell keeps a supply on each of its supply pins.
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating} {
+  error "finish: $floating supply pins on no net"
+}
+
+write_db $out/wanaka_cabac.odb
+write_def $out/wanaka_cabac.def
+
+# Netlist without taps and fill, as the flow writes it
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(TAPCELL|FILLER)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $out/wanaka_cabac.v
+
