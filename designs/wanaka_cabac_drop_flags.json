@@ -70,7 +70,8 @@
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "tests/cases",
+   "eco/cases"
   ],
   "seconds": 40,
   "plusargs": [
@@ -81,7 +82,7 @@
    "+test=picture",
    "+test=engines",
    "+test=power +sram_fault=u_engine_0.u_store_ram,u_engine_1.u_coef_ram,u_engine_2.u_save_ram,u_engine_3.u_coef_ram",
-   "+test=resets",
+   "+test=resets +then=drop_flags",
    "+test=mixed",
    "+test=stalls",
    "+test=corners",

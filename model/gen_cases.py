@@ -16,6 +16,7 @@ import cabac_decoder
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
+ECO_CASES = os.path.join(ROOT, "eco", "cases")
 
 # Step numbers of the testbench (see tests/cases/README.rst)
 STEP_DISABLE_HIGH = 1
@@ -350,8 +351,9 @@ class Phase:
 
 
 class Case:
-    def __init__(self, name):
+    def __init__(self, name, folder=CASES):
         self.name = name
+        self.folder = os.path.join(folder, name)
         self.lines = []
         self.system = System()
         self.emitted = set()
@@ -401,7 +403,7 @@ class Case:
 
     def write(self):
         self.system.check_drained("end of case")
-        folder = os.path.join(CASES, self.name)
+        folder = self.folder
         os.makedirs(folder, exist_ok=True)
         with open(os.path.join(folder, "records.hex"), "w") as handle:
             for directive, engine, kind, data in self.lines:
@@ -833,6 +835,18 @@ def case_two_consumers():
     return case
 
 
+# Release 1.3 traffic for the drop flags, on engines 0 and 1 while engines 2 and 3 are powered down
+def case_drop_flags():
+    rng = random.Random(1013)
+    flags = slice_flags(27, 1, sign_hiding=1, alignment=1, persistent_rice=1)
+    case = Case("drop_flags", ECO_CASES)
+    phase = Phase()
+    wavefront_picture(phase, flags, 0, [0, 1, 0, 1], 2,
+                      lambda: random_ctu(rng, flags, 4, ["sparse", "small", "dense"]))
+    case.play(phase)
+    return case
+
+
 def idle_pairs(case, flags, first_row):
     """Each engine in turn leads the next by one cycle with the same record of 160 bypass bins,
     at 24 offsets to a STATUS read, each pair in fresh rows of one CTU."""
@@ -859,7 +873,7 @@ def idle_pairs(case, flags, first_row):
 
 BUILDERS = [case_workload, case_small_tu, case_back_to_back, case_one_engine, case_picture,
             case_engines, case_power, case_resets, case_mixed, case_stalls,
-            case_corners, case_two_consumers]
+            case_corners, case_two_consumers, case_drop_flags]
 
 
 def main():
@@ -870,7 +884,7 @@ def main():
             continue
         case = builder()
         counts, groups = case.write()
-        cabac_decoder.check_case(os.path.join(CASES, name))
+        cabac_decoder.check_case(case.folder)
         # rough engine cycles: one a regular or unaligned bypass bin, one an aligned chunk of 32
         estimate = [e.regular_bins + e.bypass_bins - e.aligned_bins + e.events["aligned chunks of 32"]
                     for e in case.system.engines]
