@@ -23,9 +23,12 @@ SIGNOFF_RECORD ?= --record
 timed = start=$$(date +%s); $(2); status=$$?; \
 	printf '%s\t%s\t%s\n' "$(1)" "$$(( $$(date +%s) - $$start ))" "$$status" >> $(RUN_RECORD); \
 	exit $$status
-FINAL_TOP_NETLIST = $(BUILD)/wanaka_cabac/final/wanaka_cabac.v
 FINAL_ENGINE_NETLIST = $(BUILD)/cabac_engine/final/cabac_engine.v
+FINAL_TOP_NETLIST = $(BUILD)/drop_flags/final/wanaka_cabac.v
 
+# The engine, the 1.2 top and the drop flags change on it, each built and signed off in turn.
+# The own checks read the changed top, the layout that release 1.3 hands over, and name in
+# their logs the files they read.
 .PHONY: signoff
 signoff:
 	mkdir -p $(BUILD)
@@ -34,19 +37,24 @@ signoff:
 	$(call timed,signoff-engine,signoff run signoff/cabac_engine.toml -j $(THREADS) $(SIGNOFF_RECORD))
 	$(call timed,flow-top,$(MAKE) final-top views-top)
 	$(call timed,signoff-top,signoff run signoff/wanaka_cabac.toml -j $(THREADS) $(SIGNOFF_RECORD))
-	-$(call timed,check-floorplan,$(MAKE) check-floorplan)
-	-$(call timed,spare-check,$(MAKE) spare-check)
-	-$(call timed,pin-order,$(MAKE) pin-order-check)
-	-$(call timed,scan-shift,$(MAKE) scan-check-engine scan-check-top)
+	-$(call timed,base-rebuild,$(MAKE) base-rebuild-check)
+	$(call timed,flow-drop-flags,$(MAKE) synth-drop-flags final-drop-flags views-drop-flags)
+	$(call timed,signoff-drop-flags,signoff run signoff/wanaka_cabac_drop_flags.toml -j $(THREADS) $(SIGNOFF_RECORD))
+	-$(call timed,drop-flags-nets,$(MAKE) drop-flags-nets-check)
+	-$(call timed,drop-flags-masks,$(MAKE) drop-flags-masks)
+	-$(call timed,check-floorplan,$(MAKE) check-floorplan $(DROP_FLAGS_CHECK_VARS))
+	-$(call timed,spare-check,$(MAKE) spare-check $(DROP_FLAGS_CHECK_VARS))
+	-$(call timed,pin-order,$(MAKE) pin-order-check PIN_ORDER_RTL=$(DROP_FLAGS_SRC)/rtl/wanaka_cabac.v)
+	-$(call timed,scan-shift,$(MAKE) scan-check-engine scan-check-drop-flags)
 	-$(call timed,equivalence-engine,$(MAKE) equiv-engine)
 	-$(call timed,slvt-share,$(MAKE) slvt-share SLVT_TOP_NETLIST=$(FINAL_TOP_NETLIST) SLVT_ENGINE_NETLIST=$(FINAL_ENGINE_NETLIST))
 	-$(call timed,isolation,$(MAKE) isolation-check CHECK_TOP_NETLIST=$(FINAL_TOP_NETLIST) CHECK_ENGINE_NETLIST=$(FINAL_ENGINE_NETLIST))
 	-$(call timed,reset,$(MAKE) reset-check CHECK_TOP_NETLIST=$(FINAL_TOP_NETLIST) CHECK_ENGINE_NETLIST=$(FINAL_ENGINE_NETLIST))
 	-$(call timed,reset-gates,$(MAKE) reset-gates RESET_GATES_NETLIST=$(FINAL_ENGINE_NETLIST))
 	-$(call timed,flat-timing-engine,$(MAKE) flat-timing FLAT_LEVEL=cabac_engine)
-	-$(call timed,flat-timing-top,$(MAKE) flat-timing FLAT_LEVEL=wanaka_cabac)
-	-$(call timed,clock-tree-report,$(MAKE) clock-tree-report FLAT_CORNERS=SS)
+	-$(call timed,flat-timing-top,$(MAKE) flat-timing FLAT_LEVEL=wanaka_cabac $(DROP_FLAGS_FLAT_VARS))
+	-$(call timed,clock-tree-report,$(MAKE) clock-tree-report FLAT_CORNERS=SS $(DROP_FLAGS_FLAT_VARS))
 	-$(call timed,ir-maps-engine,$(MAKE) ir-maps LEVEL=cabac_engine)
-	-$(call timed,ir-maps-top,$(MAKE) ir-maps LEVEL=wanaka_cabac)
+	-$(call timed,ir-maps-top,$(MAKE) ir-maps LEVEL=wanaka_cabac_drop_flags)
 	cat $(RUN_RECORD)
 	! awk -F '\t' 'NR > 1 && $$3 != 0 { print "failed: " $$1; found = 1 } END { exit !found }' $(RUN_RECORD)

@@ -59,7 +59,8 @@ $(DROP_FLAGS_LAYOUT)/spliced.def: $(DROP_FLAGS_LAYOUT)/edit.def $(call content,f
 	$(call stamp,route-drop-flags,$$start)
 
 $(addprefix $(DROP_FLAGS_LAYOUT)/wanaka_cabac.,odb def v) &: $(DROP_FLAGS_LAYOUT)/spliced.def $(call content,flow/drop_flags/finish.tcl)
-	$(DROP_FLAGS_STAGE) $(call layout,flow/drop_flags/finish.tcl,$(DROP_FLAGS_LAYOUT)/finish.log)
+	$(DROP_FLAGS_STAGE) $(call layout,flow/drop_flags/finish.tcl,$(DROP_FLAGS_LAYOUT)/finish.log) && \
+	cp $(DROP_FLAGS_LAYOUT)/spliced.def $(DROP_FLAGS_LAYOUT)/wanaka_cabac.def
 
 $(DROP_FLAGS_LAYOUT)/wanaka_cabac.spef: $(DROP_FLAGS_LAYOUT)/wanaka_cabac.odb $(call content,flow/drop_flags/extract.tcl) $(TOP_READ)
 	$(TOP_STAGE) FLOW_ROOT=$(CURDIR) FLOW_OUT=$(DROP_FLAGS_LAYOUT) FLOW_DB=$(DROP_FLAGS_LAYOUT)/wanaka_cabac.odb \
@@ -77,3 +78,94 @@ $(DROP_FLAGS_FINAL)/wanaka_cabac.gds: $(DROP_FLAGS_LAYOUT)/wanaka_cabac.spef $(T
 	  -rd tech_file=$(DROP_FLAGS_FINAL)/klayout.lyt -rd cell_files="$(CELL_GDS)" -rd macro_files=$(TOP_ENGINE_GDS) \
 	  -rd allow_empty='fakeram.*' -rd out_file=$@ -r flow/top/merge_gds.py > $(DROP_FLAGS_FINAL)/wanaka_cabac_stream.log 2>&1 && \
 	$(call stamp,final-drop-flags,$$start)
+
+# Base rebuild: the rebuilt 1.2 top's final DEF and GDS against release 1.2's checksums, then
+# against changed copies of each, which must fail. make base-record writes the table from a
+# rebuild of the release's commit.
+BASE_RECORD := doc/release_1_2_base.tsv
+BASE_FAULTS := $(DROP_FLAGS_DIR)/base_faults
+.PHONY: base-rebuild-check base-record
+base-rebuild-check: $(TOP_FINAL)/wanaka_cabac.gds
+	python3 scripts/check_base_rebuild.py --record $(BASE_RECORD) \
+	  --def $(TOP_FINAL)/wanaka_cabac.def --gds $(TOP_FINAL)/wanaka_cabac.gds
+	mkdir -p $(BASE_FAULTS)
+	sed '1s/^/# changed copy\n/' $(TOP_FINAL)/wanaka_cabac.def > $(BASE_FAULTS)/wanaka_cabac.def
+	python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[len(data) // 2] ^= 1; \
+	  open(sys.argv[2], "wb").write(data)' $(TOP_FINAL)/wanaka_cabac.gds $(BASE_FAULTS)/wanaka_cabac.gds
+	! python3 scripts/check_base_rebuild.py --record $(BASE_RECORD) \
+	  --def $(BASE_FAULTS)/wanaka_cabac.def --gds $(TOP_FINAL)/wanaka_cabac.gds > $(BASE_FAULTS)/def.log
+	grep '^FAIL base def: ' $(BASE_FAULTS)/def.log
+	! python3 scripts/check_base_rebuild.py --record $(BASE_RECORD) \
+	  --def $(TOP_FINAL)/wanaka_cabac.def --gds $(BASE_FAULTS)/wanaka_cabac.gds > $(BASE_FAULTS)/gds.log
+	grep '^FAIL base gds: ' $(BASE_FAULTS)/gds.log
+
+base-record: $(TOP_FINAL)/wanaka_cabac.gds
+	{ echo "# Checksums of release 1.2's final top, written by make base-record from a rebuild of $$(awk -F '\t' '$$1 == "commit" { print $$2 }' $(RUN_RECORD))"; \
+	  echo "# The stream step writes the GDS without time stamps."; \
+	  printf 'def\t%s\t%s\n' "$$(sha256sum $(TOP_FINAL)/wanaka_cabac.def | cut -d' ' -f1)" "final DEF of the top"; \
+	  printf 'gds\t%s\t%s\n' "$$(sha256sum $(TOP_FINAL)/wanaka_cabac.gds | cut -d' ' -f1)" "merged GDS of the top"; } > $(BASE_RECORD)
+
+# The route of the changed nets repeats exactly only at one thread count, and the except list of
+# the change's frozen table names the nets whose vias it moved.
+$(DROP_FLAGS_LAYOUT)/spliced.def: THREADS := 8
+
+# Views of the changed top, each corner in a session of its own, as the top's views are written
+DROP_FLAGS_VIEWS := $(foreach role,slow typical fast,$(DROP_FLAGS_DIR)/views/wanaka_cabac_$(role).lib)
+.PHONY: views-drop-flags
+views-drop-flags: $(DROP_FLAGS_DIR)/views/wanaka_cabac.lef
+$(DROP_FLAGS_DIR)/views/wanaka_cabac.lef $(DROP_FLAGS_VIEWS) &: $(DROP_FLAGS_LAYOUT)/wanaka_cabac.spef \
+  $(call content,flow/top/abstract.tcl) $(TOP_READ)
+	mkdir -p $(DROP_FLAGS_DIR)/views
+	start=$$(date +%s); \
+	for corner in SS TT FF; do \
+	  $(TOP_LAYOUT) FLOW_OUT=$(DROP_FLAGS_DIR) FLOW_CORNERS=$$corner FLOW_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) \
+	    SDC_NO_DRIVING_CELL=1 FLOW_DB=$(DROP_FLAGS_LAYOUT)/wanaka_cabac.odb \
+	    $(call layout,flow/top/abstract.tcl,$(DROP_FLAGS_DIR)/views_$$corner.log) || exit 1; \
+	done && \
+	$(call stamp,views-drop-flags,$$start)
+
+# Own checks on the changed top
+# Sign-off's netlist and extraction of the change when it judged the final DEF as it is now,
+# else the change's own
+DROP_FLAGS_SIGNOFF = $(SIGNOFF_OUT)/wanaka_cabac_drop_flags
+drop_flags_fresh = $(and $(wildcard $(DROP_FLAGS_SIGNOFF)/parasitics/SS.spef),$(wildcard $(DROP_FLAGS_SIGNOFF)/parasitics/FF.spef),$(shell python3 scripts/signoff_fresh.py $(DROP_FLAGS_SIGNOFF)/report.json $(DROP_FLAGS_FINAL)/wanaka_cabac.def wanaka_cabac drop_flags/final/wanaka_cabac.def))
+drop_flags_netlist = $(if $(call drop_flags_fresh),$(DROP_FLAGS_SIGNOFF)/layout/final.v,$(DROP_FLAGS_FINAL)/wanaka_cabac.v)
+drop_flags_spef = $(if $(call drop_flags_fresh),$(DROP_FLAGS_SIGNOFF)/parasitics/$(1).spef,$(DROP_FLAGS_FINAL)/wanaka_cabac.spef)
+DROP_FLAGS_FLAT_VARS = FLAT_TOP_NETLIST=$(call drop_flags_netlist) FLAT_TOP_SPEF_SS=$(call drop_flags_spef,SS) \
+	FLAT_TOP_SPEF_FF=$(call drop_flags_spef,FF) FLAT_BUILD=$(BUILD)/flat-drop-flags
+DROP_FLAGS_CHECK_VARS = FLOOR_TOP_DB=$(DROP_FLAGS_LAYOUT)/wanaka_cabac.odb FLOOR_TOP_CHAINS=$(DROP_FLAGS_FINAL)/chains.txt \
+	FLOOR_TOP_USED=$(DROP_FLAGS_FINAL)/spares_used.tsv SPARE_TOP_DB=$(DROP_FLAGS_LAYOUT)/wanaka_cabac.odb \
+	SPARE_TOP_CHAINS=$(DROP_FLAGS_FINAL)/chains.txt SPARE_TOP_USED=$(DROP_FLAGS_FINAL)/spares_used.tsv
+
+# Scan shift through every chain of the changed top, with the new lengths and inversions
+.PHONY: scan-check-drop-flags
+scan-check-drop-flags: $(DROP_FLAGS_FINAL)/wanaka_cabac.gds $(ENGINE_DIR)/place.def
+	scripts/scan_shift_check wanaka_cabac --build $(BUILD) --netlist $(DROP_FLAGS_FINAL)/wanaka_cabac.v \
+	  --chains $(DROP_FLAGS_FINAL)/chains.txt --work $(DROP_FLAGS_DIR)/scan_check
+
+# The nets whose wiring changed against the change's own list, the clock nets among them
+# against the leaves of the used spare flops, and the frozen table's except list
+.PHONY: drop-flags-nets-check
+drop-flags-nets-check: $(DROP_FLAGS_FINAL)/wanaka_cabac.gds
+	python3 scripts/check_rerouted.py --base $(TOP_FINAL)/wanaka_cabac.def --changed $(DROP_FLAGS_FINAL)/wanaka_cabac.def \
+	  --list $(DROP_FLAGS_FINAL)/changed_nets.tsv --used $(DROP_FLAGS_FINAL)/spares_used.tsv \
+	  --config signoff/wanaka_cabac_drop_flags.toml
+	python3 scripts/frozen_except.py --check --base $(TOP_FINAL)/wanaka_cabac.def --changed $(DROP_FLAGS_FINAL)/wanaka_cabac.def \
+	  --list $(DROP_FLAGS_FINAL)/changed_nets.tsv --used $(DROP_FLAGS_FINAL)/spares_used.tsv \
+	  --config signoff/wanaka_cabac_drop_flags.toml
+
+# Writes the frozen table's except list again after a change to the edit or the route
+.PHONY: drop-flags-except
+drop-flags-except: $(DROP_FLAGS_FINAL)/wanaka_cabac.gds
+	python3 scripts/frozen_except.py --base $(TOP_FINAL)/wanaka_cabac.def --changed $(DROP_FLAGS_FINAL)/wanaka_cabac.def \
+	  --list $(DROP_FLAGS_FINAL)/changed_nets.tsv --used $(DROP_FLAGS_FINAL)/spares_used.tsv \
+	  --config signoff/wanaka_cabac_drop_flags.toml
+
+# Masks of the changed top against the 1.2 top's: the same cell placements, and M1 with every
+# layer above M7 unchanged
+DROP_FLAGS_KEPT_LAYERS := M1 V7 M8 V8 M9 V9
+.PHONY: drop-flags-masks
+drop-flags-masks: $(DROP_FLAGS_DIR)/masks.tsv
+$(DROP_FLAGS_DIR)/masks.tsv: $(DROP_FLAGS_FINAL)/wanaka_cabac.gds $(TOP_FINAL)/wanaka_cabac.gds $(call content,scripts/mask_compare.py)
+	$(PYTHON_EXE) scripts/mask_compare.py --old $(TOP_FINAL)/wanaka_cabac.gds --new $(DROP_FLAGS_FINAL)/wanaka_cabac.gds \
+	  --top wanaka_cabac --kept $(DROP_FLAGS_KEPT_LAYERS) --out $@.partial && mv $@.partial $@

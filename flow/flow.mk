@@ -163,11 +163,16 @@ scan-check-top: $(TOP_DIR)/place.def $(ENGINE_DIR)/place.def
 	scripts/scan_shift_check wanaka_cabac --build $(BUILD)
 
 # Floorplan and scan targets on the placed levels, and the Vt mix over all levels
+# The top may be given as another database with its chain file and the list of spares that a
+# change used (FLOOR_TOP_DB, FLOOR_TOP_CHAINS, FLOOR_TOP_USED).
+FLOOR_TOP_DB ?= $(TOP_DIR)/place.odb
+FLOOR_TOP_CHAINS ?= $(TOP_DIR)/scan/chains.txt
+FLOOR_TOP_USED ?=
 .PHONY: check-floorplan slvt-share
 check-floorplan: $(ENGINE_DIR)/place.def $(TOP_DIR)/place.def doc/pin_order.txt scripts/check_floorplan.tcl
 	FLOW_DIR=flow CHECK_PIN_ORDER=doc/pin_order.txt \
 	CHECK_ENGINE_DB=$(ENGINE_DIR)/place.odb CHECK_ENGINE_CHAINS=$(ENGINE_DIR)/scan/chains.txt \
-	CHECK_TOP_DB=$(TOP_DIR)/place.odb CHECK_TOP_CHAINS=$(TOP_DIR)/scan/chains.txt \
+	CHECK_TOP_DB=$(FLOOR_TOP_DB) CHECK_TOP_CHAINS=$(FLOOR_TOP_CHAINS) CHECK_TOP_USED=$(FLOOR_TOP_USED) \
 	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log); \
 	status=$$?; \
 	grep -E '^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/check_floorplan.log; \
@@ -175,11 +180,14 @@ check-floorplan: $(ENGINE_DIR)/place.def $(TOP_DIR)/place.def doc/pin_order.txt 
 
 # The spare items of the floorplan check on the final databases, where the clock tree and its
 # leaves are the ones that a metal-only change joins
+SPARE_TOP_DB ?= $(TOP_DIR)/eco.odb
+SPARE_TOP_CHAINS ?= $(TOP_DIR)/scan/chains.txt
+SPARE_TOP_USED ?=
 .PHONY: spare-check
 spare-check: $(ENGINE_DIR)/eco.def $(TOP_DIR)/eco.def
 	FLOW_DIR=flow CHECK_PIN_ORDER=doc/pin_order.txt CHECK_ONLY_SPARES=1 \
 	CHECK_ENGINE_DB=$(ENGINE_DIR)/eco.odb CHECK_ENGINE_CHAINS=$(ENGINE_DIR)/scan/chains.txt \
-	CHECK_TOP_DB=$(TOP_DIR)/eco.odb CHECK_TOP_CHAINS=$(TOP_DIR)/scan/chains.txt \
+	CHECK_TOP_DB=$(SPARE_TOP_DB) CHECK_TOP_CHAINS=$(SPARE_TOP_CHAINS) CHECK_TOP_USED=$(SPARE_TOP_USED) \
 	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/spare_check.log); \
 	status=$$?; \
 	grep -E '^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/spare_check.log; \
@@ -242,12 +250,13 @@ pin-order:
 	python3 scripts/write_pin_order.py --rtl rtl/wanaka_cabac.v --out doc/pin_order.txt
 
 # The committed pin order file against the one that the RTL's ports give now
+PIN_ORDER_RTL ?= rtl/wanaka_cabac.v
 .PHONY: pin-order-check
 pin-order-check:
 	mkdir -p $(BUILD)
-	python3 scripts/write_pin_order.py --rtl rtl/wanaka_cabac.v --out $(BUILD)/pin_order.txt
+	python3 scripts/write_pin_order.py --rtl $(PIN_ORDER_RTL) --out $(BUILD)/pin_order.txt
 	cmp doc/pin_order.txt $(BUILD)/pin_order.txt
-	@echo "pin order: doc/pin_order.txt is the one that the RTL's ports give"
+	@echo "pin order: doc/pin_order.txt is the one that the ports of $(PIN_ORDER_RTL) give"
 
 # The bumps of the top's floorplan as sign-off's feed points
 power-sources: $(TOP_DIR)/place.def

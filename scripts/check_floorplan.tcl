@@ -32,12 +32,27 @@ set top_sides {
 }
 
 # Spare groups
-# Every register, by its cell's centre, lies within 20 um (Manhattan) of a group's centre, and
-# so does a pin of an ungated net of each clock. Unused spares take 1% to 3% of the level's
-# cell area.
+# Every register, by its cell's centre, lies within 20 um (Manhattan) of an unused spare flop,
+# and every group's centre within 20 um of a pin of an ungated net of each clock. Unused
+# spares take 1% to 3% of the level's cell area. A change may use the spares that its own
+# list names (CHECK_ENGINE_USED, CHECK_TOP_USED: a spare a line, first column), as long as
+# every group keeps an unused flop.
 set spare_reach 20.0
 set leaf_reach 20.0
 set spare_share {0.01 0.03}
+set used_spares {engine {} top {}}
+foreach {level variable} {engine CHECK_ENGINE_USED top CHECK_TOP_USED} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    set handle [open $::env($variable)]
+    foreach line [split [read $handle] "\n"] {
+      if {[string trim $line] ne "" && ![string match #* $line]} {
+        dict lappend used_spares $level [lindex [split $line "\t"] 0]
+      }
+    }
+    close $handle
+    puts "spare check: $level spares used by the change as $::env($variable) lists them: [llength [dict get $used_spares $level]]"
+  }
+}
 
 set passed 0
 set failed 0
@@ -70,6 +85,11 @@ proc check {item body} {
 
 proc microns {value} {
   expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [dbu_to_um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
 proc box_area {box} {
@@ -411,9 +431,17 @@ proc check_gate_test_enables {level} {
 proc check_spares {level} {
   global spare_reach leaf_reach spare_share
   check "$level spare reach" {
-    set groups [spare_groups]
-    if {![dict size $groups]} {
-      error "no spare group"
+    set flops {}
+    dict for {group data} [spare_groups] {
+      dict for {suffix inst} [dict get $data members] {
+        if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]
+            && [unused_spare $inst]} {
+          lappend flops [list {*}[inst_centre $inst] [$inst getName]]
+        }
+      }
+    }
+    if {![llength $flops]} {
+      error "no unused spare flop"
     }
     set count 0
     set worst {-1 {} {}}
@@ -423,15 +451,13 @@ proc check_spares {level} {
         continue
       }
       incr count
-      set box [$inst getBBox]
-      set x [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
-      set y [dbu_to_um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+      lassign [inst_centre $inst] x y
       set nearest {}
-      dict for {group data} $groups {
-        lassign [dict get $data centre] centre_x centre_y
-        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      foreach flop $flops {
+        lassign $flop flop_x flop_y flop_name
+        set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
         if {![llength $nearest] || $distance < [lindex $nearest 0]} {
-          set nearest [list $distance $group]
+          set nearest [list $distance $flop_name]
         }
       }
       if {[lindex $nearest 0] > [lindex $worst 0]} {
@@ -441,10 +467,10 @@ proc check_spares {level} {
     if {!$count} {
       error "no register"
     }
-    lassign $worst distance group name
+    lassign $worst distance flop name
     list [expr {$distance <= $spare_reach}] [format \
-      "%.2f um from %s to the centre of spare_g%s, the farthest of %d registers from its nearest of %d groups, at most %.1f um" \
-      $distance $name $group $count [dict size $groups] $spare_reach]
+      "%.2f um from %s to %s, the farthest of %d registers from its nearest of %d unused spare flops, at most %.1f um" \
+      $distance $name $flop $count [llength $flops] $spare_reach]
   }
 
   check "$level spare amount" {
@@ -478,6 +504,7 @@ proc check_spares {level} {
       error "no spare group"
     }
     set faults {}
+    set used {}
     set numbers [lmap group [dict keys $groups] {scan $group %d}]
     for {set number 0} {$number < [tcl::mathfunc::max {*}$numbers]} {incr number} {
       if {$number ni $numbers} {
@@ -496,8 +523,21 @@ proc check_spares {level} {
         if {$master ne $cell} {
           lappend faults "spare_g${group}_$suffix is a $master, not $cell"
         } elseif {![unused_spare $inst]} {
-          lappend faults "spare_g${group}_$suffix is used"
+          if {[$inst getName] in [dict get $::used_spares $level]} {
+            lappend used [$inst getName]
+          } else {
+            lappend faults "spare_g${group}_$suffix is used"
+          }
+        } elseif {[$inst getName] in [dict get $::used_spares $level]} {
+          lappend faults "spare_g${group}_$suffix is listed as used but is unused"
         }
+      }
+      set free_flops [lmap suffix [dict keys $members] {
+        set inst [dict get $members $suffix]
+        expr {[string match SDFH* [[$inst getMaster] getName]] && [unused_spare $inst] ? $suffix : [continue]}
+      }]
+      if {![llength $free_flops]} {
+        lappend faults "spare_g$group has no unused flop"
       }
       set tie [dict get $data tie]
       if {$tie eq "NULL"} {
@@ -508,11 +548,19 @@ proc check_spares {level} {
         lappend faults "spare_g${group}_tie drives no net"
       }
     }
+    foreach name [dict get $::used_spares $level] {
+      if {$name ni $used && ![string match "$name is listed*" [join $faults]]} {
+        if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+          lappend faults "$name is listed as used but is no spare of a group"
+        }
+      }
+    }
     if {[llength $faults]} {
       list 0 "[join [lrange $faults 0 9] {; }][expr {[llength $faults] > 10 ? "; and [expr {[llength $faults] - 10}] more" : ""}]"
     } else {
       list 1 "[dict size $groups] groups (spare_g[lindex [dict keys $groups] 0] to spare_g[lindex [dict keys $groups] end]),\
-        each with the [dict size $mix] cells of the mix and its tie, all unused"
+        each with the [dict size $mix] cells of the mix, its tie and an unused flop;\
+        [llength $used] used as the change's list names, all others unused"
     }
   }
 
@@ -548,6 +596,7 @@ proc check_spares {level} {
 }
 
 # Engine
+puts "floorplan check: engine $::env(CHECK_ENGINE_DB), chains $::env(CHECK_ENGINE_CHAINS)"
 read_db $::env(CHECK_ENGINE_DB)
 set block [ord::get_db_block]
 lassign [level_areas] engine_cells engine_srams
@@ -666,6 +715,7 @@ check_spares engine
 
 # Top
 ord::clear
+puts "floorplan check: top $::env(CHECK_TOP_DB), chains $::env(CHECK_TOP_CHAINS)"
 read_db $::env(CHECK_TOP_DB)
 set block [ord::get_db_block]
 lassign [level_areas] top_cells top_srams blocks

@@ -35,6 +35,7 @@ stage "libraries of $corner read"
 
 # Netlists of every level, linked at the top
 foreach netlist $::env(FLAT_NETLISTS) {
+  puts "netlist read: $netlist"
   read_verilog $netlist
 }
 link_design $top

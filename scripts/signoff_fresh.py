@@ -14,7 +14,7 @@ def main():
         digest = hashlib.sha256(Path(layout_path).read_bytes()).hexdigest()
     except (OSError, ValueError):
         return 0
-    suffix = f"{level}/final/{level}.def"
+    suffix = sys.argv[4] if len(sys.argv) > 4 else f"{level}/final/{level}.def"
     signed = [value for path, value in report.get("inputs", {}).items() if path.endswith(suffix)]
     if signed == [digest]:
         print("yes")

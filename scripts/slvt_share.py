@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--engine-module", default="cabac_engine")
     parser.add_argument("--top-module", default="wanaka_cabac")
     options = parser.parse_args()
+    print(f"netlists read: top {options.top}, engine {options.engine}")
 
     engine, engine_blocks, _ = count_cells(options.engine, options.engine_module)
     top, top_blocks, _ = count_cells(options.top, options.top_module)

@@ -96,6 +96,10 @@ set reset_sync [register u_power_control.u_reset_sync.second_stage]
 # Flag k sits in one group, beside the register bits it reads into.
 set flag_group {0 01 1 02 2 03 3 00}
 
+# The new shift hops of groups 2 and 3 came to 12.8 and 3.8 ps of hold at FF, where the 1.2
+# top's worst was 18.0 ps, so each passes its group's buffer.
+set hop_buffer {02 03}
+
 # Edits
 # Every pin that changes net goes through these, so that the list of changed nets is the
 # script's own.
@@ -268,6 +272,10 @@ foreach {engine group} $flag_group {
   lassign $hop chain from to
   lappend taken_hops [$to getName]
   set shift_in [pin_net $to SI]
+  if {$group in $hop_buffer} {
+    set shift_in [use spare_g${group}_buf "scan hop delay of flag $engine" drop_flag_scan_in_$engine \
+      [list A $shift_in]]
+  }
   use $flop "flag $engine, STATUS bit $bit (QN is the flag)" drop_flag_$engine \
     [list D $next_n CLK $clock_leaf SE [nearest_copy $scan_enable $group] SI $shift_in]
   reconnect $to SI $flag "scan hop of chain $chain through $flop"

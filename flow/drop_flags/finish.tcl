@@ -25,8 +25,9 @@ if {$floating} {
   error "finish: $floating supply pins on no net"
 }
 
+# The spliced DEF stays the final one: written again from this database, it would lose the
+# regular entry of VSS that lists the spares' supply pins, a net that the change did not touch.
 write_db $out/wanaka_cabac.odb
-write_def $out/wanaka_cabac.def
 
 # Netlist without taps and fill, as the flow writes it
 set physical {}
