@@ -42,7 +42,7 @@ drop-flags-layout: $(DROP_FLAGS_LAYOUT)/wanaka_cabac.spef
 final-drop-flags: $(DROP_FLAGS_FINAL)/wanaka_cabac.gds
 
 # Netlist edit: spares joined, their ties cut, the changed nets' wires taken off
-$(addprefix $(DROP_FLAGS_LAYOUT)/,edit.odb edit.def changed_nets.tsv chains.txt spares_used.tsv) &: \
+$(addprefix $(DROP_FLAGS_LAYOUT)/,edit.odb edit.def changed_nets.tsv chains.txt spares_used.tsv floorplan.txt) &: \
   $(TOP_DIR)/eco.def $(TOP_DIR)/scan/chains.txt $(call content,flow/drop_flags/edit.tcl scripts/spare_groups.tcl)
 	mkdir -p $(DROP_FLAGS_LAYOUT)
 	start=$$(date +%s); \

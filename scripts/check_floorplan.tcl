@@ -232,6 +232,8 @@ proc check_layers {level} {
       }
     }
     set high_wires {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
     foreach net [$block getNets] {
       if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -241,9 +243,11 @@ proc check_layers {level} {
       }
       set wire [$net getWire]
       if {$wire ne "NULL"} {
-        foreach layer [$wire getLayers] {
-          if {[$layer getRoutingLevel] > $top_level} {
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+          if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
             lappend high_wires [$net getName]
+            break
           }
         }
       }

@@ -344,6 +344,16 @@ foreach entry $functions {
 }
 close $handle
 
+# The core area and the routing layers are set on the database by the floorplan and the
+# flow, and a DEF carries neither, so the finishing session takes them from here.
+set core [$block getCoreArea]
+set tech [ord::get_db_tech]
+set handle [open $out/floorplan.txt w]
+puts $handle "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+puts $handle "signal [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]-[[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
+puts $handle "clock [[$tech findRoutingLayer [$block getMinLayerForClock]] getName]-[[$tech findRoutingLayer [$block getMaxLayerForClock]] getName]"
+close $handle
+
 puts "edit: [llength $used] spares used, [dict size $changed] nets changed, [dict size $insertions] scan hops lengthened"
 write_db $out/edit.odb
 write_def $out/edit.def

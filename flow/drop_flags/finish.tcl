@@ -12,6 +12,19 @@ foreach lef $::env(FLOW_MACRO_LEFS) {
 read_def $out/spliced.def
 set block [ord::get_db_block]
 
+# Core area and routing layers of the base
+set handle [open $out/floorplan.txt]
+set floorplan [read $handle]
+close $handle
+regexp {core (\d+) (\d+) (\d+) (\d+)} $floorplan -> x1 y1 x2 y2
+set core [odb::Rect]
+$core init $x1 $y1 $x2 $y2
+$block setCoreArea $core
+if {![string match "*signal M2-M7\nclock M4-M7*" $floorplan]} {
+  error "finish: the base's routing layers differ from the flow's: $floorplan"
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 # Every cell keeps a supply on each of its supply pins.
 set floating 0
 foreach inst [$block getInsts] {
