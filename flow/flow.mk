@@ -201,15 +201,17 @@ SPARE_FAULT_DIR = $(BUILD)/spare_faults
 FLOOR_CHECK_VARS = FLOW_DIR=flow CHECK_PIN_ORDER=doc/pin_order.txt \
 	CHECK_ENGINE_CHAINS=$(ENGINE_DIR)/scan/chains.txt CHECK_TOP_CHAINS=$(TOP_DIR)/scan/chains.txt
 
-# spare_fault NAME,LEVEL,FAULT,CELL,PATTERN: the bad copy of the level's placed database, the
-# check on it, and the line that the check's log must hold
+# spare_fault NAME,LEVEL,FAULT,CELL,PATTERN[,USED]: the bad copy of the level's placed database,
+# the check on it with the list of spares that a change used, and the line that the check's log
+# must hold
 spare_fault = \
-	FLOW_DIR=flow SPARE_FAULT=$(3) SPARE_FAULT_CELL=$(4) SPARE_FAULT_IN=$(BUILD)/$(2)/place.odb \
+	FLOW_DIR=flow SPARE_FAULT=$(3) SPARE_FAULT_CELL="$(4)" SPARE_FAULT_IN=$(BUILD)/$(2)/place.odb \
 	  SPARE_FAULT_OUT=$(SPARE_FAULT_DIR)/$(1).odb \
 	  $(call layout,scripts/spare_faults.tcl,$(SPARE_FAULT_DIR)/$(1)_make.log) && \
 	{ $(FLOOR_CHECK_VARS) \
 	  CHECK_ENGINE_DB=$(if $(filter cabac_engine,$(2)),$(SPARE_FAULT_DIR)/$(1).odb,$(ENGINE_DIR)/place.odb) \
 	  CHECK_TOP_DB=$(if $(filter wanaka_cabac,$(2)),$(SPARE_FAULT_DIR)/$(1).odb,$(TOP_DIR)/place.odb) \
+	  $(if $(6),$(if $(filter wanaka_cabac,$(2)),CHECK_TOP_USED,CHECK_ENGINE_USED)=$(6)) \
 	  $(call layout,scripts/check_floorplan.tcl,$(SPARE_FAULT_DIR)/$(1).log); \
 	  grep -E '$(5)' $(SPARE_FAULT_DIR)/$(1).log || \
 	  { echo "$(1): $(SPARE_FAULT_DIR)/$(1).log holds no line like $(5)"; exit 1; }; }
@@ -225,6 +227,10 @@ check-floorplan-faults: $(ENGINE_DIR)/place.odb $(TOP_DIR)/place.odb scripts/che
 	$(call spare_fault,engine_used_flop,cabac_engine,used,spare_g07_dff0/D,^FAIL engine scan chains: .*1 scan flops on no chain)
 	$(call spare_fault,engine_sparse,cabac_engine,sparse,,^FAIL engine spare amount: [0-9.]+%)
 	$(call spare_fault,top_taps,wanaka_cabac,taps,,^FAIL top spare clock leaves: [0-9]+ farther)
+	printf 'spare_g07_dff0\nspare_g07_dff1\n' > $(SPARE_FAULT_DIR)/both_flops.tsv
+	$(call spare_fault,engine_both_flops,cabac_engine,used,spare_g07_dff0/D spare_g07_dff1/D,^FAIL engine spare mix: .*spare_g07 has no unused flop,$(SPARE_FAULT_DIR)/both_flops.tsv)
+	printf 'spare_g00_nand2\nspare_g00_nor2\n' > $(SPARE_FAULT_DIR)/listed.tsv
+	$(call spare_fault,top_listed,wanaka_cabac,used,spare_g00_nand2/A,^FAIL top spare mix: .*spare_g00_nor2 is listed as used but is unused,$(SPARE_FAULT_DIR)/listed.tsv)
 
 # Table of the spare groups of both levels, from the placed databases unless SPARE_TABLE_DB
 # names others of the same folders (eco.odb). The databases are read as they stand, so that

@@ -101,46 +101,48 @@ switch $fault {
     puts "spare faults: $::env(SPARE_FAULT_CELL) deleted"
   }
   used {
-    # One input, given as INSTANCE/PIN, goes from its tie onto the output of the nearest cell
-    # of the design's logic, so the spare counts as used.
-    lassign [split $::env(SPARE_FAULT_CELL) /] name pin
-    set spare [cell_named $name]
-    set iterm [$spare findITerm $pin]
-    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
-      error "spare faults: $name has no input $pin"
-    }
+    # Each input, given as INSTANCE/PIN (several apart by spaces), goes from its tie onto the
+    # output of the nearest cell of the design's logic, so the spare counts as used.
+    foreach spare_pin $::env(SPARE_FAULT_CELL) {
+      lassign [split $spare_pin /] name pin
+      set spare [cell_named $name]
+      set iterm [$spare findITerm $pin]
+      if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+        error "spare faults: $name has no input $pin"
+      }
 
-    # Nearest cell of the design's logic with a signal output, by cell centre
-    set box [$spare getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best {}
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {[regexp {^(spare_|clktap_)} [$inst getName]] || [$master isBlock] || [$master isSequential]
-          || [regexp {^TIE} [$master getName]]} {
-        continue
+      # Nearest cell of the design's logic with a signal output, by cell centre
+      set box [$spare getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set best {}
+      foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[regexp {^(spare_|clktap_)} [$inst getName]] || [$master isBlock] || [$master isSequential]
+            || [regexp {^TIE} [$master getName]]} {
+          continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set cell [$inst getBBox]
+        set distance [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - $x) + abs(([$cell yMin] + [$cell yMax]) / 2 - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance [$output getNet] [$inst getName]]
+        }
       }
-      set output [$inst getFirstOutput]
-      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} {
-        continue
+      if {![llength $best]} {
+        error "spare faults: no logic cell with an output net"
       }
-      set cell [$inst getBBox]
-      set distance [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - $x) + abs(([$cell yMin] + [$cell yMax]) / 2 - $y)}]
-      if {![llength $best] || $distance < [lindex $best 0]} {
-        set best [list $distance [$output getNet] [$inst getName]]
-      }
+      lassign $best distance net driver
+      $spare setDoNotTouch 0
+      [$iterm getNet] setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      puts [format "spare faults: %s/%s moved onto %s, driven by %s %.2f um away" $name $pin \
+        [$net getName] $driver [dbu_to_um $distance]]
     }
-    if {![llength $best]} {
-      error "spare faults: no logic cell with an output net"
-    }
-    lassign $best distance net driver
-    $spare setDoNotTouch 0
-    [$iterm getNet] setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    puts [format "spare faults: %s/%s moved onto %s, driven by %s %.2f um away" $name $pin \
-      [$net getName] $driver [dbu_to_um $distance]]
   }
   taps {
     # Without taps of the level's last clock, the groups far from that clock's registers have
