@@ -54,6 +54,7 @@ signoff:
 	-$(call timed,flat-timing-engine,$(MAKE) flat-timing FLAT_LEVEL=cabac_engine)
 	-$(call timed,flat-timing-top,$(MAKE) flat-timing FLAT_LEVEL=wanaka_cabac $(DROP_FLAGS_FLAT_VARS))
 	-$(call timed,clock-tree-report,$(MAKE) clock-tree-report FLAT_CORNERS=SS $(DROP_FLAGS_FLAT_VARS))
+	-$(call timed,changed-paths,$(MAKE) changed-paths FLAT_LEVEL=wanaka_cabac $(DROP_FLAGS_FLAT_VARS))
 	-$(call timed,ir-maps-engine,$(MAKE) ir-maps LEVEL=cabac_engine)
 	-$(call timed,ir-maps-top,$(MAKE) ir-maps LEVEL=wanaka_cabac_drop_flags)
 	cat $(RUN_RECORD)

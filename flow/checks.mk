@@ -132,3 +132,16 @@ RESET_GATES_NETLIST ?= $(ENGINE_DIR)/final/cabac_engine.v
 .PHONY: reset-gates
 reset-gates:
 	python3 scripts/check_reset_gates.py --netlist $(RESET_GATES_NETLIST) --reset rst_n
+
+# Worst setup and hold through the cells that a metal-only change used, flat, in every mode
+# and corner: make changed-paths CHANGED_CELLS=FILE with the flat variables of the changed top
+CHANGED_CELLS ?= $(BUILD)/drop_flags/final/spares_used.tsv
+.PHONY: changed-paths
+changed-paths:
+	$(MAKE) --no-print-directory -k -j$(THREADS) $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/changed_paths.txt)
+	cat $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/changed_paths.txt)
+
+$(FLAT_DIR)/%/changed_paths.txt: FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	CHANGED_CELLS=$(CHANGED_CELLS) $(call flat_session,scripts/changed_paths.tcl,$*,$(@D)/changed_paths.log)
