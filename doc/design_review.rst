@@ -6,7 +6,9 @@ Before design work the plan was reviewed against the requirements by working
 concrete cases through it by hand, with no flow or simulation run. Rows DR1 to
 DR11 come from that review and rows SR1 to SR4 from a second review. Rows DR12
 to DR15 come from the review of release 1.1's register clock gating, and rows
-DR16 to DR20 from the review of release 1.2's spare cells. The fixes
+DR16 to DR20 from the review of release 1.2's spare cells, and rows DR21 to
+DR26 from the review of release 1.3's drop flags, the first change made in
+metal only on an earlier release's base. The fixes
 are part of the specification and the interface specification, and each row
 names the testbench run, sign-off check or estimate that covers it.
 
@@ -272,3 +274,76 @@ names the testbench run, sign-off check or estimate that covers it.
        27 engine groups and 16 in the hub band. The reach check's seeded
        failure removes an edge or corner group.
      - The floorplan check's reach figure and its seeded failure
+   * - DR21
+     - Routing the change's nets again in the ordinary way also moves their
+       neighbours and the clock trunks, whatever the wire type. The nets from
+       the distributor to the registers at the west end cross the band, and a
+       detour of a few um on engine 3's branch would take it past the 10 ps
+       bound from its -8.5 ps at 1.2. Sign-off's clock-tree keep compares
+       cells, places and sinks, not wires, and no new cell may rebalance it.
+     - serious
+     - Only the change's nets are routed. A scratch session reads the edited
+       DEF, turns every other net's wiring into special wiring, routes the
+       changed nets and writes them out, and their wiring is spliced into the
+       edited DEF. The rerouted nets are held at exactly the change's own
+       list, and no clock net is rerouted but the leaves that gain a flop.
+     - Sign-off's goal on ``nets_rerouted`` (75); ``make
+       drop-flags-nets-check``, which compares every net's wiring with the
+       base; the clock report and flat hold on the changed top
+   * - DR22
+     - "The routed 1.2 top" could be read as the routing step's output, which
+       lacks the engines' balance buffers and the last repair of the
+       post-route ECO stage. A change built on it would pass ``frozen``
+       against itself and not sit on the released masks.
+     - moderate
+     - The change and its ``frozen`` table start from the final 1.2 top, the
+       database after the post-route ECO stage from which the released GDS is
+       streamed.
+     - Sign-off's ``frozen`` against that database's DEF; the base rebuild
+       check
+   * - DR23
+     - The own checks read the 1.2 top's files (the stitched netlist, its
+       chain file and the final netlist), so scan shift would pass on the 1.2
+       chains without ever shifting through the new flops, and flat timing,
+       isolation and reset would judge the wrong netlist. Sign-off does not
+       trace chains.
+     - moderate
+     - The change writes the changed top's netlist, DEF, extraction and chain
+       file in a folder of its own, and every own check in ``make signoff``
+       reads them from there and names them in its log.
+     - Scan shift through every chain with the new lengths, which fails with
+       the 1.2 chain file; each own check's log
+   * - DR24
+     - A clear by bits of ``CONTROL`` would force software to read and write
+       ``engine_enable`` back. At power-down step 3 software writes enables
+       0011, and a task that read 1111 and a drop flag before that writes
+       its clear with 1111, enabling engines 2 and 3 again before
+       ``pwr_iso_en`` rises.
+     - moderate
+     - The flags are write one to clear in ``STATUS`` itself, at 0x02, whose
+       other bits stay read-only.
+     - The new case: a clear during traffic with engines 2 and 3 powered down
+       leaves ``CONTROL`` at 0011; sign-off's ``rtl`` and ``equiv``
+   * - DR25
+     - A check that the rebuilt 1.2 top gives the release's GDS has nothing
+       to compare with, since no GDS is committed and only the LEF's and the
+       final DEF's checksums are recorded. A check that cannot run fails, so
+       ``make signoff`` could never pass.
+     - moderate
+     - The check compares the final DEF with the release's checksum
+       (40078b280e0e) and the GDS, which the stream step writes without time
+       stamps, with a checksum recorded once from a rebuild of 824796f and
+       committed with the run that made it.
+     - The base rebuild step of ``make signoff``, which also runs the check
+       on a changed copy of each file and needs it to fail
+   * - DR26
+     - A separate configuration named as a variant of the top is bound to no
+       locked limits file: the lock's limits item does not appear for it, and
+       it passes with its include removed.
+     - moderate
+     - The change's limits are locked under its own name,
+       ``wanaka_cabac_drop_flags.limits.toml`` (the top's, unchanged), and
+       the configuration ``signoff/wanaka_cabac_drop_flags.toml`` includes
+       them.
+     - ``signoff run --only lock`` on that configuration, which lists the
+       limits item

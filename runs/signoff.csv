@@ -30,3 +30,19 @@ wanaka_cabac,setup_slack_ns,0.083705
 wanaka_cabac,synth_cells,10403
 wanaka_cabac,timed_endpoints,22750
 wanaka_cabac,wire_length_um,174584
+wanaka_cabac_drop_flags,bench_group_cycles,34
+wanaka_cabac_drop_flags,bench_one_engine_group_cycles,15
+wanaka_cabac_drop_flags,bench_small_tu_group_cycles,41
+wanaka_cabac_drop_flags,cell_area_um2,2461.89
+wanaka_cabac_drop_flags,core_area_um2,5212.41
+wanaka_cabac_drop_flags,die_area_um2,47709.5
+wanaka_cabac_drop_flags,excepted_endpoints,3178
+wanaka_cabac_drop_flags,exceptions,20
+wanaka_cabac_drop_flags,hold_slack_ns,0.018185
+wanaka_cabac_drop_flags,max_delays_ns,12
+wanaka_cabac_drop_flags,period_ns,1.25
+wanaka_cabac_drop_flags,power_mw,34.7134
+wanaka_cabac_drop_flags,setup_slack_ns,0.083666
+wanaka_cabac_drop_flags,synth_cells,10283
+wanaka_cabac_drop_flags,timed_endpoints,22774
+wanaka_cabac_drop_flags,wire_length_um,175336
