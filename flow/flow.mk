@@ -261,7 +261,8 @@ PIN_ORDER_RTL ?= rtl/wanaka_cabac.v
 pin-order-check:
 	mkdir -p $(BUILD)
 	python3 scripts/write_pin_order.py --rtl $(PIN_ORDER_RTL) --out $(BUILD)/pin_order.txt
-	cmp doc/pin_order.txt $(BUILD)/pin_order.txt
+	grep -v '^#' doc/pin_order.txt > $(BUILD)/pin_order_committed.txt
+	grep -v '^#' $(BUILD)/pin_order.txt | cmp - $(BUILD)/pin_order_committed.txt
 	@echo "pin order: doc/pin_order.txt is the one that the ports of $(PIN_ORDER_RTL) give"
 
 # The bumps of the top's floorplan as sign-off's feed points
