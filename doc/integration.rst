@@ -198,7 +198,8 @@ Hand-off files
 ==============
 
 ``make handoff`` builds every file below from the final databases and sign-off outputs of
-the last run in the build folder, into ``build/handoff``, and writes ``manifest.rst`` there
+the last run in the build folder, the top's from the changed top of release 1.3, into
+``build/handoff``, and writes ``manifest.rst`` there
 with each file's step, commit, checksum and checks. The generated views are not kept in the
 repository.
 
@@ -225,8 +226,15 @@ File                                Contents
 ``pin_order.txt``                   every pin's edge and place
 ``ir/*.png``                        static drop maps of each level and net
 ``spares/spare_groups.tsv``         every spare group of both levels, each engine copy's
-                                    groups included, with its centre, rail, cells and the
-                                    nearest ungated leaf net of each clock
+                                    groups included, with its centre, rail, cells (a used
+                                    cell with its function) and the nearest ungated leaf
+                                    net of each clock
+``eco/spares_used.tsv``             the spares that release 1.3 uses, with their functions
+``eco/changed_nets.tsv``            the 75 nets whose wiring release 1.3 changed, with the
+                                    reason for each
+``eco/chains.txt``                  the scan chains of the changed top
+``masks/masks.tsv``                 every mask of the changed top against release 1.2's,
+                                    kept or altered
 ==================================  ========================================================
 
 The hand-off checks each view as the chip will use it. The LEF's pins are compared with the

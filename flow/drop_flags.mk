@@ -168,4 +168,5 @@ DROP_FLAGS_KEPT_LAYERS := M1 V7 M8 V8 M9 V9
 drop-flags-masks: $(DROP_FLAGS_DIR)/masks.tsv
 $(DROP_FLAGS_DIR)/masks.tsv: $(DROP_FLAGS_FINAL)/wanaka_cabac.gds $(TOP_FINAL)/wanaka_cabac.gds $(call content,scripts/mask_compare.py)
 	$(PYTHON_EXE) scripts/mask_compare.py --old $(TOP_FINAL)/wanaka_cabac.gds --new $(DROP_FLAGS_FINAL)/wanaka_cabac.gds \
-	  --top wanaka_cabac --kept $(DROP_FLAGS_KEPT_LAYERS) --out $@.partial && mv $@.partial $@
+	  --top wanaka_cabac --kept $(DROP_FLAGS_KEPT_LAYERS) --out $@.partial > $(DROP_FLAGS_DIR)/masks.log 2>&1; \
+	status=$$?; cat $(DROP_FLAGS_DIR)/masks.log; test $$status -eq 0 && mv $@.partial $@ && sha256sum $@ >> $(DROP_FLAGS_DIR)/masks.log

@@ -11,6 +11,53 @@ HANDOFF_NETS_wanaka_cabac := VDD VDD_SW VSS
 HANDOFF_MODES_cabac_engine = $(ENGINE_MODES)
 HANDOFF_MODES_wanaka_cabac = $(TOP_MODES)
 
+# Top of the hand-off: release 1.3, the drop flags change made in metal only on the release 1.2
+# top. The router's sessions read HANDOFF_TOP_DB with its extraction beside it, and the final DEF,
+# netlist and extraction are copies of the files of the same name beside it. Release 1.2's
+# hand-off is made with
+#   HANDOFF_TOP_FINAL=build/wanaka_cabac/final HANDOFF_TOP_DB=build/wanaka_cabac/eco.odb
+#   HANDOFF_TOP_VIEWS=build/wanaka_cabac/views HANDOFF_TOP_SIGNOFF=wanaka_cabac
+#   HANDOFF_TOP_STEP="make final-top" HANDOFF_TOP_VIEWS_STEP="make views-top"
+#   HANDOFF_TOP_CHAINS=build/wanaka_cabac/scan/chains.txt HANDOFF_TOP_USED= HANDOFF_TOP_NETS=
+#   HANDOFF_MASKS= HANDOFF_TITLE="Wanaka-CABAC hand-off"
+HANDOFF_TOP_FINAL ?= $(BUILD)/drop_flags/final
+HANDOFF_TOP_DB ?= $(BUILD)/drop_flags/layout/wanaka_cabac.odb
+HANDOFF_TOP_VIEWS ?= $(BUILD)/drop_flags/views
+HANDOFF_TOP_SIGNOFF ?= wanaka_cabac_drop_flags
+HANDOFF_TOP_LIMITS ?= signoff/$(HANDOFF_TOP_SIGNOFF).limits.toml
+HANDOFF_TOP_STEP ?= make final-drop-flags
+HANDOFF_TOP_VIEWS_STEP ?= make views-drop-flags
+HANDOFF_TITLE ?= Wanaka-CABAC hand-off of release 1.3, the drop flags change on the release 1.2 top
+
+# The change's chain file, its used spares with their functions and its changed nets. Without a
+# list of changed nets the hand-off has no eco folder.
+HANDOFF_TOP_CHAINS ?= $(HANDOFF_TOP_FINAL)/chains.txt
+HANDOFF_TOP_USED ?= $(HANDOFF_TOP_FINAL)/spares_used.tsv
+HANDOFF_TOP_NETS ?= $(HANDOFF_TOP_FINAL)/changed_nets.tsv
+
+# Files and sign-off run of each level
+HANDOFF_FINAL_cabac_engine = $(ENGINE_DIR)/final
+HANDOFF_FINAL_wanaka_cabac = $(HANDOFF_TOP_FINAL)
+HANDOFF_DB_cabac_engine = $(ENGINE_DIR)/eco.odb
+HANDOFF_DB_wanaka_cabac = $(HANDOFF_TOP_DB)
+HANDOFF_VIEWS_cabac_engine = $(ENGINE_DIR)/views
+HANDOFF_VIEWS_wanaka_cabac = $(HANDOFF_TOP_VIEWS)
+HANDOFF_SIGNOFF_cabac_engine = cabac_engine
+HANDOFF_SIGNOFF_wanaka_cabac = $(HANDOFF_TOP_SIGNOFF)
+HANDOFF_LIMITS_cabac_engine = signoff/cabac_engine.limits.toml
+HANDOFF_LIMITS_wanaka_cabac = $(HANDOFF_TOP_LIMITS)
+HANDOFF_STEP_cabac_engine = make final-engine
+HANDOFF_STEP_wanaka_cabac = $(HANDOFF_TOP_STEP)
+
+# Masks of the changed top against the 1.2 top's, by layer. The comparison's output is kept
+# beside its table with the table's checksum, since the hand-off's check needs its placements
+# line. A table without that record is made again.
+HANDOFF_MASKS ?= $(BUILD)/drop_flags/masks.tsv
+HANDOFF_MASKS_LOG = $(basename $(HANDOFF_MASKS)).log
+HANDOFF_MASK_LAYERS := M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9
+HANDOFF_MASKS_KEPT := M1 V7 M8 V8 M9 V9
+handoff_masks_in = $$(awk -F '\t' '$$NF == "$(1)" { list = list sep $$1; sep = " " } END { print list }' $(HANDOFF)/masks/masks.tsv)
+
 # A view and the block may differ by 2 ps at a port. The view's delay tables are interpolated
 # between loads of 0.295 and 5.76 fF and its session counts the pin's own capacitance into the
 # 5 fF load, which moved clock-to-output arcs by up to 1.4 ps at SS. 2 ps is a fifth of the
@@ -49,49 +96,68 @@ handoff_check = (start=$$(date +%s); ( $(3) ) > $(2) 2>&1; status=$$?; \
 .PHONY: handoff handoff-collect handoff-generate handoff-checks handoff-ports-doc
 handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
-	mkdir -p $(HANDOFF_WORK)/ports $(addprefix $(HANDOFF)/,gds lef lib verilog spef sdc upf ir spares checks)
+	mkdir -p $(HANDOFF_WORK)/ports $(addprefix $(HANDOFF)/,gds lef lib verilog spef sdc upf ir spares checks \
+	  $(if $(HANDOFF_MASKS),masks) $(if $(HANDOFF_TOP_NETS),eco))
 	: > $(HANDOFF_RECORD)
 	: > $(HANDOFF_FILES)
 	start=$$(date +%s); $(MAKE) --no-print-directory handoff-collect && $(call stamp,handoff-collect,$$start)
 	start=$$(date +%s); $(MAKE) --no-print-directory handoff-generate && $(call stamp,handoff-generate,$$start)
 	-start=$$(date +%s); $(MAKE) --no-print-directory -k handoff-checks; $(call stamp,handoff-checks,$$start)
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --files $(HANDOFF_FILES) --record $(HANDOFF_RECORD) \
-	  --title "Wanaka-CABAC hand-off"; manifest=$$?; \
+	  --title "$(HANDOFF_TITLE)"; manifest=$$?; \
 	cat $(HANDOFF_RECORD); \
 	awk -F '\t' '$$2 != "pass" { print "failed: " $$1; failed = 1 } END { exit failed }' $(HANDOFF_RECORD) && \
 	test $$manifest -eq 0
 
 # Views and figures of the build and of sign-off, as they stand
 handoff-collect:
-	cp $(TOP_FINAL)/wanaka_cabac.gds $(HANDOFF)/gds/
-	$(call handoff_file,gds/wanaka_cabac.gds,merged GDS of the top with the engines' layout in it and the SRAMs as empty cells,make final-top,$(build_commit),signoff-wanaka_cabac build-wanaka_cabac)
-	cp $(TOP_DIR)/views/wanaka_cabac.lef $(HANDOFF)/lef/
-	$(call handoff_file,lef/wanaka_cabac.lef,LEF abstract of the top,make views-top,$(build_commit),lef-pins release-pins build-wanaka_cabac)
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(TOP_DIR)/views/wanaka_cabac_$(call handoff_role,$(corner)).lib $(HANDOFF)/lib/ && \
-	  $(call handoff_file,lib/wanaka_cabac_$(call handoff_role,$(corner)).lib,Liberty of the top at $(corner) without the driving cell,make views-top,$(build_commit),port-timing exceptions build-wanaka_cabac) && ) true
-	$(foreach level,$(HANDOFF_LEVELS),cp $(BUILD)/$(level)/final/$(level).v $(HANDOFF)/verilog/ && \
-	  $(call handoff_file,verilog/$(level).v,final netlist of $(level) without physical cells,make final-$(if $(filter cabac_engine,$(level)),engine,top),$(build_commit),build-$(level) $(foreach corner,$(HANDOFF_CORNERS),spef-$(level)-$(corner)) $(foreach mode,$(HANDOFF_MODES_$(level)),sdc-$(level)-$(mode))) && ) true
-	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),cp $(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef $(HANDOFF)/spef/$(level)_$(corner).spef && \
-	  $(call handoff_file,spef/$(level)_$(corner).spef,sign-off's extraction of $(level) read at $(corner),signoff run,$(build_commit),spef-$(level)-$(corner) signoff-$(level)) && )) true
+	cp $(HANDOFF_TOP_FINAL)/wanaka_cabac.gds $(HANDOFF)/gds/
+	$(call handoff_file,gds/wanaka_cabac.gds,merged GDS of the top with the engines' layout in it and the SRAMs as empty cells,$(HANDOFF_TOP_STEP),$(build_commit),signoff-wanaka_cabac build-wanaka_cabac $(if $(HANDOFF_MASKS),masks))
+	cp $(HANDOFF_TOP_VIEWS)/wanaka_cabac.lef $(HANDOFF)/lef/
+	$(call handoff_file,lef/wanaka_cabac.lef,LEF abstract of the top,$(HANDOFF_TOP_VIEWS_STEP),$(build_commit),lef-pins release-pins build-wanaka_cabac)
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_TOP_VIEWS)/wanaka_cabac_$(call handoff_role,$(corner)).lib $(HANDOFF)/lib/ && \
+	  $(call handoff_file,lib/wanaka_cabac_$(call handoff_role,$(corner)).lib,Liberty of the top at $(corner) without the driving cell,$(HANDOFF_TOP_VIEWS_STEP),$(build_commit),port-timing exceptions build-wanaka_cabac) && ) true
+	$(foreach level,$(HANDOFF_LEVELS),cp $(HANDOFF_FINAL_$(level))/$(level).v $(HANDOFF)/verilog/ && \
+	  $(call handoff_file,verilog/$(level).v,final netlist of $(level) without physical cells,$(HANDOFF_STEP_$(level)),$(build_commit),build-$(level) $(foreach corner,$(HANDOFF_CORNERS),spef-$(level)-$(corner)) $(foreach mode,$(HANDOFF_MODES_$(level)),sdc-$(level)-$(mode))) && ) true
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),cp $(SIGNOFF_OUT)/$(HANDOFF_SIGNOFF_$(level))/parasitics/$(corner).spef $(HANDOFF)/spef/$(level)_$(corner).spef && \
+	  $(call handoff_file,spef/$(level)_$(corner).spef,sign-off's extraction of $(level) read at $(corner),signoff run signoff/$(HANDOFF_SIGNOFF_$(level)).toml,$(build_commit),spef-$(level)-$(corner) signoff-$(level)) && )) true
 	cp upf/wanaka_cabac.upf $(HANDOFF)/upf/
 	$(call handoff_file,upf/wanaka_cabac.upf,power intent with PD_AON and PD_SW,repository file,$(call file_commit,upf/wanaka_cabac.upf),power-intent-wanaka_cabac)
 	cp doc/pin_order.txt $(HANDOFF)/
 	$(call handoff_file,pin_order.txt,edge and order of every signal pin,make pin-order,$(call file_commit,doc/pin_order.txt),lef-pins pin-order-file)
-	$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory ir-maps LEVEL=$(level) IR_MAPS=$(HANDOFF_WORK)/ir/$(level) && \
+	$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory ir-maps LEVEL=$(HANDOFF_SIGNOFF_$(level)) IR_MAPS=$(HANDOFF_WORK)/ir/$(level) && \
 	  $(foreach net,$(HANDOFF_NETS_$(level)),cp $(HANDOFF_WORK)/ir/$(level)/$(net).png $(HANDOFF)/ir/$(level)_$(net).png && \
-	    $(call handoff_file,ir/$(level)_$(net).png,static drop map of $(net) in $(level) from sign-off,make ir-maps LEVEL=$(level),$(head_commit),signoff-$(level) ir-share) && ) ) true
+	    $(call handoff_file,ir/$(level)_$(net).png,static drop map of $(net) in $(level) from sign-off,make ir-maps LEVEL=$(HANDOFF_SIGNOFF_$(level)),$(head_commit),signoff-$(level) ir-share) && ) ) true
 	$(call handoff_file,ir/drop.tsv,worst drop of each supply net against the level's share from sign-off's report,make handoff,$(head_commit),ir-share $(foreach level,$(HANDOFF_LEVELS),signoff-$(level)))
+ifneq ($(HANDOFF_TOP_NETS),)
+	cp $(HANDOFF_TOP_NETS) $(HANDOFF)/eco/changed_nets.tsv
+	$(call handoff_file,eco/changed_nets.tsv,nets that the change added or rewired with the reason for each,$(HANDOFF_TOP_STEP),$(build_commit),signoff-wanaka_cabac)
+	cp $(HANDOFF_TOP_USED) $(HANDOFF)/eco/spares_used.tsv
+	$(call handoff_file,eco/spares_used.tsv,spare cells that the change used with the function of each,$(HANDOFF_TOP_STEP),$(build_commit),spares)
+	cp $(HANDOFF_TOP_CHAINS) $(HANDOFF)/eco/chains.txt
+	$(call handoff_file,eco/chains.txt,scan chains of the changed top with the used spare flops on them,$(HANDOFF_TOP_STEP),$(build_commit),spares)
+endif
+ifneq ($(HANDOFF_MASKS),)
+	test -f $(HANDOFF_MASKS) && grep -qxF "$$(sha256sum $(HANDOFF_MASKS))" $(HANDOFF_MASKS_LOG) || \
+	  { $(MAKE) --no-print-directory -W $(HANDOFF_TOP_FINAL)/wanaka_cabac.gds $(HANDOFF_MASKS) > $(HANDOFF_MASKS_LOG) 2>&1; \
+	    tail -n 3 $(HANDOFF_MASKS_LOG); ! test -f $(HANDOFF_MASKS) || sha256sum $(HANDOFF_MASKS) >> $(HANDOFF_MASKS_LOG); }
+	! test -f $(HANDOFF_MASKS) || cp $(HANDOFF_MASKS) $(HANDOFF)/masks/masks.tsv
+	$(call handoff_file,masks/masks.tsv,masks of the change against the 1.2 top by layer (the change alters $(call handoff_masks_in,altered) and keeps $(call handoff_masks_in,kept)),make drop-flags-masks,$(build_commit),masks)
+endif
 
 # Netlists with supply connections, and each mode's constraints resolved on the final layout
 handoff-generate:
 	$(ENGINE_LAYOUT) FLOW_DB=$(ENGINE_DIR)/eco.odb HANDOFF_NETLIST=$(HANDOFF)/verilog/cabac_engine.pg.v \
 	  $(call layout,scripts/handoff_pg_netlist.tcl,$(HANDOFF_WORK)/pg_cabac_engine.log)
 	$(call handoff_file,verilog/cabac_engine.pg.v,netlist of cabac_engine with supply ports and connections without physical cells,make handoff,$(head_commit),power-intent-cabac_engine)
-	$(TOP_LAYOUT) FLOW_DB=$(TOP_DIR)/eco.odb HANDOFF_NETLIST=$(HANDOFF)/verilog/wanaka_cabac.pg.v \
+	$(TOP_LAYOUT) FLOW_DB=$(HANDOFF_TOP_DB) HANDOFF_NETLIST=$(HANDOFF)/verilog/wanaka_cabac.pg.v \
 	  $(call layout,scripts/handoff_pg_netlist.tcl,$(HANDOFF_WORK)/pg_wanaka_cabac.log)
 	$(call handoff_file,verilog/wanaka_cabac.pg.v,netlist of the top with supply ports and connections without physical cells,make handoff,$(head_commit),power-intent-wanaka_cabac)
-	$(MAKE) --no-print-directory spare-table SPARE_TABLE_DB=eco.odb SPARE_TABLE_FILE=$(HANDOFF)/spares/spare_groups.tsv
-	$(call handoff_file,spares/spare_groups.tsv,spare groups of both levels with place and rail and cells and the nearest ungated leaf of each clock,make spare-table,$(head_commit),spares)
+	FLOW_DIR=flow SPARE_ENGINE_DB=$(ENGINE_DIR)/eco.odb SPARE_TOP_DB=$(HANDOFF_TOP_DB) SPARE_USED=$(HANDOFF_TOP_USED) \
+	SPARE_UPF=upf/wanaka_cabac.upf SPARE_TABLE=$(HANDOFF)/spares/spare_groups.tsv \
+	  $(call layout,scripts/spare_table.tcl,$(HANDOFF_WORK)/spare_table.log)
+	tail -n 1 $(HANDOFF_WORK)/spare_table.log
+	$(call handoff_file,spares/spare_groups.tsv,spare groups of both levels with place and rail and cells (the used ones with their function) and the nearest ungated leaf of each clock,make handoff,$(head_commit),spares)
 	for mode in $(ENGINE_MODES); do \
 	  $(ENGINE_LAYOUT) FLOW_CORNERS="$(HANDOFF_CORNERS)" FLOW_DB=$(ENGINE_DIR)/eco.odb HANDOFF_MODE=$$mode \
 	    HANDOFF_SDC=$(HANDOFF)/sdc/cabac_engine_$$mode.sdc \
@@ -99,7 +165,7 @@ handoff-generate:
 	  $(call handoff_file,sdc/cabac_engine_$$mode.sdc,constraints of cabac_engine in mode $$mode as plain SDC,make handoff,$(head_commit),sdc-cabac_engine-$$mode); \
 	done
 	for mode in $(TOP_MODES); do \
-	  $(TOP_LAYOUT) FLOW_CORNERS="$(HANDOFF_CORNERS)" FLOW_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) FLOW_DB=$(TOP_DIR)/eco.odb \
+	  $(TOP_LAYOUT) FLOW_CORNERS="$(HANDOFF_CORNERS)" FLOW_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) FLOW_DB=$(HANDOFF_TOP_DB) \
 	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/sdc/wanaka_cabac_$$mode.sdc \
 	    $(call layout,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_wanaka_cabac_$$mode.log) || exit 1; \
 	  $(call handoff_file,sdc/wanaka_cabac_$$mode.sdc,constraints of the top in mode $$mode as plain SDC,make handoff,$(head_commit),sdc-wanaka_cabac-$$mode); \
@@ -108,24 +174,32 @@ handoff-generate:
 # Checks, in this order, since the exceptions read the port timing's tables
 handoff-checks: handoff-check-build handoff-check-signoff handoff-check-pins handoff-check-ports \
   handoff-check-exceptions handoff-check-spef handoff-check-sdc handoff-check-power handoff-check-ir \
-  handoff-check-spares
+  handoff-check-spares $(if $(HANDOFF_MASKS),handoff-check-masks)
 
 # Reach, amount, mix and clock leaves of the spare groups in the final databases
 .PHONY: handoff-check-spares
 handoff-check-spares:
-	-$(call handoff_check,spares,$(HANDOFF)/checks/spares.txt,$(MAKE) --no-print-directory spare-check)
+	-$(call handoff_check,spares,$(HANDOFF)/checks/spares.txt,$(MAKE) --no-print-directory spare-check \
+	  SPARE_TOP_DB=$(HANDOFF_TOP_DB) SPARE_TOP_CHAINS=$(HANDOFF_TOP_CHAINS) SPARE_TOP_USED=$(HANDOFF_TOP_USED))
 
-# The final files and views of each level come from its database after the ECO, and sign-off
-# passed on that layout.
+# Kept masks of the change, every layer in the table, and the same cell placements
+.PHONY: handoff-check-masks
+handoff-check-masks:
+	-$(call handoff_check,masks,$(HANDOFF)/checks/masks.txt,\
+	  python3 scripts/check_masks.py --table $(HANDOFF)/masks/masks.tsv --log $(HANDOFF_MASKS_LOG) \
+	    --layers $(HANDOFF_MASK_LAYERS) --kept $(HANDOFF_MASKS_KEPT))
+
+# The final files and views of each level come from its final database, and sign-off passed
+# on that layout.
 .PHONY: handoff-check-build handoff-check-signoff
 handoff-check-build:
 	-$(foreach level,$(HANDOFF_LEVELS),$(call handoff_check,build-$(level),$(HANDOFF)/checks/build_$(level).txt,\
-	  python3 scripts/check_build_consistency.py --level-dir $(BUILD)/$(level) --level $(level) \
-	    --views $(wildcard $(BUILD)/$(level)/views/*)); )
+	  python3 scripts/check_final_copies.py --database $(HANDOFF_DB_$(level)) --final $(HANDOFF_FINAL_$(level)) \
+	    --level $(level) --views $(wildcard $(HANDOFF_VIEWS_$(level))/*)); )
 handoff-check-signoff:
 	-$(foreach level,$(HANDOFF_LEVELS),$(call handoff_check,signoff-$(level),$(HANDOFF)/checks/signoff_$(level).txt,\
-	  python3 scripts/check_signoff_current.py --report $(SIGNOFF_OUT)/$(level)/report.json \
-	    --layout $(BUILD)/$(level)/final/$(level).def $(BUILD)/$(level)/final/$(level).gds); )
+	  python3 scripts/check_signoff_current.py --report $(SIGNOFF_OUT)/$(HANDOFF_SIGNOFF_$(level))/report.json \
+	    --layout $(HANDOFF_FINAL_$(level))/$(level).def $(HANDOFF_FINAL_$(level))/$(level).gds); )
 
 # Pins of the LEF against the pin order file and against the release's pin table, and the
 # file against the RTL's ports
@@ -150,10 +224,10 @@ release-pins:
 # session that the views step builds; then each path exception of that session
 .PHONY: handoff-port-times handoff-check-ports handoff-check-exceptions
 handoff-port-times:
-	python3 scripts/handoff_view_harness.py --netlist $(TOP_FINAL)/wanaka_cabac.v --module wanaka_cabac \
+	python3 scripts/handoff_view_harness.py --netlist $(HANDOFF_TOP_FINAL)/wanaka_cabac.v --module wanaka_cabac \
 	  --out $(HANDOFF_WORK)/ports/harness.v
 	$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(TOP_LAYOUT) FLOW_CORNERS=$(corner) FLOW_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) SDC_NO_DRIVING_CELL=1 FLOW_DB=$(TOP_DIR)/eco.odb \
+	  $(TOP_LAYOUT) FLOW_CORNERS=$(corner) FLOW_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) SDC_NO_DRIVING_CELL=1 FLOW_DB=$(HANDOFF_TOP_DB) \
 	    HANDOFF_PORT_TIMES=$(HANDOFF_WORK)/ports/block_$(corner).tsv \
 	    $(call layout,scripts/handoff_port_timing.tcl,$(HANDOFF_WORK)/ports/block_$(corner).log) && \
 	  HANDOFF_VIEW=$(HANDOFF)/lib/wanaka_cabac_$(call handoff_role,$(corner)).lib HANDOFF_TOP=wanaka_cabac \
@@ -165,16 +239,16 @@ handoff-check-ports:
 	  $(MAKE) --no-print-directory handoff-port-times && \
 	  python3 scripts/handoff_port_compare.py --tolerance $(HANDOFF_TOLERANCE) --out $(HANDOFF)/checks/port_timing.rst \
 	    --exception-ports $(HANDOFF_EXCEPTION_PORTS) \
-	    --run "the top's final layout (DEF sha256 $$(sha256sum $(TOP_FINAL)/wanaka_cabac.def | cut -c1-12)) at commit $(head_commit)" \
+	    --run "the top's final layout (DEF sha256 $$(sha256sum $(HANDOFF_TOP_FINAL)/wanaka_cabac.def | cut -c1-12)) at commit $(head_commit)" \
 	    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_WORK)/ports/block_$(corner).tsv $(HANDOFF_WORK)/ports/view_$(corner).tsv))
 handoff-check-exceptions:
 	-$(call handoff_check,exceptions,$(HANDOFF)/checks/exceptions.txt,\
 	  $(foreach corner,$(HANDOFF_CORNERS),\
-	    $(TOP_LAYOUT) FLOW_CORNERS=$(corner) FLOW_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) SDC_NO_DRIVING_CELL=1 FLOW_DB=$(TOP_DIR)/eco.odb \
+	    $(TOP_LAYOUT) FLOW_CORNERS=$(corner) FLOW_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) SDC_NO_DRIVING_CELL=1 FLOW_DB=$(HANDOFF_TOP_DB) \
 	      HANDOFF_EXCEPTIONS=$(HANDOFF_WORK)/ports/exceptions_$(corner).tsv \
 	      $(call layout,scripts/handoff_exceptions.tcl,$(HANDOFF_WORK)/ports/exceptions_$(corner).log) && ) \
 	  python3 scripts/handoff_exception_table.py --tolerance $(HANDOFF_TOLERANCE) --out $(HANDOFF)/checks/exceptions.rst \
-	    --run "the top's final layout (DEF sha256 $$(sha256sum $(TOP_FINAL)/wanaka_cabac.def | cut -c1-12)) at commit $(head_commit)" \
+	    --run "the top's final layout (DEF sha256 $$(sha256sum $(HANDOFF_TOP_FINAL)/wanaka_cabac.def | cut -c1-12)) at commit $(head_commit)" \
 	    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_WORK)/ports/exceptions_$(corner).tsv \
 	      $(HANDOFF_WORK)/ports/view_$(corner).tsv $(HANDOFF)/lib/wanaka_cabac_$(call handoff_role,$(corner)).lib))
 
@@ -224,8 +298,8 @@ handoff-check-power:
 handoff-check-ir:
 	-$(call handoff_check,ir-share,$(HANDOFF)/checks/ir_share.txt,\
 	  python3 scripts/handoff_ir_figures.py --out $(HANDOFF)/ir/drop.tsv \
-	    $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(SIGNOFF_OUT)/$(level)/report.json \
-	      signoff/$(level).limits.toml "$(HANDOFF_NETS_$(level))"))
+	    $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(SIGNOFF_OUT)/$(HANDOFF_SIGNOFF_$(level))/report.json \
+	      $(HANDOFF_LIMITS_$(level)) "$(HANDOFF_NETS_$(level))"))
 
 # The port and exception tables of the last hand-off, for the integration notes
 handoff-ports-doc:
