@@ -170,3 +170,13 @@ $(DROP_FLAGS_DIR)/masks.tsv: $(DROP_FLAGS_FINAL)/wanaka_cabac.gds $(TOP_FINAL)/w
 	$(PYTHON_EXE) scripts/mask_compare.py --old $(TOP_FINAL)/wanaka_cabac.gds --new $(DROP_FLAGS_FINAL)/wanaka_cabac.gds \
 	  --top wanaka_cabac --kept $(DROP_FLAGS_KEPT_LAYERS) --out $@.partial > $(DROP_FLAGS_DIR)/masks.log 2>&1; \
 	status=$$?; cat $(DROP_FLAGS_DIR)/masks.log; test $$status -eq 0 && mv $@.partial $@ && sha256sum $@ >> $(DROP_FLAGS_DIR)/masks.log
+
+# Flat timing, the clock report and the paths through the change on the changed top. These
+# targets choose sign-off's extraction when they run, after sign-off of the change.
+.PHONY: flat-timing-drop-flags clock-tree-report-drop-flags changed-paths-drop-flags
+flat-timing-drop-flags:
+	$(MAKE) --no-print-directory flat-timing FLAT_LEVEL=wanaka_cabac $(DROP_FLAGS_FLAT_VARS)
+clock-tree-report-drop-flags:
+	$(MAKE) --no-print-directory clock-tree-report FLAT_CORNERS=SS $(DROP_FLAGS_FLAT_VARS)
+changed-paths-drop-flags:
+	$(MAKE) --no-print-directory changed-paths FLAT_LEVEL=wanaka_cabac $(DROP_FLAGS_FLAT_VARS)
