@@ -180,3 +180,10 @@ clock-tree-report-drop-flags:
 	$(MAKE) --no-print-directory clock-tree-report FLAT_CORNERS=SS $(DROP_FLAGS_FLAT_VARS)
 changed-paths-drop-flags:
 	$(MAKE) --no-print-directory changed-paths FLAT_LEVEL=wanaka_cabac $(DROP_FLAGS_FLAT_VARS)
+
+# Picture of the change for the README: the wiring around the used spares, the change's own in
+# red and what it took away in blue
+.PHONY: change-picture
+change-picture: $(DROP_FLAGS_FINAL)/wanaka_cabac.gds $(TOP_FINAL)/wanaka_cabac.gds scripts/change_picture.py
+	$(PYTHON_EXE) scripts/change_picture.py $(TOP_FINAL)/wanaka_cabac.gds $(DROP_FLAGS_FINAL)/wanaka_cabac.gds \
+	  wanaka_cabac $(DROP_FLAGS_FINAL)/spares_used.tsv doc/images/drop_flags_change.png
