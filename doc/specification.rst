@@ -477,6 +477,18 @@ tree and repair. Each hub group also carries a clock gate whose clock pin is a s
 ``clk`` and one of ``reg_clk``, with its enables tied, so that both trees reach every group.
 The integration notes say how a change uses them.
 
+Release 1.3 adds the drop flags of ``STATUS`` in metal alone, from 34 spares of the hub's
+groups 0 to 3. Each flag is one group's flop, whose inverted output holds the flag, so its
+data input is the complement of the next state: the flag is cleared by the clk reset, set
+by a counted drop, and kept unless a write to ``STATUS`` carries its bit. The counter's
+clock gate enable is the drop or the reset, which serves as the set since the reset wins
+in the same gate. The address decode of 0x02 takes 3 AO32s (as three-input ANDs), an AND2
+and an inverter from the bridge's held address, the write and read of ``STATUS`` an AO32
+and an AND2, and each flag's read an AO21 in front of ``read_data[11 + k]``. The new shift
+hops should keep the 18 ps of hold at FF that the rest of the top has; two of them reach it
+only through their group's ``BUFx4``. Every path through the change keeps 146 ps of setup
+slack at SS and 24 ps of hold at FF, flat (run record "Drop flags, first routed change").
+
 Budgets
 =======
 

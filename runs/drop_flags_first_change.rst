@@ -4,8 +4,8 @@ Drop flags, first routed change
 
 Release 1.3 adds a sticky drop flag for each engine to ``STATUS``, made in the metal layers
 alone on the final 1.2 top. This record covers the first routed change and the attempts
-that shaped the scripts, up to the development sign-off run of commit 2f3b653 with the
-build's later fixes (SIGNOFF PASS, 31 checks, figures recorded in ``runs/signoff.csv``).
+that shaped the scripts, up to the development sign-off run on the layout of commit
+938d10f (SIGNOFF PASS, 31 checks, figures recorded in ``runs/signoff.csv``).
 The release run is in run record "Release 1.3".
 
 The change
@@ -95,7 +95,7 @@ the goals 10 of 10 (cells added, removed, moved and resized 0, rerouted nets 75,
 ===============
 
 Both columns from sign-off of the top (the 1.2 release run of 824796f and this run) and the
-own checks on the changed top.
+own checks on the changed top, run on this build with sign-off's extraction of the change.
 
 ====================================  ======================  ======================
 Figure                                Release 1.2             Drop flags change
@@ -111,6 +111,13 @@ wire                                  174,584 um              175,336 um (+752: 
                                                               M6 +113, M7 -5)
 top setup, SS                         +83.7 ps                +83.7 ps
 top hold, FF                          +18.0 ps                +18.2 ps
+flat setup SS, hold FF                +78.7, +17.5 ps         +78.7, +17.5 ps
+engines against the hub, SS           -8.5 to +5.1 ps         -8.7 to +5.0 ps
+worst path through the change, flat   --                      setup +146.2 ps at SS
+                                                              (``pwr_iso_en`` to
+                                                              ``read_data[13]``), hold
+                                                              +24.1 ps at FF (the hop
+                                                              out of ``spare_g01_dff0``)
 power, block (TT, workload)           34.705 mW               34.713 mW
 static IR drop, top VDD               0.489%                  0.489%
 chains 9 and 10                       1,010 and 1,011 flops   1,012 and 1,013 flops

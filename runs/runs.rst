@@ -290,10 +290,39 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - 34.71 mW; spares 17.90 and 18.44 um reach; hand-off 24 of 24
+   * - drop flags, first routed change: equiv and rtl pass; frozen cannot read the start
+       database; new shift hop 3.8 ps of hold at FF
+     - 1dfc2ef
+     - sign-off, own extraction
+     - +83.7
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 32 spares, 73 nets rerouted
+   * - drop flags, hops buffered: frozen fails M1 on 73 new V1 vias; M1 mask unchanged
+     - 2f3b653
+     - sign-off
+     - +83.7
+     - 0
+     - +18.2
+     - 0
+     - 0
+     - 34 spares, 75 nets rerouted
+   * - drop flags, development sign-off with --record
+     - 938d10f
+     - SIGNOFF PASS
+     - +83.7
+     - 0
+     - +18.2
+     - 0
+     - 0
+     - 34.71 mW; 31 checks; flat +78.7, +17.5 ps
 
 The records in this folder tell the cause and fix behind each group of rows: "First
 synthesis and the choice of RAW_BITS", "First placement of both levels and drop estimate",
 "Engine area reduction", "Both levels placed at full size", "Engine partition signed
 off", "Top's first route, open", "Top routed and signed off", "Hold margin at the
 boundary and the ECO", "Release 1.0", "Register clock gating, measured", "Register clock
-gating, first layouts", "Release 1.1", "Spare cells, first layouts" and "Release 1.2". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
+gating, first layouts", "Release 1.1", "Spare cells, first layouts", "Release 1.2", "Drop flags, first routed change" and
+"Release 1.3". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
