@@ -17,7 +17,12 @@ groups 0 to 3 on the final 1.2 top, with no cell added, moved, removed or resize
 engines, the outline, bumps, power grid, pins, pin order, LEF, UPF, constraints and port
 budgets are those of 1.2. For the chip the top's timing and power views change with the
 netlist, extraction and GDS behind them, and the masks of V1 to M7 (section "Drop flags in
-metal only"). The hub's chains 9 and 10 each gain two flops.
+metal only"). The hub's chains 9 and 10 each gain two flops. The views' port timing of 1.3
+is in the hand-off tables below. Against 1.2 it moves by at most 5.5 ps (the latest
+substream output at SS), the register port's inputs need up to 2.2 ps more hold, and the
+views' setup on ``pwr_iso_en``, which they already time tighter than the block, grows by
+16.8 ps, since a path from it now passes a flag's read gate. All of it stays inside the
+unchanged budgets.
 
 Release 1.2 replaces release 1.1 as a drop-in. It adds groups of spare cells to the base
 layers of both levels, so that a later change of function can be made in the metal layers
