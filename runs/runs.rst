@@ -318,6 +318,15 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - 34.71 mW; 31 checks; flat +78.7, +17.5 ps
+   * - release 1.3: make signoff under the release bars (engine, 1.2 top, change), make handoff
+     - 8b685f5
+     - SIGNOFF PASS
+     - +78.7, +83.7
+     - 0
+     - +12.5, +18.2
+     - 0
+     - 0
+     - 34.71 mW; 25 of 25 steps; hand-off 25 of 25
 
 The records in this folder tell the cause and fix behind each group of rows: "First
 synthesis and the choice of RAW_BITS", "First placement of both levels and drop estimate",
