@@ -105,13 +105,20 @@ spares used, hub                      none                    34 in groups 0 to 
                                                               4 AOI21, 4 AO21,
                                                               4 NAND2, 6 INV, 2 AND2,
                                                               2 BUFx4
+spares used by group                  --                      9 in group 0, 9 in 1, 8 in
+                                                              2, 8 in 3 (each: SDFH,
+                                                              NAND2, AOI21, AO22, AO21,
+                                                              INV, AO32; groups 0 and 1
+                                                              also AND2 and INV, groups 2
+                                                              and 3 BUFx4)
 nets rerouted                         --                      75, four clock leaves
 wire                                  174,584 um              175,336 um (+752: M2 +81,
                                                               M3 +80, M4 +428, M5 +57,
                                                               M6 +113, M7 -5)
-top setup, SS                         +83.7 ps                +83.7 ps
-top hold, FF                          +18.0 ps                +18.2 ps
-flat setup SS, hold FF                +78.7, +17.5 ps         +78.7, +17.5 ps
+top setup, SS and FF                  +83.7, +264.3 ps        +83.7, +264.0 ps
+top hold, SS and FF                   +54.8, +18.0 ps         +55.2, +18.2 ps
+flat setup, SS and FF                 +78.7 ps, not recorded  +78.7, +261.6 ps
+flat hold, SS and FF                  +47.3, +17.5 ps         +47.3, +17.5 ps
 engines against the hub, SS           -8.5 to +5.1 ps         -8.7 to +5.0 ps
 worst path through the change, flat   --                      setup +146.2 ps at SS
                                                               (``pwr_iso_en`` to

@@ -75,7 +75,7 @@ scan shift               12 chains of the changed top, 9 and 10 with 1,012 and 1
                          flops; the engine's 2
 flat timing              setup +78.7 ps (SS), hold +17.5 ps (FF), every mode
 clock report             engines -8.7 to +5.0 ps from the hub at SS
-paths through the change setup +146.2 ps at SS, hold +24.1 ps at FF
+changed paths            setup +146.2 ps at SS, hold +24.1 ps at FF through the used cells
 isolation, reset         9 of 9, 6 of 6
 pin order, SLVT          as the patched RTL's ports; 3.0%
 =======================  ===============================================================
