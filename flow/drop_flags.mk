@@ -79,31 +79,46 @@ $(DROP_FLAGS_FINAL)/wanaka_cabac.gds: $(DROP_FLAGS_LAYOUT)/wanaka_cabac.spef $(T
 	  -rd allow_empty='fakeram.*' -rd out_file=$@ -r flow/top/merge_gds.py > $(DROP_FLAGS_FINAL)/wanaka_cabac_stream.log 2>&1 && \
 	$(call stamp,final-drop-flags,$$start)
 
-# Base rebuild: the rebuilt 1.2 top's final DEF and GDS against release 1.2's checksums, then
-# against changed copies of each, which must fail. make base-record writes the table from a
-# rebuild of the release's commit.
+# Rebuilds against their releases: the rebuilt 1.2 top's and the rebuilt change's final DEF and
+# GDS against the checksums recorded for releases 1.2 and 1.3, then changed copies of each,
+# which must fail. make base-record and make change-record write the tables from a rebuild of
+# the release's commit.
 BASE_RECORD := doc/release_1_2_base.tsv
 BASE_FAULTS := $(DROP_FLAGS_DIR)/base_faults
-.PHONY: base-rebuild-check base-record
-base-rebuild-check: $(TOP_FINAL)/wanaka_cabac.gds
-	python3 scripts/check_base_rebuild.py --record $(BASE_RECORD) \
-	  --def $(TOP_FINAL)/wanaka_cabac.def --gds $(TOP_FINAL)/wanaka_cabac.gds
-	mkdir -p $(BASE_FAULTS)
-	sed '1s/^/# changed copy\n/' $(TOP_FINAL)/wanaka_cabac.def > $(BASE_FAULTS)/wanaka_cabac.def
+CHANGE_RECORD := doc/release_1_3_final.tsv
+CHANGE_FAULTS := $(DROP_FLAGS_DIR)/change_faults
+
+# rebuild_check RECORD,RELEASE,DEF,GDS,FAULTS
+rebuild_check = \
+	python3 scripts/check_base_rebuild.py --record $(1) --release $(2) --def $(3) --gds $(4) && \
+	mkdir -p $(5) && \
+	sed '1s/^/\# changed copy\n/' $(3) > $(5)/changed.def && \
 	python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[len(data) // 2] ^= 1; \
-	  open(sys.argv[2], "wb").write(data)' $(TOP_FINAL)/wanaka_cabac.gds $(BASE_FAULTS)/wanaka_cabac.gds
-	! python3 scripts/check_base_rebuild.py --record $(BASE_RECORD) \
-	  --def $(BASE_FAULTS)/wanaka_cabac.def --gds $(TOP_FINAL)/wanaka_cabac.gds > $(BASE_FAULTS)/def.log
-	grep '^FAIL base def: ' $(BASE_FAULTS)/def.log
-	! python3 scripts/check_base_rebuild.py --record $(BASE_RECORD) \
-	  --def $(TOP_FINAL)/wanaka_cabac.def --gds $(BASE_FAULTS)/wanaka_cabac.gds > $(BASE_FAULTS)/gds.log
-	grep '^FAIL base gds: ' $(BASE_FAULTS)/gds.log
+	  open(sys.argv[2], "wb").write(data)' $(4) $(5)/changed.gds && \
+	! python3 scripts/check_base_rebuild.py --record $(1) --release $(2) --def $(5)/changed.def --gds $(4) > $(5)/def.log && \
+	grep '^FAIL rebuild def: ' $(5)/def.log && \
+	! python3 scripts/check_base_rebuild.py --record $(1) --release $(2) --def $(3) --gds $(5)/changed.gds > $(5)/gds.log && \
+	grep '^FAIL rebuild gds: ' $(5)/gds.log
+
+# record_checksums RECORD,DEF,GDS,WHAT: the table of one release's final DEF and GDS
+record_checksums = \
+	{ echo "\# Checksums of $(4), written by make $@ from a rebuild of $$(awk -F '\t' '$$1 == "commit" { print $$2 }' $(RUN_RECORD))"; \
+	  echo "\# The stream step writes the GDS without time stamps."; \
+	  printf 'def\t%s\t%s\n' "$$(sha256sum $(2) | cut -d' ' -f1)" "final DEF of the top"; \
+	  printf 'gds\t%s\t%s\n' "$$(sha256sum $(3) | cut -d' ' -f1)" "merged GDS of the top"; } > $(1)
+
+.PHONY: base-rebuild-check base-record change-rebuild-check change-record
+base-rebuild-check: $(TOP_FINAL)/wanaka_cabac.gds
+	$(call rebuild_check,$(BASE_RECORD),1.2,$(TOP_FINAL)/wanaka_cabac.def,$(TOP_FINAL)/wanaka_cabac.gds,$(BASE_FAULTS))
 
 base-record: $(TOP_FINAL)/wanaka_cabac.gds
-	{ echo "# Checksums of release 1.2's final top, written by make base-record from a rebuild of $$(awk -F '\t' '$$1 == "commit" { print $$2 }' $(RUN_RECORD))"; \
-	  echo "# The stream step writes the GDS without time stamps."; \
-	  printf 'def\t%s\t%s\n' "$$(sha256sum $(TOP_FINAL)/wanaka_cabac.def | cut -d' ' -f1)" "final DEF of the top"; \
-	  printf 'gds\t%s\t%s\n' "$$(sha256sum $(TOP_FINAL)/wanaka_cabac.gds | cut -d' ' -f1)" "merged GDS of the top"; } > $(BASE_RECORD)
+	$(call record_checksums,$(BASE_RECORD),$(TOP_FINAL)/wanaka_cabac.def,$(TOP_FINAL)/wanaka_cabac.gds,release 1.2's final top)
+
+change-rebuild-check: $(DROP_FLAGS_FINAL)/wanaka_cabac.gds
+	$(call rebuild_check,$(CHANGE_RECORD),1.3,$(DROP_FLAGS_FINAL)/wanaka_cabac.def,$(DROP_FLAGS_FINAL)/wanaka_cabac.gds,$(CHANGE_FAULTS))
+
+change-record: $(DROP_FLAGS_FINAL)/wanaka_cabac.gds
+	$(call record_checksums,$(CHANGE_RECORD),$(DROP_FLAGS_FINAL)/wanaka_cabac.def,$(DROP_FLAGS_FINAL)/wanaka_cabac.gds,release 1.3's changed top)
 
 # The route of the changed nets repeats exactly only at one thread count, and the except list of
 # the change's frozen table names the nets whose vias it moved.

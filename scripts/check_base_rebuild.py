@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Compares the rebuilt release 1.2 top with the checksums recorded for that release.
+"""Compares a rebuilt top with the checksums recorded for its release.
 
-The DEF's checksum is the one that the 1.2 hand-off tables record (first 12 hex digits there).
-The GDS is compared without time stamps, as the stream step writes it.
+The DEF's checksum is the one that the release's hand-off tables record (first 12 hex digits
+there). The GDS is compared without time stamps, as the stream step writes it.
 """
 
 import argparse
@@ -23,6 +23,7 @@ def main():
     parser.add_argument("--record", required=True, help="table of kind, sha256 and source")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True, help="the GDS, written without time stamps")
+    parser.add_argument("--release", default="1.2", help="the release whose checksums these are")
     args = parser.parse_args()
 
     recorded = {}
@@ -35,14 +36,14 @@ def main():
     failed = 0
     for kind, path in (("def", args.def_file), ("gds", args.gds)):
         if kind not in recorded:
-            print(f"FAIL base {kind}: no checksum recorded in {args.record}")
+            print(f"FAIL rebuild {kind}: no checksum recorded in {args.record}")
             failed += 1
             continue
         found = sha256(path)
         if found == recorded[kind]:
-            print(f"PASS base {kind}: {path} sha256 {found[:12]}, as recorded for release 1.2")
+            print(f"PASS rebuild {kind}: {path} sha256 {found[:12]}, as recorded for release {args.release}")
         else:
-            print(f"FAIL base {kind}: {path} sha256 {found[:12]}, release 1.2 has {recorded[kind][:12]}")
+            print(f"FAIL rebuild {kind}: {path} sha256 {found[:12]}, release {args.release} has {recorded[kind][:12]}")
             failed += 1
     return 1 if failed else 0
 
