@@ -4,6 +4,7 @@ include flow/eco.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/drop_flags.mk
+include flow/grade.mk
 
 # Integration checks, as CI runs them
 .PHONY: ci
@@ -26,9 +27,10 @@ timed = start=$$(date +%s); $(2); status=$$?; \
 FINAL_ENGINE_NETLIST = $(BUILD)/cabac_engine/final/cabac_engine.v
 FINAL_TOP_NETLIST = $(BUILD)/drop_flags/final/wanaka_cabac.v
 
-# The engine, the 1.2 top and the drop flags change on it, each built and signed off in turn.
-# The own checks read the changed top, the layout that release 1.3 hands over, and name in
-# their logs the files they read.
+# The engine, the 1.2 top and the drop flags change on it, each built and signed off in turn,
+# then both levels of the 960 MHz grade. The own checks read the changed top, the layout that
+# release 1.3 hands over, and the grade's final levels, and name in their logs the files they
+# read.
 .PHONY: signoff
 signoff:
 	mkdir -p $(BUILD)
@@ -40,6 +42,11 @@ signoff:
 	-$(call timed,base-rebuild,$(MAKE) base-rebuild-check)
 	$(call timed,flow-drop-flags,$(MAKE) synth-drop-flags final-drop-flags views-drop-flags)
 	$(call timed,signoff-drop-flags,signoff run signoff/wanaka_cabac_drop_flags.toml -j $(THREADS) $(SIGNOFF_RECORD))
+	-$(call timed,change-rebuild,$(MAKE) change-rebuild-check)
+	$(call timed,flow-engine-960,$(MAKE) final-engine-960 views-engine-960)
+	$(call timed,signoff-engine-960,signoff run signoff/cabac_engine_960.toml -j $(THREADS) $(SIGNOFF_RECORD))
+	$(call timed,flow-top-960,$(MAKE) final-top-960 views-top-960)
+	$(call timed,signoff-top-960,signoff run signoff/wanaka_cabac_960.toml -j $(THREADS) $(SIGNOFF_RECORD))
 	-$(call timed,drop-flags-nets,$(MAKE) drop-flags-nets-check)
 	-$(call timed,drop-flags-masks,$(MAKE) drop-flags-masks)
 	-$(call timed,check-floorplan,$(MAKE) check-floorplan $(DROP_FLAGS_CHECK_VARS))
@@ -57,5 +64,19 @@ signoff:
 	-$(call timed,changed-paths,$(MAKE) changed-paths-drop-flags)
 	-$(call timed,ir-maps-engine,$(MAKE) ir-maps LEVEL=cabac_engine)
 	-$(call timed,ir-maps-top,$(MAKE) ir-maps LEVEL=wanaka_cabac_drop_flags)
+	-$(call timed,check-floorplan-960,$(MAKE) check-floorplan-960)
+	-$(call timed,spare-check-960,$(MAKE) spare-check-960)
+	-$(call timed,pin-order-960,$(MAKE) pin-order-check PIN_ORDER_RTL=$(GRADE_960_SRC)/rtl/wanaka_cabac.v)
+	-$(call timed,scan-shift-960,$(MAKE) scan-check-final-960)
+	-$(call timed,equivalence-engine-960,$(MAKE) equiv-engine-960)
+	-$(call timed,slvt-share-960,$(MAKE) slvt-share-final-960)
+	-$(call timed,isolation-960,$(MAKE) isolation-check-final-960)
+	-$(call timed,reset-960,$(MAKE) reset-check-final-960)
+	-$(call timed,reset-gates-960,$(MAKE) reset-gates-960)
+	-$(call timed,flat-timing-engine-960,$(MAKE) flat-timing-960 FLAT_LEVEL=cabac_engine)
+	-$(call timed,flat-timing-top-960,$(MAKE) flat-timing-960)
+	-$(call timed,clock-tree-report-960,$(MAKE) clock-tree-report-960 FLAT_CORNERS=SS)
+	-$(call timed,ir-maps-engine-960,$(MAKE) ir-maps LEVEL=cabac_engine_960)
+	-$(call timed,ir-maps-top-960,$(MAKE) ir-maps LEVEL=wanaka_cabac_960)
 	cat $(RUN_RECORD)
 	! awk -F '\t' 'NR > 1 && $$3 != 0 { print "failed: " $$1; found = 1 } END { exit !found }' $(RUN_RECORD)

@@ -3,7 +3,7 @@
 SIGNOFF_OUT ?= build/signoff
 STA ?= sta
 FLAT_LEVEL ?= wanaka_cabac
-FLAT_BUILD ?= $(BUILD)/flat
+FLAT_BUILD ?= $(BUILD)/flat$(GRADE_SUFFIX)
 FLAT_DIR = $(FLAT_BUILD)/$(FLAT_LEVEL)
 FLAT_CORNERS ?= SS FF
 ENGINE_INSTANCES := u_engine_0 u_engine_1 u_engine_2 u_engine_3
@@ -12,21 +12,22 @@ ENGINE_INSTANCES := u_engine_0 u_engine_1 u_engine_2 u_engine_3
 # else the flow's. Sign-off's report holds the checksum of the DEF it read. Its own copy of
 # the DEF is no test, since it lists the supply pins of the spares, which are dont_touch and
 # so keep ordinary connections, in its own way.
-signoff_fresh = $(and $(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/SS.spef),$(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/FF.spef),$(shell python3 scripts/signoff_fresh.py $(SIGNOFF_OUT)/$(1)/report.json $(BUILD)/$(1)/final/$(1).def $(1)))
-level_netlist = $(if $(call signoff_fresh,$(1)),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(BUILD)/$(1)/final/$(1).v)
-level_spef = $(if $(call signoff_fresh,$(1)),$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef,$(BUILD)/$(1)/final/$(1).spef)
+# Each function takes the level's name and its module's.
+signoff_fresh = $(and $(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/SS.spef),$(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/FF.spef),$(shell python3 scripts/signoff_fresh.py $(SIGNOFF_OUT)/$(1)/report.json $(BUILD)/$(1)/final/$(2).def $(1) $(1)/final/$(2).def))
+level_netlist = $(if $(call signoff_fresh,$(1),$(2)),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(BUILD)/$(1)/final/$(2).v)
+level_spef = $(if $(call signoff_fresh,$(1),$(2)),$(SIGNOFF_OUT)/$(1)/parasitics/$(3).spef,$(BUILD)/$(1)/final/$(2).spef)
 
-ENGINE_NETLIST ?= $(call level_netlist,cabac_engine)
-ENGINE_SPEF_SS ?= $(call level_spef,cabac_engine,SS)
-ENGINE_SPEF_FF ?= $(call level_spef,cabac_engine,FF)
+ENGINE_NETLIST ?= $(call level_netlist,$(ENGINE_LEVEL),cabac_engine)
+ENGINE_SPEF_SS ?= $(call level_spef,$(ENGINE_LEVEL),cabac_engine,SS)
+ENGINE_SPEF_FF ?= $(call level_spef,$(ENGINE_LEVEL),cabac_engine,FF)
 
 # The top before its routing: FLAT_TOP_NETLIST=$(TOP_DIR)/place.v FLAT_TOP_SPEF_SS= FLAT_TOP_SPEF_FF=,
 # and the engine likewise: ENGINE_NETLIST=$(ENGINE_DIR)/place.v ENGINE_SPEF_SS= ENGINE_SPEF_FF=
-FLAT_ENGINE_SDC ?= constraints/cabac_engine.sdc
-FLAT_TOP_SDC ?= constraints/wanaka_cabac.sdc
-FLAT_TOP_NETLIST ?= $(call level_netlist,wanaka_cabac)
-FLAT_TOP_SPEF_SS ?= $(call level_spef,wanaka_cabac,SS)
-FLAT_TOP_SPEF_FF ?= $(call level_spef,wanaka_cabac,FF)
+FLAT_ENGINE_SDC ?= $(ENGINE_SDC)
+FLAT_TOP_SDC ?= $(TOP_SDC)
+FLAT_TOP_NETLIST ?= $(call level_netlist,$(TOP_LEVEL),wanaka_cabac)
+FLAT_TOP_SPEF_SS ?= $(call level_spef,$(TOP_LEVEL),wanaka_cabac,SS)
+FLAT_TOP_SPEF_FF ?= $(call level_spef,$(TOP_LEVEL),wanaka_cabac,FF)
 ifeq ($(FLAT_LEVEL),cabac_engine)
 FLAT_MODES ?= func scan_shift
 SESSION_SDC = $(FLAT_ENGINE_SDC)

@@ -1,8 +1,19 @@
 # Implementation through global placement: the engine partition, then the top
 
 BUILD ?= build
-ENGINE_DIR := $(BUILD)/cabac_engine
-TOP_DIR := $(BUILD)/wanaka_cabac
+
+# Speed grade
+# The 800 MHz part unless GRADE is given. GRADE=960 builds the 960 MHz grade from the copy of
+# the sources in GRADE_SRC, with its own constraint files, folders and sign-off levels.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+ENGINE_LEVEL := cabac_engine$(GRADE_SUFFIX)
+TOP_LEVEL := wanaka_cabac$(GRADE_SUFFIX)
+ENGINE_DIR := $(BUILD)/$(ENGINE_LEVEL)
+TOP_DIR := $(BUILD)/$(TOP_LEVEL)
+ENGINE_SDC := constraints/$(ENGINE_LEVEL).sdc
+TOP_SDC := constraints/$(TOP_LEVEL).sdc
+GRADE_SRC = $(BUILD)/src$(GRADE_SUFFIX)
 
 # The hub's cell area (um2) sizes the band under the lanes, and with it the engine lane
 # width. The first hub netlist, with the engines as black boxes, had 1,680 um2 of cells.
@@ -10,9 +21,13 @@ HUB_CELL_AREA ?= 2000
 # Placement density over the free sites: the SRAM halos and pin-edge room leave the
 # engine's cells about 60% of them at 52% core utilization.
 PLACE_DENSITY ?= 0.68
+# Setup repair at global placement: off for the 800 MHz part, whose layouts are released
+PLACE_REPAIR ?= $(if $(GRADE),1,0)
 
-ENGINE_RTL ?= $(wildcard rtl/engine/*.v) $(wildcard rtl/common/*.v)
-TOP_RTL ?= rtl/wanaka_cabac.v $(wildcard rtl/hub/*.v) $(sort $(wildcard rtl/common/*.v) $(ENGINE_RTL))
+SOURCE_ENGINE_RTL := $(wildcard rtl/engine/*.v) $(wildcard rtl/common/*.v)
+SOURCE_TOP_RTL := rtl/wanaka_cabac.v $(wildcard rtl/hub/*.v) $(sort $(wildcard rtl/common/*.v) $(SOURCE_ENGINE_RTL))
+ENGINE_RTL ?= $(if $(GRADE),$(addprefix $(GRADE_SRC)/,$(SOURCE_ENGINE_RTL)),$(SOURCE_ENGINE_RTL))
+TOP_RTL ?= $(if $(GRADE),$(addprefix $(GRADE_SRC)/,$(SOURCE_TOP_RTL)),$(SOURCE_TOP_RTL))
 
 SRAMS := fakeram_256x128 fakeram7_64x28
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
@@ -65,19 +80,20 @@ synth-top: $(TOP_DIR)/synth/wanaka_cabac.v
 place-top: $(TOP_DIR)/place.def $(TOP_DIR)/place.png
 
 # Engine
-$(ENGINE_DIR)/synth/cabac_engine.v: $(BUILD)/settings/gating-engine.txt $(call content,$(ENGINE_RTL) constraints/cabac_engine.sdc tools/synth.tcl)
+$(ENGINE_DIR)/synth/cabac_engine.v: $(BUILD)/settings/gating-engine.txt $(call content,$(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl)
 	mkdir -p $(@D)
 	start=$$(date +%s); \
-	SYNTH_FILES="$(ENGINE_RTL)" SYNTH_BLACKBOXES="$(SRAMS)" SYNTH_SDC=constraints/cabac_engine.sdc \
+	SYNTH_FILES="$(ENGINE_RTL)" SYNTH_BLACKBOXES="$(SRAMS)" SYNTH_SDC=$(ENGINE_SDC) \
 	SYNTH_MACRO_LIBS="$(SRAM_LIBS)" SYNTH_MACRO_LEFS="$(SRAM_LEFS)" \
 	SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_UNGATED="$(ENGINE_UNGATED)" \
 	$(call synthesize,cabac_engine,$(@D)) && \
 	$(call stamp,synth-engine,$$start)
 
 ENGINE_LAYOUT = FLOW_DIR=flow FLOW_OUT=$(ENGINE_DIR) FLOW_TOP=cabac_engine \
-	FLOW_NETLIST=$(ENGINE_DIR)/synth/cabac_engine.v FLOW_SDC=constraints/cabac_engine.sdc \
+	FLOW_NETLIST=$(ENGINE_DIR)/synth/cabac_engine.v FLOW_SDC=$(ENGINE_SDC) \
 	FLOW_MACRO_LEFS="$(SRAM_LEFS)" FLOW_MACRO_LIBS="$(SRAM_LIBS)" \
-	HUB_CELL_AREA=$(HUB_CELL_AREA) PLACE_DENSITY=$(PLACE_DENSITY) FLOW_SUPPLIES="VDD VSS"
+	HUB_CELL_AREA=$(HUB_CELL_AREA) PLACE_DENSITY=$(PLACE_DENSITY) FLOW_PLACE_REPAIR=$(PLACE_REPAIR) \
+	FLOW_SUPPLIES="VDD VSS"
 
 $(ENGINE_DIR)/floorplan.def: $(ENGINE_DIR)/synth/cabac_engine.v \
   $(call content,flow/engine/floorplan.tcl flow/engine/power.tcl flow/scan_swap.tcl $(FLOW_SETUP))
@@ -117,19 +133,19 @@ ENGINE_EARLY_VARS = -D engine_lef=$(ENGINE_DIR)/early/cabac_engine.lef \
 	$(foreach role,slow typical fast,-D engine_$(role)=$(ENGINE_DIR)/early/cabac_engine_$(role).lib)
 
 # Top, with each engine as a macro by the partition's views
-$(TOP_DIR)/synth/wanaka_cabac.v: $(ENGINE_LEF) $(ENGINE_LIB) $(BUILD)/settings/gating-top.txt $(call content,$(TOP_RTL) constraints/wanaka_cabac.sdc tools/synth.tcl)
+$(TOP_DIR)/synth/wanaka_cabac.v: $(ENGINE_LEF) $(ENGINE_LIB) $(BUILD)/settings/gating-top.txt $(call content,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl)
 	mkdir -p $(@D)
 	start=$$(date +%s); \
-	SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES="cabac_engine" SYNTH_SDC=constraints/wanaka_cabac.sdc \
+	SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES="cabac_engine" SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_MACRO_LIBS="$(ENGINE_LIB)" SYNTH_MACRO_LEFS="$(ENGINE_LEF)" \
 	SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_UNGATED="$(TOP_UNGATED)" \
 	$(call synthesize,wanaka_cabac,$(@D)) && \
 	$(call stamp,synth-top,$$start)
 
 TOP_LAYOUT = FLOW_DIR=flow FLOW_OUT=$(TOP_DIR) FLOW_TOP=wanaka_cabac \
-	FLOW_NETLIST=$(TOP_DIR)/synth/wanaka_cabac.v FLOW_SDC=constraints/wanaka_cabac.sdc \
+	FLOW_NETLIST=$(TOP_DIR)/synth/wanaka_cabac.v FLOW_SDC=$(TOP_SDC) \
 	FLOW_MACRO_LEFS="$(ENGINE_LEF)" FLOW_MACRO_LIBS="$(ENGINE_LIB)" PLACE_DENSITY=$(PLACE_DENSITY) \
-	FLOW_SUPPLIES="VDD VDD_SW VSS"
+	FLOW_PLACE_REPAIR=$(PLACE_REPAIR) FLOW_SUPPLIES="VDD VDD_SW VSS"
 
 TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/top/,floorplan.tcl pins.tcl power.tcl bumps.tcl clamps.tcl clamp_nets.tcl) \
 	flow/scan_swap.tcl
@@ -146,7 +162,7 @@ $(TOP_DIR)/place.def: $(TOP_DIR)/floorplan.def $(call content,flow/place.tcl flo
 # Pictures
 $(BUILD)/%/place.png: $(BUILD)/%/place.def $(call content,flow/picture.tcl)
 	PICTURE_DEF=$< PICTURE_FILE=$@ \
-	FLOW_MACRO_LEFS="$(if $(filter wanaka_cabac,$*),$(ENGINE_LEF),$(SRAM_LEFS))" \
+	FLOW_MACRO_LEFS="$(if $(filter wanaka_cabac%,$*),$(ENGINE_LEF),$(SRAM_LEFS))" \
 	$(call picture,flow/picture.tcl,$(BUILD)/$*/picture.log)
 
 # Static drop on the top's M8 and M9 grid from estimated currents
@@ -173,9 +189,9 @@ check-floorplan: $(ENGINE_DIR)/place.def $(TOP_DIR)/place.def doc/pin_order.txt 
 	FLOW_DIR=flow CHECK_PIN_ORDER=doc/pin_order.txt \
 	CHECK_ENGINE_DB=$(ENGINE_DIR)/place.odb CHECK_ENGINE_CHAINS=$(ENGINE_DIR)/scan/chains.txt \
 	CHECK_TOP_DB=$(FLOOR_TOP_DB) CHECK_TOP_CHAINS=$(FLOOR_TOP_CHAINS) CHECK_TOP_USED=$(FLOOR_TOP_USED) \
-	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log); \
+	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan$(GRADE_SUFFIX).log); \
 	status=$$?; \
-	grep -E '^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/check_floorplan.log; \
+	grep -E '^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/check_floorplan$(GRADE_SUFFIX).log; \
 	exit $$status
 
 # The spare items of the floorplan check on the final databases, where the clock tree and its
@@ -188,9 +204,9 @@ spare-check: $(ENGINE_DIR)/eco.def $(TOP_DIR)/eco.def
 	FLOW_DIR=flow CHECK_PIN_ORDER=doc/pin_order.txt CHECK_ONLY_SPARES=1 \
 	CHECK_ENGINE_DB=$(ENGINE_DIR)/eco.odb CHECK_ENGINE_CHAINS=$(ENGINE_DIR)/scan/chains.txt \
 	CHECK_TOP_DB=$(SPARE_TOP_DB) CHECK_TOP_CHAINS=$(SPARE_TOP_CHAINS) CHECK_TOP_USED=$(SPARE_TOP_USED) \
-	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/spare_check.log); \
+	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/spare_check$(GRADE_SUFFIX).log); \
 	status=$$?; \
-	grep -E '^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/spare_check.log; \
+	grep -E '^(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/spare_check$(GRADE_SUFFIX).log; \
 	exit $$status
 
 # The floorplan check on bad copies of the placed databases, each with the other level's good
@@ -273,9 +289,9 @@ power-sources: $(TOP_DIR)/place.def
 # Early sign-off of constraints and taps on the placed levels
 .PHONY: early-engine early-top
 early-engine: $(ENGINE_DIR)/place.def
-	signoff run signoff/cabac_engine.toml --early $(ENGINE_DIR)/place.def -j $(THREADS) --out $(BUILD)/early-engine
+	signoff run signoff/$(ENGINE_LEVEL).toml --early $(ENGINE_DIR)/place.def -j $(THREADS) --out $(BUILD)/early-$(ENGINE_LEVEL)
 early-top: $(TOP_DIR)/place.def $(ENGINE_EARLY_VIEWS)
-	signoff run signoff/wanaka_cabac.toml --early $(TOP_DIR)/place.def $(ENGINE_EARLY_VARS) -j $(THREADS) --out $(BUILD)/early-top
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_DIR)/place.def $(ENGINE_EARLY_VARS) -j $(THREADS) --out $(BUILD)/early-$(TOP_LEVEL)
 
 # Clock tree, routing and hand-off views of the engine
 .PHONY: cts-engine route-engine final-engine views-engine

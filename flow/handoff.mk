@@ -1,7 +1,7 @@
 # Hand-off to chip integration: the views of the last run in $(BUILD) and the checks on them
 
-HANDOFF ?= $(BUILD)/handoff
-HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF ?= $(BUILD)/handoff$(GRADE_SUFFIX)
+HANDOFF_WORK = $(BUILD)/handoff_work$(GRADE_SUFFIX)
 HANDOFF_RECORD = $(HANDOFF_WORK)/checks.tsv
 HANDOFF_FILES = $(HANDOFF_WORK)/files.tsv
 HANDOFF_CORNERS := SS TT FF
@@ -20,14 +20,30 @@ HANDOFF_MODES_wanaka_cabac = $(TOP_MODES)
 #   HANDOFF_TOP_STEP="make final-top" HANDOFF_TOP_VIEWS_STEP="make views-top"
 #   HANDOFF_TOP_CHAINS=build/wanaka_cabac/scan/chains.txt HANDOFF_TOP_USED= HANDOFF_TOP_NETS=
 #   HANDOFF_MASKS= HANDOFF_TITLE="Wanaka-CABAC hand-off"
+# The 960 MHz grade's hand-off (make handoff-960) is made from the grade's own final top, in a
+# folder of its own, with neither spares used nor masks.
+ifeq ($(GRADE),)
 HANDOFF_TOP_FINAL ?= $(BUILD)/drop_flags/final
 HANDOFF_TOP_DB ?= $(BUILD)/drop_flags/layout/wanaka_cabac.odb
 HANDOFF_TOP_VIEWS ?= $(BUILD)/drop_flags/views
 HANDOFF_TOP_SIGNOFF ?= wanaka_cabac_drop_flags
-HANDOFF_TOP_LIMITS ?= signoff/$(HANDOFF_TOP_SIGNOFF).limits.toml
 HANDOFF_TOP_STEP ?= make final-drop-flags
 HANDOFF_TOP_VIEWS_STEP ?= make views-drop-flags
 HANDOFF_TITLE ?= Wanaka-CABAC hand-off of release 1.3, the drop flags change on the release 1.2 top
+else
+HANDOFF_TOP_FINAL ?= $(TOP_DIR)/final
+HANDOFF_TOP_DB ?= $(TOP_DIR)/eco.odb
+HANDOFF_TOP_VIEWS ?= $(TOP_DIR)/views
+HANDOFF_TOP_SIGNOFF ?= $(TOP_LEVEL)
+HANDOFF_TOP_STEP ?= make final-top-$(GRADE)
+HANDOFF_TOP_VIEWS_STEP ?= make views-top-$(GRADE)
+HANDOFF_TITLE ?= Wanaka-CABAC hand-off of the $(GRADE) MHz grade
+HANDOFF_TOP_CHAINS ?= $(TOP_DIR)/scan/chains.txt
+HANDOFF_TOP_USED ?=
+HANDOFF_TOP_NETS ?=
+HANDOFF_MASKS ?=
+endif
+HANDOFF_TOP_LIMITS ?= signoff/$(HANDOFF_TOP_SIGNOFF).limits.toml
 
 # The change's chain file, its used spares with their functions and its changed nets. Without a
 # list of changed nets the hand-off has no eco folder.
@@ -42,11 +58,11 @@ HANDOFF_DB_cabac_engine = $(ENGINE_DIR)/eco.odb
 HANDOFF_DB_wanaka_cabac = $(HANDOFF_TOP_DB)
 HANDOFF_VIEWS_cabac_engine = $(ENGINE_DIR)/views
 HANDOFF_VIEWS_wanaka_cabac = $(HANDOFF_TOP_VIEWS)
-HANDOFF_SIGNOFF_cabac_engine = cabac_engine
+HANDOFF_SIGNOFF_cabac_engine = $(ENGINE_LEVEL)
 HANDOFF_SIGNOFF_wanaka_cabac = $(HANDOFF_TOP_SIGNOFF)
-HANDOFF_LIMITS_cabac_engine = signoff/cabac_engine.limits.toml
+HANDOFF_LIMITS_cabac_engine = signoff/$(ENGINE_LEVEL).limits.toml
 HANDOFF_LIMITS_wanaka_cabac = $(HANDOFF_TOP_LIMITS)
-HANDOFF_STEP_cabac_engine = make final-engine
+HANDOFF_STEP_cabac_engine = make final-engine$(if $(GRADE),-$(GRADE))
 HANDOFF_STEP_wanaka_cabac = $(HANDOFF_TOP_STEP)
 
 # Masks of the changed top against the 1.2 top's, by layer. The comparison's output is kept
@@ -302,7 +318,8 @@ handoff-check-ir:
 	      $(HANDOFF_LIMITS_$(level)) "$(HANDOFF_NETS_$(level))"))
 
 # The port and exception tables of the last hand-off, for the integration notes
+HANDOFF_PORTS_DOC ?= doc/handoff_ports$(GRADE_SUFFIX).rst
 handoff-ports-doc:
-	cat $(HANDOFF)/checks/port_timing.rst > doc/handoff_ports.rst
-	echo >> doc/handoff_ports.rst
-	cat $(HANDOFF)/checks/exceptions.rst >> doc/handoff_ports.rst
+	cat $(HANDOFF)/checks/port_timing.rst > $(HANDOFF_PORTS_DOC)
+	echo >> $(HANDOFF_PORTS_DOC)
+	cat $(HANDOFF)/checks/exceptions.rst >> $(HANDOFF_PORTS_DOC)

@@ -98,6 +98,14 @@ if {$::env(FLOW_TOP) eq "wanaka_cabac"} {
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Setup repair at placement where the grade asks for it (FLOW_PLACE_REPAIR), with every
+# threshold flavour free to the repair
+if {[info exists ::env(FLOW_PLACE_REPAIR)] && $::env(FLOW_PLACE_REPAIR)} {
+  estimate_parasitics -placement
+  repair_timing -setup
+  detailed_placement
+}
 check_placement -verbose
 
 estimate_parasitics -placement

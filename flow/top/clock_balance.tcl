@@ -9,8 +9,12 @@
 
 # Delay that an engine may stay apart from the hub's registers
 set balance_window 4.0
-# Buffers from the longest delay to the shortest, one site row high
+# Buffers from the longest delay to the shortest, one site row high. A grade whose engines lead
+# by less than one of these gives stronger ones too (FLOW_BALANCE_MASTERS).
 set balance_masters {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+if {[info exists ::env(FLOW_BALANCE_MASTERS)] && [llength $::env(FLOW_BALANCE_MASTERS)]} {
+  set balance_masters $::env(FLOW_BALANCE_MASTERS)
+}
 
 proc mid_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
