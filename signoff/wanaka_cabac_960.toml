@@ -31,6 +31,8 @@ sdc = ["constraints/wanaka_cabac_960.sdc"]
 name = "cabac_engine"
 lef = "$engine_lef"
 gds = "build/cabac_engine_960/final/cabac_engine.gds"
+# The engine of this grade is judged under its own level's name.
+report = "build/signoff/cabac_engine_960/report.json"
 lib = { slow = "$engine_slow", typical = "$engine_typical", fast = "$engine_fast" }
 
 [[macro]]
