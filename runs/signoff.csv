@@ -14,6 +14,21 @@ cabac_engine,setup_slack_ns,0.078663
 cabac_engine,synth_cells,21132
 cabac_engine,timed_endpoints,21564
 cabac_engine,wire_length_um,156889
+cabac_engine_960,bench_group_cycles,34
+cabac_engine_960,bench_one_engine_group_cycles,15
+cabac_engine_960,bench_small_tu_group_cycles,41
+cabac_engine_960,cell_area_um2,4127.26
+cabac_engine_960,core_area_um2,9341.46
+cabac_engine_960,die_area_um2,9807.56
+cabac_engine_960,excepted_endpoints,0
+cabac_engine_960,exceptions,4
+cabac_engine_960,hold_slack_ns,0.015233
+cabac_engine_960,period_ns,1.0417
+cabac_engine_960,power_mw,9.62391
+cabac_engine_960,setup_slack_ns,0.04334
+cabac_engine_960,synth_cells,21203
+cabac_engine_960,timed_endpoints,21564
+cabac_engine_960,wire_length_um,152712
 wanaka_cabac,bench_group_cycles,34
 wanaka_cabac,bench_one_engine_group_cycles,15
 wanaka_cabac,bench_small_tu_group_cycles,41
