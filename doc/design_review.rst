@@ -6,9 +6,10 @@ Before design work the plan was reviewed against the requirements by working
 concrete cases through it by hand, with no flow or simulation run. Rows DR1 to
 DR11 come from that review and rows SR1 to SR4 from a second review. Rows DR12
 to DR15 come from the review of release 1.1's register clock gating, and rows
-DR16 to DR20 from the review of release 1.2's spare cells, and rows DR21 to
+DR16 to DR20 from the review of release 1.2's spare cells, rows DR21 to
 DR26 from the review of release 1.3's drop flags, the first change made in
-metal only on an earlier release's base. The fixes
+metal only on an earlier release's base, and rows DR27 to DR30 from the review
+of release 1.4's 960 MHz grade. The fixes
 are part of the specification and the interface specification, and each row
 names the testbench run, sign-off check or estimate that covers it.
 
@@ -347,3 +348,68 @@ names the testbench run, sign-off check or estimate that covers it.
        them.
      - ``signoff run --only lock`` on that configuration, which lists the
        limits item
+   * - DR27
+     - The grade's plan sized only the engine's gap. Scaled to 1.0417 ns
+       with the absolute port budgets and the 295.1 ps mean register
+       arrival, release 1.3's figures take the top's worst path from +83.7
+       to -124.6 ps, the coefficient bus inputs (view setup 272.5 ps) from
+       +152.4 to -55.9 ps, the substream readies (208.4 ps) from +156.5 to
+       -51.8 ps and the scan outputs in the functional modes from +116.2 to
+       -8.8 ps. ``coef_valid`` enables about 650 gated flops along 127 um of
+       pins, and no retiming inside reaches a pin path.
+     - moderate
+     - The specification's gap table holds every group at both periods, with
+       the levers for the port paths (ungated banks on port enables, a
+       buffer tree for the wide enable) and a named RTL fallback: pin
+       registers without enable on ``coef_*`` and ``ssK_ready`` with one more
+       entry behind them, which keeps the protocol.
+     - The grade's placed and routed slack by path group (run record "960 MHz
+       grade, first layouts"); sign-off's port budgets and slack for
+       ``wanaka_cabac_960``
+   * - DR28
+     - The plan named the coder's range and low update as the only one-cycle
+       loop. The context update, the packer's carry into outstanding bytes
+       at ``RAW_BITS`` 64 and the intake's ``free_count`` (the engine's worst
+       path at 1.0 and 1.1, a counter loaded every cycle) are loops too. At
+       -129.6 ps no retiming helps any of them, ``RAW_BITS`` 32 misses both
+       throughput bounds (38 and 45.8 cycles a group), and an engine RTL fixed
+       for both grades left no fallback.
+     - moderate
+     - The four loops are listed with the physical levers (SLVT, sizing, each
+       loop placed together). An RTL patch for either level is allowed after
+       those, keeping the protocol, one bin and ``RAW_BITS`` raw bits a cycle
+       and the one-cycle range and low update, with bench, mutants, coverage
+       and equivalence on the patched sources.
+     - The grade's placed and routed slack by loop (run record "960 MHz
+       grade, first layouts"); sign-off of ``cabac_engine_960``
+   * - DR29
+     - Making the period a variable of shared constraint files would leave
+       1.2 and 1.3 unguarded where no layout shows it. The released files
+       bound the crossings and reset inputs with a literal 1,250 ps in every
+       mode, shift included. Written as one period they become 10 ns in
+       shift, while repair follows the functional bound, so the DEF, GDS and
+       checksums stay the same and the handed-off shift constraints change
+       unseen.
+     - moderate
+     - The grade has its own constraint files, whose crossing and reset
+       bounds are one functional period (1,041.7 ps) in every mode. The
+       800 MHz files stay as released.
+     - ``signoff run --only lock`` on every configuration; the grade's
+       ``sdc`` check; the rebuilt 1.2 top and 1.3 change against their
+       recorded checksums in ``make signoff``
+   * - DR30
+     - The power sequence let VDD_SW go off 4 ``clk`` cycles after
+       ``pwr_iso_en`` rose. Counted from the controller's edge, with 4.5 ns
+       for the pin and the clamps bounded at 4.5 ns plus one period, that is
+       4,167 ps against 5,542 ps at 960 MHz and 5,000 ps against 5,750 ps at
+       800 MHz. In that window an unclamped output of engine 2 or 3 can make
+       an always-on flop unknown. A multicycle of four cycles on the power
+       inputs leaves the controller 4.47 ns at 800 MHz, not 4.5 ns.
+     - moderate
+     - The wait is stated from the controller's edge: at least 5 cycles at
+       800 MHz and 6 at 960 MHz. The chip's multicycle on the power inputs is
+       derived again for each grade from its views.
+     - The interface specification's power sequence and the integration
+       notes for both grades. No simulation times the wait, since the
+       testbench and the isolation check are zero-delay and their clamps hold
+       from the edge that raises ``pwr_iso_en``.

@@ -8,7 +8,9 @@ A register port on ``reg_clk`` configures the engines and runs the memory
 BIST, and the chip's power controller drives isolation and the reset of the
 switched engines. The substream bits are fixed by the records and the coding
 rules below, so the testbench compares the substreams word for word with the
-reference model.
+reference model. The block comes in two speed grades, with ``clk`` at 800 MHz
+or 960 MHz, and both have the same ports and function. The grades differ only
+in the power controller's wait before VDD_SW goes off (section "Power sequence").
 
 Ports
 =====
@@ -16,7 +18,7 @@ Ports
 =========================  ===  ===========  ==================================
 Port                       Dir  Clock        Use
 =========================  ===  ===========  ==================================
-``clk``                    in                800 MHz
+``clk``                    in                800 MHz, or 960 MHz in that grade
 ``rst_n``                  in   async        reset of the ``clk`` logic
 ``reg_clk``                in                100 MHz, asynchronous to ``clk``
 ``reg_rst_n``              in   async        reset of the ``reg_clk`` logic
@@ -539,7 +541,10 @@ Power-down:
    means that their last saves have been read.
 3. Software writes ``CONTROL`` with ``engine_enable[3:2]`` = 0.
 4. The controller raises ``pwr_iso_en``, then lowers ``pwr_sw_rst_n``.
-5. VDD_SW may go off 4 ``clk`` cycles after ``pwr_iso_en`` has risen.
+5. VDD_SW may go off once the clamps hold. The block bounds that at 4.5 ns plus one
+   ``clk`` period after the controller's ``clk`` edge that raises ``pwr_iso_en``, so the
+   controller waits at least 5 ``clk`` cycles from that edge at 800 MHz (6.25 ns against
+   5.75 ns) and 6 at 960 MHz (6.25 ns against 5.54 ns).
 
 Power-up:
 
