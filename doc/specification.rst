@@ -3,9 +3,10 @@ Wanaka-CABAC specification
 ==========================
 
 Wanaka-CABAC is the residual entropy coder of a 4:4:4 HEVC range-extension
-encoder, built in ASAP7 for 800 MHz. The CTU pipeline, its south neighbour,
-sends coefficient groups, transform unit (TU) headers, pre-binarized syntax and
-control records on one 320-bit bus, each record tagged with an engine. Four
+encoder, built in ASAP7 for 800 MHz and, as a second grade, for 960 MHz. The
+CTU pipeline, its south neighbour, sends coefficient groups, transform unit (TU)
+headers, pre-binarized syntax and control records on one 320-bit bus, each
+record tagged with an engine. Four
 identical engines each code one wavefront row at a time into a CABAC substream
 and return it as 64-bit words on separate outputs. A hub between the bus
 and the engines distributes the records, returns the substreams, passes the
@@ -41,7 +42,8 @@ Clocks, resets and modes
 ===========  =======  ======================================================
 Clock        Period   Use
 ===========  =======  ======================================================
-``clk``      1.25 ns  hub, engines (through one clock gate each), SRAMs
+``clk``      1.25 ns  hub, engines (through one clock gate each), SRAMs;
+                      1.0417 ns in the 960 MHz grade
 ``reg_clk``  10 ns    register port and its half of the bridge, asynchronous
                       to ``clk``
 ===========  =======  ======================================================
@@ -640,6 +642,49 @@ by our own rule, had given 1.76% on VDD and 1.81% on VDD_SW at 1.0's workload
 power; sign-off, which counts each engine by its own run's power, measured
 0.626% and 0.638% at 1.0. The difference has not been traced. The die is fixed
 at RTL freeze.
+
+The 960 MHz grade
+=================
+
+Release 1.4 adds a faster grade of the same block for 2160p60 4:4:4. At 60 pictures a
+second each engine takes 1,555,200 / 4 x 60 = 23.328 M groups/s, which at 960 MHz leaves
+41.15 cycles a group, what 800 MHz leaves at 2160p50, so the throughput bounds of 36 and
+41.1 cycles a group stand as they are. The grade has release 1.3's function, drop flags
+included, its outline, pins, bumps, grid and UPF, so its LEF is 1.0's and a chip can take
+either grade. Only ``clk`` changes, to 1.0417 ns in ``func`` and ``func_sw_off``;
+``reg_clk`` and scan shift stay at 100 MHz.
+
+The levels are ``cabac_engine_960`` and ``wanaka_cabac_960``. Their RTL and bench are a
+copy of the 1.2 sources with the patches of ``eco/`` applied, the drop flags as ordinary
+logic and not as spares. The grade has constraint files of its own, in which every bound
+taken from the period follows 1.0417 ns: the crossing and reset bounds are 1,041.7 ps in
+every mode, the bound on ``pwr_iso_en`` is 5,541.7 ps, and the scan ports keep 40% of the
+period. The port budgets are absolute, so the block keeps 541.7 ps of a cycle after the
+coefficient bus's 500 ps and 481.7 ps before the substreams' 560 ps, less uncertainty. The
+800 MHz part's constraint files stay as released, because a shared file with the period as
+a variable would move bounds, such as the crossings in scan shift, that no layout of 1.2 or
+1.3 shows (design review DR29).
+
+The flow builds the grade with the same scripts (``make NAME-960``). Synthesis reads the
+grade's constraints and so maps for its period, placement repairs setup before the tree
+with every Vt free, and the top's clock balance may choose stronger buffers than BUFx2,
+since at 960 MHz the engines lead the hub by less than one BUFx2 delays. The floorplans,
+spare grids, scan, tree, routing and post-route ECO are those of the 800 MHz part. The
+plan's estimate, release 1.3's slack moved by the shorter period, had the engine 129.6 ps
+short and the coefficient bus inputs 55.9 ps short; the first placement met every group
+(run record "960 MHz grade, first layouts"), so none of the plan's physical levers or RTL
+fallbacks was used.
+
+Dynamic power follows the clock, so the grade's goals keep release 1.1's energy a cycle:
+10.5 mW an engine and 46.4 mW for the block at TT, with the SRAMs counted at 2.4 mW for the
+256x128 and 0.48 mW for a 64x28. The engine's share of the IR limit would be at its 0.3%
+limit, so the grade gives 0.6% to the engine and 1.8% to the top, each net.
+
+The power sequence counts ``clk`` cycles, and the controller's 4.5 ns is more than four
+periods at 960 MHz. VDD_SW may go off only once the clamps hold, which the constraints bound
+at 4.5 ns plus one period after the controller's edge (5.75 ns at 800 MHz, 5.54 ns at
+960 MHz), so the interface specification counts that wait from the controller's edge: at
+least 5 cycles at 800 MHz and 6 at 960 MHz (design review DR30).
 
 Risks
 =====
