@@ -45,6 +45,22 @@ wanaka_cabac,setup_slack_ns,0.083705
 wanaka_cabac,synth_cells,10403
 wanaka_cabac,timed_endpoints,22750
 wanaka_cabac,wire_length_um,174584
+wanaka_cabac_960,bench_group_cycles,34
+wanaka_cabac_960,bench_one_engine_group_cycles,15
+wanaka_cabac_960,bench_small_tu_group_cycles,41
+wanaka_cabac_960,cell_area_um2,2423.5
+wanaka_cabac_960,core_area_um2,5212.41
+wanaka_cabac_960,die_area_um2,47709.5
+wanaka_cabac_960,excepted_endpoints,3178
+wanaka_cabac_960,exceptions,20
+wanaka_cabac_960,hold_slack_ns,0.017549
+wanaka_cabac_960,max_delays_ns,11.5834
+wanaka_cabac_960,period_ns,1.0417
+wanaka_cabac_960,power_mw,42.3293
+wanaka_cabac_960,setup_slack_ns,0.048883
+wanaka_cabac_960,synth_cells,10248
+wanaka_cabac_960,timed_endpoints,22774
+wanaka_cabac_960,wire_length_um,168061
 wanaka_cabac_drop_flags,bench_group_cycles,34
 wanaka_cabac_drop_flags,bench_one_engine_group_cycles,15
 wanaka_cabac_drop_flags,bench_small_tu_group_cycles,41
