@@ -166,7 +166,10 @@ def main():
     for corner, block_path, view_path in options.corner:
         block_clocks, block_ports, block_inputs, block_outputs = read_table(block_path)
         view_clocks, view_ports, view_inputs, view_outputs = read_table(view_path)
-        if block_clocks != view_clocks or block_ports != view_ports:
+        # A view keeps the period in single precision (1041.699951 for 1041.7 ps).
+        same_clocks = block_clocks.keys() == view_clocks.keys() and all(
+            abs(block_clocks[name] - view_clocks[name]) < 0.01 for name in block_clocks)
+        if not same_clocks or block_ports != view_ports:
             faults.append(f"{corner}: the view's clocks or ports differ from the block's")
         port_faults = []
         input_rows += compare_inputs(corner, block_clocks, block_inputs, view_inputs, options.tolerance, port_faults)
