@@ -160,7 +160,7 @@ equivalence            the placed engine equal to the grade's RTL, 15 s
 200698033dee), the static drop is 0.289% (engine VDD) and 0.472%, 0.561% and 0.450% (top
 VDD, VDD_SW and VSS), and 23 of its 24 checks passed. The port check failed every corner on
 the clock period alone, since a Liberty view keeps 1,041.7 ps as 1,041.699951; commit
-b3343d0 compares periods within 0.01 ps, and the check then passed with every port within
-2 ps of the block. The views ask the coefficient bus inputs to settle 110.4 ps before the
+b3343d0 compares periods within 0.01 ps, and the comparison of the same tables then passed
+with every port within 2 ps of the block (the release's hand-off ran the whole check again). The views ask the coefficient bus inputs to settle 110.4 ps before the
 edge at SS (272.5 ps at 1.3), the substream readies 104.2 ps (208.4 ps) and ``pwr_iso_en``
 314.7 ps (531.4 ps).
