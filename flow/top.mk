@@ -63,8 +63,9 @@ signoff-top: $(TOP_FINAL)/wanaka_cabac.gds
 # changed top of release 1.3 unless LAYOUT_PICTURE_GDS names the 1.2 top's
 .PHONY: layout-picture
 LAYOUT_PICTURE_GDS ?= $(BUILD)/drop_flags/final/wanaka_cabac.gds
+LAYOUT_PICTURE ?= doc/images/layout.png
 layout-picture: $(LAYOUT_PICTURE_GDS) scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py $< doc/images/layout.png
+	$(PYTHON_EXE) scripts/layout_picture.py $< $(LAYOUT_PICTURE)
 
 # The top's views for the chip, each corner in a session of its own, without the SDC's
 # driving cell, from the top after the ECO timed against the engine's views of the same corner
