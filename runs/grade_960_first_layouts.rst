@@ -120,7 +120,11 @@ The top, ``wanaka_cabac_960``, failed six checks:
   clear race of engine 2 landed one cycle off the enables race. Fix: ``eco/grade_960_tb.patch``
   counts the take cycle from the reg_clk edge that samples the request and moves each
   record by its race's clk edges up to that edge (``eco/README.rst``). The case then passed
-  at 1.0417 ns and at 1.25 ns on the grade's sources, in the simulator.
+  at 1.0417 ns and at 1.25 ns on the grade's sources, in the simulator. Each of release
+  1.3's five faults of the flags (``eco/faults/``), applied by hand to a copy of the grade's
+  sources, still failed the run at 1.0417 ns, the clear that beats a set by the race's own
+  check (``a drop for engine 0 counted in the cycle its flag was cleared left the flag
+  clear``). The grade's configuration lists no ``[[fault]]``, so sign-off did not run them.
 - ``levels``: the engine's run is under its own level's name, which the top found only with
   the macro's ``report`` key, now in ``signoff/wanaka_cabac_960.toml``. Without it the
   block's power also counted the hub alone (3.83 mW).
