@@ -22,17 +22,21 @@ GRADE_960_MAKE = $(MAKE) --no-print-directory GRADE=960
 %-960: grade-sources
 	$(GRADE_960_MAKE) $*
 
-# Worst setup slack by path group of both levels at one stage (make path-groups-960)
+# Worst setup slack by path group of both levels at one stage (make path-groups-960). The
+# top may be given as another database with its extraction (PATH_GROUPS_TOP_DB, _SPEF), such
+# as the 1.3 change's.
 PATH_GROUPS_STAGE ?= place
+PATH_GROUPS_TOP_DB ?= $(TOP_DIR)/$(PATH_GROUPS_STAGE).odb
+PATH_GROUPS_TOP_SPEF ?= $(wildcard $(TOP_DIR)/$(PATH_GROUPS_STAGE).spef)
 .PHONY: path-groups
 path-groups:
 	$(ENGINE_LAYOUT) FLOW_DB=$(ENGINE_DIR)/$(PATH_GROUPS_STAGE).odb PATH_GROUPS_STAGE=$(PATH_GROUPS_STAGE) \
 	  PATH_GROUPS_SPEF=$(wildcard $(ENGINE_DIR)/$(PATH_GROUPS_STAGE).spef) \
 	  PATH_GROUPS_OUT=$(ENGINE_DIR)/path_groups_$(PATH_GROUPS_STAGE).tsv \
 	  $(call layout,scripts/path_groups.tcl,$(ENGINE_DIR)/path_groups_$(PATH_GROUPS_STAGE).log)
-	$(TOP_LAYOUT) FLOW_DB=$(TOP_DIR)/$(PATH_GROUPS_STAGE).odb PATH_GROUPS_STAGE=$(PATH_GROUPS_STAGE) \
+	$(TOP_LAYOUT) FLOW_DB=$(PATH_GROUPS_TOP_DB) PATH_GROUPS_STAGE=$(PATH_GROUPS_STAGE) \
 	  $(if $(filter place,$(PATH_GROUPS_STAGE)),,FLOW_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS)) \
-	  PATH_GROUPS_SPEF=$(wildcard $(TOP_DIR)/$(PATH_GROUPS_STAGE).spef) \
+	  PATH_GROUPS_SPEF=$(PATH_GROUPS_TOP_SPEF) \
 	  PATH_GROUPS_OUT=$(TOP_DIR)/path_groups_$(PATH_GROUPS_STAGE).tsv \
 	  $(call layout,scripts/path_groups.tcl,$(TOP_DIR)/path_groups_$(PATH_GROUPS_STAGE).log)
 	cat $(ENGINE_DIR)/path_groups_$(PATH_GROUPS_STAGE).tsv $(TOP_DIR)/path_groups_$(PATH_GROUPS_STAGE).tsv
