@@ -1,6 +1,6 @@
-===========================
+============================
 960 MHz grade, first layouts
-===========================
+============================
 
 Release 1.4 lays the block out again for ``clk`` at 960 MHz (1.0417 ns), from the 1.2
 sources with the drop flags patches, on the released floorplans. This record covers the
