@@ -78,8 +78,8 @@ Clocks and budgets
 ===================  ==========================================================================
 Input                What the chip provides
 ===================  ==========================================================================
-``clk``              800 MHz (1.25 ns) in operation, at least four times ``reg_clk``, and
-                     100 MHz in scan shift
+``clk``              800 MHz (1.25 ns) in operation, or 960 MHz (1.0417 ns) in that grade, at
+                     least four times ``reg_clk``, and 100 MHz in scan shift
 ``reg_clk``          100 MHz, asynchronous to ``clk``, also in scan shift
 ``rst_n``            asynchronous, low for at least 8 ``clk`` cycles with ``clk`` running
 ``reg_rst_n``        asynchronous, low for at least 4 ``reg_clk`` cycles with ``reg_clk``
@@ -91,10 +91,10 @@ Input                What the chip provides
 
 The block was signed off with 30 ps of setup and 10 ps of hold uncertainty on both clocks,
 5% OCV on cells and wires, a BUFx4 driver and a 5 fF load at every port. Its port budgets
-count from the mean clock arrival of its registers, 295.1 ps after the ``clk`` pin at SS,
-and the views' arcs include that latency. A chip tree that balances the block's ``clk`` pin
-with its own registers therefore clocks the block's registers 295.1 ps late, and should tap
-the block's clock about that much earlier.
+count from the mean clock arrival of its registers, 299.9 ps after the ``clk`` pin at SS in
+release 1.3 (280.4 ps in the 960 MHz grade), and the views' arcs include that latency. A
+chip tree that balances the block's ``clk`` pin with its own registers therefore clocks the
+block's registers that much late, and should tap the block's clock about that much earlier.
 
 ======================================  ===========  ============  ==========================
 Ports                                   Clock        Input delay   Output delay
@@ -112,9 +112,12 @@ timing from the chip, so the Liberty views give ``rst_n`` and ``reg_rst_n`` no a
 block bounds ``pwr_iso_en`` and ``pwr_sw_rst_n`` with path exceptions (5.75 ns and 5.0 ns
 from a ``clk`` edge, which hold the controller's 4.5 ns), and a Liberty view cannot carry
 those. The views therefore time them as ordinary ``clk`` inputs, which is tighter than the
-block (they ask ``pwr_iso_en`` to settle 0.54 ns before the next edge at SS, where the block
+block (they ask ``pwr_iso_en`` to settle 0.53 ns before the next edge at SS, where the block
 allows 3.7 ns after it). The chip should time the controller into these two pins with a
-multicycle of four ``clk`` cycles, or accept the tighter arcs.
+multicycle of N ``clk`` cycles, where N periods less the view's setup leave the controller
+its 4.5 ns, or accept the tighter arcs. At 800 MHz four cycles leave 5.0 - 0.53 = 4.47 ns,
+so N is 5 (6.25 - 0.53 = 5.72 ns). Section "The 960 MHz grade" gives N for the faster
+grade.
 
 Pins
 ====
@@ -151,8 +154,12 @@ Power sequence and clamps
 The board regulator switches VDD_SW, and the chip's power controller drives ``pwr_iso_en``
 and ``pwr_sw_rst_n`` in the steps of the interface specification, section "Power sequence".
 To power down, software waits until engines 2 and 3 are idle and disables them, the
-controller raises ``pwr_iso_en`` and then lowers ``pwr_sw_rst_n``, and VDD_SW may go off 4
-``clk`` cycles later. To power up, VDD_SW comes on with isolation on and the switched reset
+controller raises ``pwr_iso_en`` and then lowers ``pwr_sw_rst_n``, and VDD_SW may go off once
+the clamps hold. The block bounds that at 4.5 ns plus one ``clk`` period after the
+controller's edge that raises ``pwr_iso_en``, so the controller waits at least 5 ``clk``
+cycles from that edge at 800 MHz (6.25 ns against 5.75 ns) and 6 at 960 MHz (6.25 ns
+against 5.54 ns). The first releases' notes counted 4 cycles from the pin's rise, which is
+short of the bound when counted from the edge (design review DR30). To power up, VDD_SW comes on with isolation on and the switched reset
 low, ``pwr_sw_rst_n`` rises 8 ``clk`` cycles after the rail is stable, and ``pwr_iso_en``
 falls at least 22 cycles after that.
 
@@ -361,6 +368,42 @@ The next change on this base has the hub's 12 other groups whole, the second flo
 gate, OAI21, NOR2, XOR2 and the unused gates of groups 0 to 3, and all 27 groups of each
 engine.
 
+The 960 MHz grade
+=================
+
+Release 1.4 adds a grade of the block for ``clk`` at 960 MHz (1.0417 ns), for 2160p60. It has
+release 1.3's function, and the outline, bumps, grid, pins, pin order and UPF of 1.0, so its
+LEF is byte for byte 1.0's and the chip can take either grade into the same place. The grade
+is laid out anew at both levels, with its own netlists, timing and power views, extraction
+and GDS, and ``make handoff-960`` builds its files, the same set as above less the folders
+``eco/`` and ``masks/``, into ``build/handoff_960``. Both grades hold spare groups under the
+same rule, and none of the grade's spares is used.
+
+For the chip the grade differs in these points:
+
+==========================================  =====================  =====================
+Item                                        800 MHz (1.3)          960 MHz (1.4)
+==========================================  =====================  =====================
+``clk`` in operation                        1.25 ns                1.0417 ns
+mean clock arrival at the top's registers,  299.9 ps               280.4 ps
+SS (sign-off)
+wait from the controller's edge that        5 cycles               6 cycles
+raises ``pwr_iso_en`` to VDD_SW off
+multicycle on ``pwr_iso_en`` and            5 cycles               5 cycles
+``pwr_sw_rst_n``
+views' setup of ``pwr_iso_en``, SS          531.4 ps               314.7 ps
+power on the workload, TT (goal)            34.71 mW (38.7)        42.33 mW (46.4)
+==========================================  =====================  =====================
+
+The port budgets are the same in picoseconds, so the grade's views ask less of the chip
+wherever the block's own paths are faster: its coefficient bus inputs must settle 110.4 ps
+before the edge at SS, against 272.5 ps at 1.3, and the substream readies 104.2 ps, against
+208.4 ps. With the multicycle of five cycles the controller keeps 5 x 1,041.7 - 314.7 =
+4,893.8 ps for its 4.5 ns, where four cycles would leave it 3,852.1 ps. The grade's port
+tables follow.
+
+.. include:: handoff_ports_960.rst
+
 SRAMs
 =====
 
@@ -376,9 +419,11 @@ Open items
 - Sign-off's DRC deck ran on a sample of windows (36 of the engine's 112, 99 of the top's
   494); the rest were not checked.
 - The views' arcs on ``pwr_iso_en`` and ``pwr_sw_rst_n`` are tighter than the block, as
-  above.
+  above, at both grades.
+- No simulation times the wait before VDD_SW goes off, since the testbench and the isolation
+  check are zero-delay; the 5 and 6 cycles rest on the constraints' bound.
 - Release 1.3 used 34 spares of the hub (section "Drop flags in metal only"); the engines'
-  spares are still unused.
+  spares are still unused, and so are all spares of the 960 MHz grade.
 - Voltage drop is analysed statically only. The kit's decoupling cells have no Liberty
   view, so the block is filled with plain fillers.
 - The README's "Known gaps" list the rest, among them the equivalent mutants and the bench's
