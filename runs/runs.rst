@@ -327,11 +327,59 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - 34.71 mW; 25 of 25 steps; hand-off 25 of 25
+   * - 960 MHz grade, first placement of both levels (ideal clocks, setup repair at
+       placement)
+     - 85befc2
+     - global placement
+     - +39.6, +99.3
+     - 0
+     - -8.5, -8.4
+     -
+     -
+     - engine 56.5% placed; SLVT 5.7%
+   * - 960 MHz grade, routed and after the ECO (flow's extraction)
+     - 85befc2
+     - post-route ECO
+     - +34.9, +48.3
+     - 0
+     - +16.5, +17.8
+     - 0
+     - 0
+     - engine 2 10.7 ps ahead of the hub before the balance
+   * - 960 MHz grade, first sign-off: engine passes but record; top fails the drop flags
+       case's races (bench, coverage, gatesim, mutants) and levels
+     - 85befc2
+     - sign-off
+     - +43.3, +48.9
+     - 0
+     - +15.2, +17.5
+     - 0
+     - 0
+     - block 3.83 mW (hub alone, engine run not found)
+   * - 960 MHz grade, development sign-off with --record (bench patch, macro report)
+     - 0b571c4
+     - SIGNOFF PASS
+     - +43.3, +48.9
+     - 0
+     - +15.2, +17.5
+     - 0
+     - 0
+     - 9.62 and 42.33 mW; flat +43.3, +15.3 ps; engines -8.6 to -1.1 ps
+   * - release 1.4: make signoff under the release bars (800 MHz engine, 1.2 top, change, and
+       both grade levels), make handoff and make handoff-960
+     - c459dfb
+     - SIGNOFF PASS
+     - +43.3, +48.9
+     - 0
+     - +15.2, +17.5
+     - 0
+     - 0
+     - 9.62 and 42.33 mW; 43 of 43 steps; hand-offs 25 of 25 and 24 of 24
 
 The records in this folder tell the cause and fix behind each group of rows: "First
 synthesis and the choice of RAW_BITS", "First placement of both levels and drop estimate",
 "Engine area reduction", "Both levels placed at full size", "Engine partition signed
 off", "Top's first route, open", "Top routed and signed off", "Hold margin at the
 boundary and the ECO", "Release 1.0", "Register clock gating, measured", "Register clock
-gating, first layouts", "Release 1.1", "Spare cells, first layouts", "Release 1.2", "Drop flags, first routed change" and
-"Release 1.3". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
+gating, first layouts", "Release 1.1", "Spare cells, first layouts", "Release 1.2", "Drop flags, first routed change",
+"Release 1.3", "960 MHz grade, first layouts" and "Release 1.4". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
