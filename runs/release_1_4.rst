@@ -141,6 +141,7 @@ cell area, engine and top           4,060.7 and 2,461.9 um2     4,127.3 and 2,42
 placed utilization, engine and top  56.4%, 50.5%                56.5%, 50.5%
 wire, engine and top                156,889 and 175,336 um      152,712 and 168,061 um
 power at TT, engine and block       7.84 and 34.71 mW           9.62 and 42.33 mW
+power at TT, VDD and VDD_SW         19.04 and 15.67 mW          23.08 and 19.25 mW
 IR drop, engine VDD and VSS         0.250%, 0.199%              0.289%, 0.241%
 IR drop, top VDD, VDD_SW and VSS    0.489%, 0.457%, 0.360%      0.472%, 0.561%, 0.450%
 mean clk arrival, engine and top    198.9 and 299.9 ps          187.8 and 280.4 ps
@@ -150,7 +151,9 @@ engines against the hub, SS         -8.7 to +5.0 ps             -8.6 to -1.1 ps
 ==================================  ==========================  ==========================
 
 Latency, skew and port skew are sign-off's figures at SS; the engines against the hub come
-from the own clock report.
+from the own clock report. The power of each rail is derived from sign-off's figures: VDD_SW
+carries engines 2 and 3, each at its engine's figure, and VDD the hub and engines 0 and 1,
+the block's figure less VDD_SW's.
 
 Path groups, worst setup slack at SS in ps:
 
