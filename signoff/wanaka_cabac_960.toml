@@ -15,6 +15,33 @@ synth = "build/wanaka_cabac_960/synth/wanaka_cabac.v"
 def = "build/wanaka_cabac_960/final/wanaka_cabac.def"
 gds = "build/wanaka_cabac_960/final/wanaka_cabac.gds"
 
+# Faults of the drop flags (release 1.3's, eco/faults/), each planted in the grade's patched
+# copy of the RTL. The drop flags case must fail on each at the grade's clock.
+[[fault]]
+name = "lost_set"
+build = "patch -p1 -F0 -d build/src_960 < eco/faults/lost_set.patch"
+fails = "bench"
+
+[[fault]]
+name = "ignored_clear"
+build = "patch -p1 -F0 -d build/src_960 < eco/faults/ignored_clear.patch"
+fails = "bench"
+
+[[fault]]
+name = "clear_beats_set"
+build = "patch -p1 -F0 -d build/src_960 < eco/faults/clear_beats_set.patch"
+fails = "bench"
+
+[[fault]]
+name = "wrong_engine"
+build = "patch -p1 -F0 -d build/src_960 < eco/faults/wrong_engine.patch"
+fails = "bench"
+
+[[fault]]
+name = "rst_keeps_flag"
+build = "patch -p1 -F0 -d build/src_960 < eco/faults/rst_keeps_flag.patch"
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wanaka_cabac_960.sdc"]
