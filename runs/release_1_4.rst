@@ -214,6 +214,14 @@ every mode at both grades.
 Not run
 =======
 
-The grade's configuration lists no ``[[fault]]``; release 1.3's five flag faults were run by
-hand against the grade's bench (run record "960 MHz grade, first layouts"). DRC ran on
-sign-off's sample of windows, as for every release.
+The grade's configuration at c459dfb lists no ``[[fault]]``, so the release run planted none
+in the grade. Release 1.3's five flag faults were run by hand against the grade's bench
+before the release (run record "960 MHz grade, first layouts"), and after it commit
+d48c274 added them to ``signoff/wanaka_cabac_960.toml``. On the release's build,
+``signoff run signoff/wanaka_cabac_960.toml --only faults`` at that commit gave ``PASS
+faults 5 of 5 items passed, 301 s``: each fault failed the bench at 1.0417 ns, the lost set
+and the wrong engine on the final ``STATUS`` of a run with drops (engines, power), and the
+wrong engine, the ignored clear, the kept flag after reset and the clear that beats a set
+in the drop flags case, the last by the race's own check (``a drop for engine 0 counted in
+the cycle its flag was cleared left the flag clear``). DRC ran on sign-off's sample of windows, as for every
+release.
