@@ -28,7 +28,8 @@ FINAL_ENGINE_NETLIST = $(BUILD)/cabac_engine/final/cabac_engine.v
 FINAL_TOP_NETLIST = $(BUILD)/drop_flags/final/wanaka_cabac.v
 
 # The engine, the 1.2 top and the drop flags change on it, each built and signed off in turn,
-# then both levels of the 960 MHz grade. The own checks read the changed top, the layout that
+# then both levels of the 960 MHz grade, each release's rebuild compared with its recorded
+# checksums. The own checks read the changed top, the layout that
 # release 1.3 hands over, and the grade's final levels, and name in their logs the files they
 # read.
 .PHONY: signoff
@@ -47,6 +48,7 @@ signoff:
 	$(call timed,signoff-engine-960,signoff run signoff/cabac_engine_960.toml -j $(THREADS) $(SIGNOFF_RECORD))
 	$(call timed,flow-top-960,$(MAKE) final-top-960 views-top-960)
 	$(call timed,signoff-top-960,signoff run signoff/wanaka_cabac_960.toml -j $(THREADS) $(SIGNOFF_RECORD))
+	-$(call timed,grade-rebuild,$(MAKE) grade-rebuild-check)
 	-$(call timed,drop-flags-nets,$(MAKE) drop-flags-nets-check)
 	-$(call timed,drop-flags-masks,$(MAKE) drop-flags-masks)
 	-$(call timed,check-floorplan,$(MAKE) check-floorplan $(DROP_FLAGS_CHECK_VARS))

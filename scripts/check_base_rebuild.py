@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compares a rebuilt top with the checksums recorded for its release.
+"""Compares a rebuilt level with the checksums recorded for its release.
 
 The DEF's checksum is the one that the release's hand-off tables record (first 12 hex digits
 there). The GDS is compared without time stamps, as the stream step writes it.
@@ -24,6 +24,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True, help="the GDS, written without time stamps")
     parser.add_argument("--release", default="1.2", help="the release whose checksums these are")
+    parser.add_argument("--level", default="",
+                        help="the level whose rows to compare, for a table of several levels (kinds LEVEL_def, LEVEL_gds)")
     args = parser.parse_args()
 
     recorded = {}
@@ -34,7 +36,8 @@ def main():
             kind, checksum = line.rstrip("\n").split("\t")[:2]
             recorded[kind] = checksum
     failed = 0
-    for kind, path in (("def", args.def_file), ("gds", args.gds)):
+    prefix = f"{args.level}_" if args.level else ""
+    for kind, path in ((prefix + "def", args.def_file), (prefix + "gds", args.gds)):
         if kind not in recorded:
             print(f"FAIL rebuild {kind}: no checksum recorded in {args.record}")
             failed += 1
