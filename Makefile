@@ -5,6 +5,7 @@ include flow/checks.mk
 include flow/handoff.mk
 include flow/drop_flags.mk
 include flow/grade.mk
+include flow/compact.mk
 
 # Integration checks, as CI runs them
 .PHONY: ci

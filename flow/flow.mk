@@ -11,9 +11,18 @@ ENGINE_LEVEL := cabac_engine$(GRADE_SUFFIX)
 TOP_LEVEL := wanaka_cabac$(GRADE_SUFFIX)
 ENGINE_DIR := $(BUILD)/$(ENGINE_LEVEL)
 TOP_DIR := $(BUILD)/$(TOP_LEVEL)
-ENGINE_SDC := constraints/$(ENGINE_LEVEL).sdc
-TOP_SDC := constraints/$(TOP_LEVEL).sdc
+# The compact derivative (GRADE=compact) runs at 800 MHz under the released constraint files.
+SDC_SUFFIX := $(if $(filter compact,$(GRADE)),,$(GRADE_SUFFIX))
+ENGINE_SDC := constraints/cabac_engine$(SDC_SUFFIX).sdc
+TOP_SDC := constraints/wanaka_cabac$(SDC_SUFFIX).sdc
 GRADE_SRC = $(BUILD)/src$(GRADE_SUFFIX)
+
+# Outline of the compact derivative: the widest lane whose die is at most 88% of the 800 MHz
+# part's 47,709.5 um2 (flow/sizes.tcl), and the engine's spare grid derived again for that
+# core under release 1.2's rule (specification, "The compact derivative"). Both are empty for
+# the released parts, whose frozen outline and 15 by 20 um grid stay as they are.
+DIE_AREA_MAX ?= $(if $(filter compact,$(GRADE)),41984)
+SPARE_ENGINE_GRID ?= $(if $(filter compact,$(GRADE)),12.0 20.0 6.0 12.0)
 
 # The hub's cell area (um2) sizes the band under the lanes, and with it the engine lane
 # width. The first hub netlist, with the engines as black boxes, had 1,680 um2 of cells.
@@ -61,6 +70,13 @@ $(BUILD)/settings/gating-%.txt: FORCE
 	@echo '$(CLOCK_GATE_CELL) $(if $(filter engine,$*),$(ENGINE_UNGATED),$(TOP_UNGATED))' | cmp -s - $@ || \
 	  echo '$(CLOCK_GATE_CELL) $(if $(filter engine,$*),$(ENGINE_UNGATED),$(TOP_UNGATED))' > $@
 
+# The outline settings count like sources, so that a changed bound or grid lays out again.
+OUTLINE_SETTINGS = $(BUILD)/settings/outline$(GRADE_SUFFIX).txt
+$(OUTLINE_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@echo 'die $(DIE_AREA_MAX) spares $(SPARE_ENGINE_GRID)' | cmp -s - $@ || \
+	  echo 'die $(DIE_AREA_MAX) spares $(SPARE_ENGINE_GRID)' > $@
+
 # Sources count by their content, so that a fresh checkout over an older build redoes only
 # the stages whose sources changed.
 content = $(patsubst %,$(BUILD)/content/%.md5,$(1))
@@ -93,9 +109,9 @@ ENGINE_LAYOUT = FLOW_DIR=flow FLOW_OUT=$(ENGINE_DIR) FLOW_TOP=cabac_engine \
 	FLOW_NETLIST=$(ENGINE_DIR)/synth/cabac_engine.v FLOW_SDC=$(ENGINE_SDC) \
 	FLOW_MACRO_LEFS="$(SRAM_LEFS)" FLOW_MACRO_LIBS="$(SRAM_LIBS)" \
 	HUB_CELL_AREA=$(HUB_CELL_AREA) PLACE_DENSITY=$(PLACE_DENSITY) FLOW_PLACE_REPAIR=$(PLACE_REPAIR) \
-	FLOW_SUPPLIES="VDD VSS"
+	FLOW_SUPPLIES="VDD VSS" FLOW_DIE_AREA_MAX=$(DIE_AREA_MAX) FLOW_SPARE_GRID="$(SPARE_ENGINE_GRID)"
 
-$(ENGINE_DIR)/floorplan.def: $(ENGINE_DIR)/synth/cabac_engine.v \
+$(ENGINE_DIR)/floorplan.def: $(ENGINE_DIR)/synth/cabac_engine.v $(OUTLINE_SETTINGS) \
   $(call content,flow/engine/floorplan.tcl flow/engine/power.tcl flow/scan_swap.tcl $(FLOW_SETUP))
 	start=$$(date +%s); \
 	$(ENGINE_LAYOUT) $(call layout,flow/engine/floorplan.tcl,$(ENGINE_DIR)/floorplan.log) && \
@@ -145,11 +161,11 @@ $(TOP_DIR)/synth/wanaka_cabac.v: $(ENGINE_LEF) $(ENGINE_LIB) $(BUILD)/settings/g
 TOP_LAYOUT = FLOW_DIR=flow FLOW_OUT=$(TOP_DIR) FLOW_TOP=wanaka_cabac \
 	FLOW_NETLIST=$(TOP_DIR)/synth/wanaka_cabac.v FLOW_SDC=$(TOP_SDC) \
 	FLOW_MACRO_LEFS="$(ENGINE_LEF)" FLOW_MACRO_LIBS="$(ENGINE_LIB)" PLACE_DENSITY=$(PLACE_DENSITY) \
-	FLOW_PLACE_REPAIR=$(PLACE_REPAIR) FLOW_SUPPLIES="VDD VDD_SW VSS"
+	FLOW_PLACE_REPAIR=$(PLACE_REPAIR) FLOW_SUPPLIES="VDD VDD_SW VSS" FLOW_DIE_AREA_MAX=$(DIE_AREA_MAX)
 
 TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/top/,floorplan.tcl pins.tcl power.tcl bumps.tcl clamps.tcl clamp_nets.tcl) \
 	flow/scan_swap.tcl
-$(TOP_DIR)/floorplan.def: $(TOP_DIR)/synth/wanaka_cabac.v $(call content,$(TOP_FLOORPLAN_SCRIPTS) doc/pin_order.txt $(FLOW_SETUP))
+$(TOP_DIR)/floorplan.def: $(TOP_DIR)/synth/wanaka_cabac.v $(OUTLINE_SETTINGS) $(call content,$(TOP_FLOORPLAN_SCRIPTS) doc/pin_order.txt $(FLOW_SETUP))
 	start=$$(date +%s); \
 	$(TOP_LAYOUT) $(call layout,flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log) && \
 	$(call stamp,floorplan-top,$$start)

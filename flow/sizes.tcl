@@ -31,3 +31,27 @@ set lane_step 0.432
 # floorplan stops if the rule no longer gives this outline.
 set frozen_die {258.336 184.680}
 set frozen_engine_width 63.504
+
+# Compact derivative (release 1.5)
+# FLOW_DIE_AREA_MAX, where given, bounds the top's die (um2) in place of the frozen outline:
+# the lane is the widest on the lane grid whose 1.4:1 die, with the same margins, fits the
+# bound, and the utilization rule no longer widens it. Unset or empty for the released
+# parts, whose outline stays as frozen above.
+set die_area_max ""
+if {[info exists ::env(FLOW_DIE_AREA_MAX)] && $::env(FLOW_DIE_AREA_MAX) ne ""} {
+  set die_area_max $::env(FLOW_DIE_AREA_MAX)
+  set frozen_die ""
+  for {set steps [expr {int(ceil(30.0 / $lane_step))}]} {1} {incr steps} {
+    set lane_width [expr {$steps * $lane_step + 2 * $engine_margin}]
+    set lane_die_width [expr {4 * $lane_width + 2 * $top_margin}]
+    set lane_die_height [expr {ceil($lane_die_width / $aspect_ratio / $row_height) * $row_height}]
+    if {$lane_die_width * $lane_die_height > $die_area_max} {
+      break
+    }
+    set frozen_engine_width $lane_width
+    set frozen_die [list $lane_die_width $lane_die_height]
+  }
+  if {$frozen_die eq ""} {
+    error "sizes: no lane gives a die of at most $die_area_max um2"
+  }
+}

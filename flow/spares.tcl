@@ -65,6 +65,11 @@ set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
 set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
 if {$level eq "cabac_engine"} {
   set grid [list 15.0 20.0 7.5 3.33]
+  # A derivative with another engine core gives its own grid, derived under the same rule
+  # (FLOW_SPARE_GRID: pitch and first point in x and y); unset for the released parts.
+  if {[info exists ::env(FLOW_SPARE_GRID)] && $::env(FLOW_SPARE_GRID) ne ""} {
+    set grid $::env(FLOW_SPARE_GRID)
+  }
   set tap_clocks {}
 } elseif {$level eq "wanaka_cabac"} {
   set band_height [expr {($band_top - [$core yMin]) / double($dbu)}]

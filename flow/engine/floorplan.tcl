@@ -40,7 +40,8 @@ while 1 {
   set band_height [expr {max($hub_band_min, $hub_area / ($utilization * $top_core_width))}]
   set die_height [expr {floor(($top_core_height - $north_channel - $band_height) / $row_height) * $row_height}]
   set core_height [expr {$die_height - 2 * $engine_margin}]
-  if {$design_area <= $utilization * $top_core_width * $top_core_height} {
+  # The compact derivative's lane is bounded by its die area, not by the utilization rule.
+  if {$die_area_max ne "" || $design_area <= $utilization * $top_core_width * $top_core_height} {
     break
   }
   set core_width [expr {$core_width + $lane_step}]
