@@ -29,10 +29,10 @@ FINAL_ENGINE_NETLIST = $(BUILD)/cabac_engine/final/cabac_engine.v
 FINAL_TOP_NETLIST = $(BUILD)/drop_flags/final/wanaka_cabac.v
 
 # The engine, the 1.2 top and the drop flags change on it, each built and signed off in turn,
-# then both levels of the 960 MHz grade, each release's rebuild compared with its recorded
-# checksums. The own checks read the changed top, the layout that
-# release 1.3 hands over, and the grade's final levels, and name in their logs the files they
-# read.
+# then both levels of the 960 MHz grade and both levels of the compact derivative, each
+# release's rebuild compared with its recorded checksums. The own checks read the changed top,
+# the layout that release 1.3 hands over, and the final levels of the grade and of the
+# derivative, and name in their logs the files they read.
 .PHONY: signoff
 signoff:
 	mkdir -p $(BUILD)
@@ -50,6 +50,10 @@ signoff:
 	$(call timed,flow-top-960,$(MAKE) final-top-960 views-top-960)
 	$(call timed,signoff-top-960,signoff run signoff/wanaka_cabac_960.toml -j $(THREADS) $(SIGNOFF_RECORD))
 	-$(call timed,grade-rebuild,$(MAKE) grade-rebuild-check)
+	$(call timed,flow-engine-compact,$(MAKE) final-engine-compact views-engine-compact)
+	$(call timed,signoff-engine-compact,signoff run signoff/cabac_engine_compact.toml -j $(THREADS) $(SIGNOFF_RECORD))
+	$(call timed,flow-top-compact,$(MAKE) final-top-compact views-top-compact)
+	$(call timed,signoff-top-compact,signoff run signoff/wanaka_cabac_compact.toml -j $(THREADS) $(SIGNOFF_RECORD))
 	-$(call timed,drop-flags-nets,$(MAKE) drop-flags-nets-check)
 	-$(call timed,drop-flags-masks,$(MAKE) drop-flags-masks)
 	-$(call timed,check-floorplan,$(MAKE) check-floorplan $(DROP_FLAGS_CHECK_VARS))
@@ -81,5 +85,19 @@ signoff:
 	-$(call timed,clock-tree-report-960,$(MAKE) clock-tree-report-960 FLAT_CORNERS=SS)
 	-$(call timed,ir-maps-engine-960,$(MAKE) ir-maps LEVEL=cabac_engine_960)
 	-$(call timed,ir-maps-top-960,$(MAKE) ir-maps LEVEL=wanaka_cabac_960)
+	-$(call timed,check-floorplan-compact,$(MAKE) check-floorplan-compact)
+	-$(call timed,spare-check-compact,$(MAKE) spare-check-compact)
+	-$(call timed,pin-order-compact,$(MAKE) pin-order-check PIN_ORDER_RTL=$(COMPACT_SRC)/rtl/wanaka_cabac.v)
+	-$(call timed,scan-shift-compact,$(MAKE) scan-check-final-compact)
+	-$(call timed,equivalence-engine-compact,$(MAKE) equiv-engine-compact)
+	-$(call timed,slvt-share-compact,$(MAKE) slvt-share-final-compact)
+	-$(call timed,isolation-compact,$(MAKE) isolation-check-final-compact)
+	-$(call timed,reset-compact,$(MAKE) reset-check-final-compact)
+	-$(call timed,reset-gates-compact,$(MAKE) reset-gates-compact)
+	-$(call timed,flat-timing-engine-compact,$(MAKE) flat-timing-compact FLAT_LEVEL=cabac_engine)
+	-$(call timed,flat-timing-top-compact,$(MAKE) flat-timing-compact)
+	-$(call timed,clock-tree-report-compact,$(MAKE) clock-tree-report-compact FLAT_CORNERS=SS)
+	-$(call timed,ir-maps-engine-compact,$(MAKE) ir-maps LEVEL=cabac_engine_compact)
+	-$(call timed,ir-maps-top-compact,$(MAKE) ir-maps LEVEL=wanaka_cabac_compact)
 	cat $(RUN_RECORD)
 	! awk -F '\t' 'NR > 1 && $$3 != 0 { print "failed: " $$1; found = 1 } END { exit !found }' $(RUN_RECORD)

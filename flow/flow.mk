@@ -181,6 +181,18 @@ $(BUILD)/%/place.png: $(BUILD)/%/place.def $(call content,flow/picture.tcl)
 	FLOW_MACRO_LEFS="$(if $(filter wanaka_cabac%,$*),$(ENGINE_LEF),$(SRAM_LEFS))" \
 	$(call picture,flow/picture.tcl,$(BUILD)/$*/picture.log)
 
+# Congestion map of the engine after the clock tree, the stage that routing starts from
+# (make congestion-map-compact). The picture's global route is OpenROAD's own, on the flow's
+# layers.
+CONGESTION_STAGE ?= cts
+CONGESTION_MAP ?= $(ENGINE_DIR)/congestion_$(CONGESTION_STAGE).png
+.PHONY: congestion-map
+congestion-map: $(ENGINE_DIR)/$(CONGESTION_STAGE).def $(call content,flow/congestion.tcl scripts/congestion_map.py)
+	CONGESTION_DEF=$< CONGESTION_TABLE=$(ENGINE_DIR)/congestion_$(CONGESTION_STAGE).csv FLOW_MACRO_LEFS="$(SRAM_LEFS)" \
+	  $(call picture,flow/congestion.tcl,$(ENGINE_DIR)/congestion_$(CONGESTION_STAGE).log)
+	grep -E 'GRT-0096|^M[2-7] |^Total ' -A0 $(ENGINE_DIR)/congestion_$(CONGESTION_STAGE).log
+	python3 scripts/congestion_map.py $(ENGINE_DIR)/congestion_$(CONGESTION_STAGE).csv $(CONGESTION_MAP)
+
 # Static drop on the top's M8 and M9 grid from estimated currents
 ir-estimate: $(TOP_DIR)/floorplan.def
 	python3 scripts/ir_estimate.py --def $(TOP_DIR)/floorplan.def --engine-lef $(ENGINE_LEF) \
@@ -202,7 +214,7 @@ FLOOR_TOP_CHAINS ?= $(TOP_DIR)/scan/chains.txt
 FLOOR_TOP_USED ?=
 .PHONY: check-floorplan slvt-share
 check-floorplan: $(ENGINE_DIR)/place.def $(TOP_DIR)/place.def doc/pin_order.txt scripts/check_floorplan.tcl
-	FLOW_DIR=flow CHECK_PIN_ORDER=doc/pin_order.txt \
+	FLOW_DIR=flow FLOW_DIE_AREA_MAX=$(DIE_AREA_MAX) CHECK_PIN_ORDER=doc/pin_order.txt \
 	CHECK_ENGINE_DB=$(ENGINE_DIR)/place.odb CHECK_ENGINE_CHAINS=$(ENGINE_DIR)/scan/chains.txt \
 	CHECK_TOP_DB=$(FLOOR_TOP_DB) CHECK_TOP_CHAINS=$(FLOOR_TOP_CHAINS) CHECK_TOP_USED=$(FLOOR_TOP_USED) \
 	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan$(GRADE_SUFFIX).log); \
@@ -230,7 +242,7 @@ spare-check: $(ENGINE_DIR)/eco.def $(TOP_DIR)/eco.def
 # check that could not run does not. The copy without an inner group must still pass the reach,
 # and a used spare flop, on no chain, must fail the chain check.
 SPARE_FAULT_DIR = $(BUILD)/spare_faults
-FLOOR_CHECK_VARS = FLOW_DIR=flow CHECK_PIN_ORDER=doc/pin_order.txt \
+FLOOR_CHECK_VARS = FLOW_DIR=flow FLOW_DIE_AREA_MAX=$(DIE_AREA_MAX) CHECK_PIN_ORDER=doc/pin_order.txt \
 	CHECK_ENGINE_CHAINS=$(ENGINE_DIR)/scan/chains.txt CHECK_TOP_CHAINS=$(TOP_DIR)/scan/chains.txt
 
 # spare_fault NAME,LEVEL,FAULT,CELL,PATTERN[,USED]: the bad copy of the level's placed database,
@@ -263,6 +275,53 @@ check-floorplan-faults: $(ENGINE_DIR)/place.odb $(TOP_DIR)/place.odb scripts/che
 	$(call spare_fault,engine_both_flops,cabac_engine,used,spare_g07_dff0/D spare_g07_dff1/D,^FAIL engine spare mix: .*spare_g07 has no unused flop,$(SPARE_FAULT_DIR)/both_flops.tsv)
 	printf 'spare_g00_nand2\nspare_g00_nor2\n' > $(SPARE_FAULT_DIR)/listed.tsv
 	$(call spare_fault,top_listed,wanaka_cabac,used,spare_g00_nand2/A,^FAIL top spare mix: .*spare_g00_nor2 is listed as used but is unused,$(SPARE_FAULT_DIR)/listed.tsv)
+
+# The floorplan check on bad copies of the grade's placed databases, engine chain file and flow
+# folder, each with every other input good. Every bad copy must fail its item by a line that
+# gives the measure or the fault. The filled copies stand a tenth of a point above the level's
+# utilization limit, so that the four engines' extra cells keep the top within its own.
+FLOOR_FAULT_DIR = $(BUILD)/floorplan_faults$(GRADE_SUFFIX)
+FLOOR_FAULT_ENGINE_FILL = $(if $(DIE_AREA_MAX),0.681,0.601)
+FLOOR_FAULT_TOP_FILL = $(if $(DIE_AREA_MAX),0.601,0.541)
+
+# What each kind of bad copy starts from, the check's variable that takes it and its suffix
+FLOOR_FAULT_engine = $(ENGINE_DIR)/place.odb CHECK_ENGINE_DB .odb
+FLOOR_FAULT_top = $(TOP_DIR)/place.odb CHECK_TOP_DB .odb
+FLOOR_FAULT_chains = $(ENGINE_DIR)/scan/chains.txt CHECK_ENGINE_CHAINS .txt
+FLOOR_FAULT_flow = flow FLOW_DIR
+
+# floor_fault NAME,FAULT,KIND,PATTERN[,VARIABLES]: the bad copy, the check on it and the line
+# that the check's log must hold
+floor_fault_copy = $(FLOOR_FAULT_DIR)/$(1)$(word 3,$(FLOOR_FAULT_$(2)))
+floor_fault = \
+	FLOW_DIR=flow FLOW_DIE_AREA_MAX=$(DIE_AREA_MAX) FLOOR_FAULT=$(2) FLOOR_FAULT_IN=$(word 1,$(FLOOR_FAULT_$(3))) \
+	  FLOOR_FAULT_OUT=$(call floor_fault_copy,$(1),$(3)) $(5) \
+	  $(call layout,scripts/floorplan_faults.tcl,$(FLOOR_FAULT_DIR)/$(1)_make.log) && \
+	{ $(FLOOR_CHECK_VARS) CHECK_ENGINE_DB=$(ENGINE_DIR)/place.odb CHECK_TOP_DB=$(TOP_DIR)/place.odb \
+	  $(word 2,$(FLOOR_FAULT_$(3)))=$(call floor_fault_copy,$(1),$(3)) \
+	  $(call layout,scripts/check_floorplan.tcl,$(FLOOR_FAULT_DIR)/$(1).log); \
+	  grep -E '$(4)' $(FLOOR_FAULT_DIR)/$(1).log || \
+	  { echo "$(1): $(FLOOR_FAULT_DIR)/$(1).log holds no line like $(4)"; exit 1; }; }
+
+# The die's area bound is tried where the grade has one.
+.PHONY: check-floorplan-outline-faults
+check-floorplan-outline-faults: $(ENGINE_DIR)/place.odb $(TOP_DIR)/place.odb $(ENGINE_DIR)/scan/chains.txt \
+  scripts/check_floorplan.tcl scripts/floorplan_faults.tcl
+	rm -rf $(FLOOR_FAULT_DIR)
+	mkdir -p $(FLOOR_FAULT_DIR)
+	$(call floor_fault,engine_fill,fill,engine,^FAIL engine utilization: [0-9.]+% .* at most [0-9]+%$$,FLOOR_FAULT_UTILIZATION=$(FLOOR_FAULT_ENGINE_FILL))
+	$(call floor_fault,top_fill,fill,top,^FAIL top utilization: [0-9.]+% .* points against the,FLOOR_FAULT_UTILIZATION=$(FLOOR_FAULT_TOP_FILL) FLOOR_FAULT_ENGINE_DB=$(ENGINE_DIR)/place.odb)
+	$(call floor_fault,top_aspect,aspect,top,^FAIL top aspect: die [0-9.]+ x [0-9.]+ um. 1\.3[0-9]+:1)
+	$(call floor_fault,top_die_wider,die_wider,top,^FAIL top die: die [0-9.]+ x [0-9.]+ um.*; not the outline$$)
+	$(if $(DIE_AREA_MAX),$(call floor_fault,top_die_bound,die_bound,top,^FAIL top die: .*area at most $(DIE_AREA_MAX) um2; .*above the bound$$))
+	$(call floor_fault,engine_keepout,keepout,engine,^FAIL engine SRAM keep-outs: .* stands in the halo of )
+	$(call floor_fault,top_pin_north,pin_north,top,^FAIL top pin sides: 1 pins off their side: .* on north. rule south)
+	$(call floor_fault,engine_sram_mirror,sram_mirror,engine,^FAIL engine SRAM orientation: not R0: .* MY$$)
+	$(call floor_fault,top_engine_swap,engine_swap,top,^FAIL top engine orientation and lanes: lanes west to east u_engine_2. u_engine_0)
+	$(call floor_fault,top_engine_mirror,engine_mirror,top,^FAIL top engine orientation and lanes: orientations MY. R0$$)
+	$(call floor_fault,engine_chain_swap,chain_swap,chains,^FAIL engine scan chains: chain 0 breaks at )
+	$(call floor_fault,engine_chain_drop,chain_drop,chains,^FAIL engine scan chains: chain 0 lists [0-9]+ flops. [0-9]+ stated)
+	$(call floor_fault,flow_routing_layers,routing_layers,flow,^FAIL flow routing layers: route.tcl: signals on M2-M8)
 
 # Table of the spare groups of both levels, from the placed databases unless SPARE_TABLE_DB
 # names others of the same folders (eco.odb). The databases are read as they stand, so that
@@ -297,10 +356,14 @@ pin-order-check:
 	grep -v '^#' $(BUILD)/pin_order.txt | cmp - $(BUILD)/pin_order_committed.txt
 	@echo "pin order: doc/pin_order.txt is the one that the ports of $(PIN_ORDER_RTL) give"
 
-# The bumps of the top's floorplan as sign-off's feed points
+# The bumps of the top's floorplan as sign-off's feed points (make power-sources-compact)
+# The released feed points, which the 1.2 top, the 1.3 change and the 1.4 grade include, are
+# locked, so only the derivative writes a file, of its own.
+POWER_SOURCES_FILE := $(if $(filter compact,$(GRADE)),signoff/wanaka_cabac_compact.power.toml)
 power-sources: $(TOP_DIR)/place.def
+	@test -n "$(POWER_SOURCES_FILE)" || { echo "power-sources: the released feed points are locked; make power-sources-compact writes the derivative's"; exit 1; }
 	python3 scripts/power_sources.py --def $(TOP_DIR)/place.def --bumps $(TOP_DIR)/bumps.tsv \
-	  --out signoff/wanaka_cabac.power.toml
+	  --out $(POWER_SOURCES_FILE) --target power-sources$(if $(GRADE),-$(GRADE))
 
 # Early sign-off of constraints and taps on the placed levels
 .PHONY: early-engine early-top

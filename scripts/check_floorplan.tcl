@@ -20,6 +20,20 @@ set utilization_tolerance 0.02
 # the top's core also counts the lane margins and the north channel, which hold no cells;
 # its bound is the density at which placement still leaves room for repair and the tree.
 set engine_utilization_limit 0.60
+set outline_basis "52% at which the outline was fixed"
+
+# Compact derivative
+# The flow keeps sizing at 52% (flow floorplan settings), but the same cells go into a
+# smaller outline, so both levels are held to the derivative's own figures. Its derivation
+# table gives the engine about 66% with SRAMs over the 57.024 x 139.86 um core, and the
+# released top's 50.5% comes to 58% of the derivative's smaller top core. Each level keeps
+# the 2 points of headroom that the top has.
+set flow_utilization $target_utilization
+if {$die_area_max ne ""} {
+  set engine_utilization_limit 0.68
+  set target_utilization 0.58
+  set outline_basis "58% target of the compact derivative"
+}
 set target_aspect 1.4
 set target_halo 2.0
 set signal_layers {M2 M7}
@@ -733,9 +747,9 @@ check "top utilization" {
   set contents [expr {$top_cells + $top_srams + [llength $engines] * ($engine_cells + $engine_srams)}]
   set value [expr {$contents / $top_core}]
   list [expr {$value - $target_utilization <= $utilization_tolerance}] [format \
-    "%.1f%% (top cells %.0f um2, 4 engines of %.0f um2 cells and %.0f um2 SRAMs, core %.0f um2), %+.1f points against the %.0f%% at which the outline was fixed, at most %.0f points above" \
+    "%.1f%% (top cells %.0f um2, 4 engines of %.0f um2 cells and %.0f um2 SRAMs, core %.0f um2), %+.1f points against the %s, at most %.0f points above" \
     [expr {100 * $value}] $top_cells $engine_cells $engine_srams $top_core \
-    [expr {100 * ($value - $target_utilization)}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+    [expr {100 * ($value - $target_utilization)}] $outline_basis [expr {100 * $utilization_tolerance}]]
 }
 
 # The die is a whole number of rows tall, so the ratio may miss 1.4 by up to a row.
@@ -747,6 +761,26 @@ check "top aspect" {
   list [expr {$width > $height && abs($width / $height - $target_aspect) <= $slack}] [format \
     "die %.3f x %.3f um, %.4f:1 with the wide side south, target %.1f:1 within %.4f" \
     $width $height [expr {$width / $height}] $target_aspect $slack]
+}
+
+# The die must be the outline that the flow's sizes give, and within the derivative's area bound.
+check "top die" {
+  set die [$block getDieArea]
+  set width [microns [$die dx]]
+  set height [microns [$die dy]]
+  set area [expr {$width * $height}]
+  lassign $frozen_die outline_width outline_height
+  set faults {}
+  if {abs($width - $outline_width) > 0.0005 || abs($height - $outline_height) > 0.0005} {
+    lappend faults "not the outline"
+  }
+  if {$die_area_max ne "" && $area > $die_area_max} {
+    lappend faults "above the bound"
+  }
+  list [expr {![llength $faults]}] [format "die %.3f x %.3f um, %.1f um2; outline %.3f x %.3f um within 0.0005 um, %s%s" \
+    $width $height $area $outline_width $outline_height \
+    [expr {$die_area_max eq "" ? "no area bound" : "area at most $die_area_max um2"}] \
+    [expr {[llength $faults] ? "; [join $faults {, }]" : ""}]]
 }
 
 # Pin order file
@@ -882,7 +916,7 @@ check "flow routing layers" {
 }
 
 check "flow floorplan settings" {
-  list [expr {$utilization == $target_utilization && $aspect_ratio == $target_aspect
+  list [expr {$utilization == $flow_utilization && $aspect_ratio == $target_aspect
               && abs($sram_halo - $target_halo) <= 0.5}] \
     "utilization $utilization, aspect $aspect_ratio, SRAM halo $sram_halo um"
 }
