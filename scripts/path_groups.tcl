@@ -68,6 +68,7 @@ if {$::env(FLOW_TOP) eq "cabac_engine"} {
     "packer carry into outstanding bytes (one-cycle loop)" [list -to [registers u_backend.u_packer.*]] \
     "intake free_count (one-cycle loop)" [list -to [registers u_intake.free_count*]] \
     "from SRAM outputs" [list -from $srams] \
+    "into SRAM inputs" [list -to [get_pins -quiet -filter "direction == input" [lmap sram $srams {string cat [get_full_name $sram] /*}]]] \
     "from input ports" [list -from $data_inputs] \
     "to output ports" [list -to [all_outputs]] \
   ]
