@@ -426,5 +426,5 @@ Open items
   spares are still unused, and so are all spares of the 960 MHz grade.
 - Voltage drop is analysed statically only. The kit's decoupling cells have no Liberty
   view, so the block is filled with plain fillers.
-- The README's "Known gaps" list the rest, among them the equivalent mutants and the bench's
+- The document "Known gaps" lists the rest, among them the equivalent mutants and the bench's
   limits.

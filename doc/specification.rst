@@ -491,6 +491,26 @@ hops should keep the 18 ps of hold at FF that the rest of the top has; two of th
 only through their group's ``BUFx4``. Every path through the change keeps 146 ps of setup
 slack at SS and 24 ps of hold at FF, flat (run record "Drop flags, first routed change").
 
+RTL freeze
+----------
+
+RTL freeze was declared at commit bcc9726, with the RTL, SRAM models and UPF of commit
+fef7bc2, their last change. The outline was then fixed at what the rule above gives for 52%
+starting utilization, from the 23,808 um2 of commit 3e2efc3. The narrowest lane on the site
+and M5 grids, 63.504 um, gives the top a core of 254.016 x 180.360 um (45,814 um2, 51.97%)
+inside a margin of 2.16 um:
+
+- die 258.336 um wide (south side) by 184.680 um tall, 1.3988:1;
+- die area 47,709.5 um2.
+
+``flow/sizes.tcl`` holds this outline and the lane width, and the top's floorplan stops if
+the rule no longer gives it. The lane never comes out narrower than at the freeze, so
+release 1.1's gated netlist, with fewer cells, keeps the outline. After placement the
+floorplan check measures 53.2% at 1.0 and 49.9% at 1.1 (placed cells of all levels and the
+SRAMs over the top's core), and fails above 54%. Since the freeze an RTL change needs a
+reason from a report, a review or a failing test, and CI runs coverage with the bench
+(``make ci``).
+
 Budgets
 =======
 

@@ -196,7 +196,7 @@ clock-tree-report-drop-flags:
 changed-paths-drop-flags:
 	$(MAKE) --no-print-directory changed-paths FLAT_LEVEL=wanaka_cabac $(DROP_FLAGS_FLAT_VARS)
 
-# Picture of the change for the README: the wiring around the used spares, the change's own in
+# Picture of the change for the run record "Release 1.3": the wiring around the used spares, the change's own in
 # red and what it took away in blue
 .PHONY: change-picture
 change-picture: $(DROP_FLAGS_FINAL)/wanaka_cabac.gds $(TOP_FINAL)/wanaka_cabac.gds scripts/change_picture.py

@@ -24,7 +24,7 @@ set hub_band_min 21.6
 # engine copy lands on both grids.
 set lane_step 0.432
 
-# Outline of the top's die in um, fixed at RTL freeze (README, "RTL freeze"), and the engine
+# Outline of the top's die in um, fixed at RTL freeze (specification, "RTL freeze"), and the engine
 # lane width that gives it. The rule above still sizes the floorplan at every synthesis, but
 # the lane never comes out narrower than at the freeze, so a netlist with fewer cells (the
 # clock-gated one of release 1.1) keeps the outline at a lower utilization. The top's

@@ -84,7 +84,7 @@ From ``scripts/power_groups.py`` on the per-instance tables of the release run o
 the first release run of 1.1 (mW, TT, workload):
 
 =============================  =========  =========  =========  =========
-Group                          Engine               Hub
+Group                          Engine                Hub
 -----------------------------  --------------------  --------------------
 \                              1.0        1.1        1.0        1.1
 =============================  =========  =========  =========  =========
@@ -101,7 +101,7 @@ total                          10.959     7.972      4.564      3.264
 =============================  =========  =========  =========  =========
 
 The registers' clock power fell by 68% in the engine and 50% in the hub, where the
-serializers and output stages of engines 2 and 3 keep their multiplexers (README, "Known
+serializers and output stages of engines 2 and 3 keep their multiplexers ("Known
 gaps"). The gates draw 0.52 uW (engine) and 0.43 uW (hub) each. The clock tree did not
 shrink, since the tree builder now drives the large gated banks through buffers of their
 own.

@@ -54,7 +54,8 @@ worst clock leaf from a group          --                      6.0 um engine ``c
                                                                1.1 um ``clk``, 0.5 um
                                                                ``reg_clk`` hub
 cells at synthesis, engine and hub     21,132 and 10,431       21,132 and 10,403
-cell area, engine and hub (final)      4,003.8 and 2,418.7 um2 4,060.6 and 2,461.9 um2
+cell area, engine and hub (final)      4,003.8 and 2,418.7     4,060.6 and 2,461.9
+                                       um2                     um2
 placed utilization, whole design       49.9%                   50.5%
 engine setup, SS and FF                +56.5, +452.2 ps        +78.7, +468.5 ps
 engine hold, SS and FF                 +44.0, +15.6 ps         +41.3, +12.5 ps
@@ -85,7 +86,7 @@ From ``scripts/power_groups.py`` on the per-instance tables of the release runs 
 1.2 (mW, TT, workload):
 
 =============================  =========  =========  =========  =========
-Group                          Engine               Hub
+Group                          Engine                Hub
 -----------------------------  --------------------  --------------------
 \                              1.1        1.2        1.1        1.2
 =============================  =========  =========  =========  =========
@@ -190,4 +191,4 @@ Not run
 - The DRC deck ran on a sample of windows, as in earlier releases.
 - No spare was used, so no metal-only change was made or signed off on this base
   (design review DR16).
-- Dynamic voltage drop was not analysed (README, "Known gaps").
+- Dynamic voltage drop was not analysed ("Known gaps").

@@ -117,6 +117,56 @@ IR maps, top             0.489% VDD, 0.457% VDD_SW,      0.472% VDD, 0.561% VDD_
 The change's paths through the used spares (``changed-paths``) keep setup +146.2 ps at SS
 and hold +24.1 ps at FF, as at 1.3.
 
+Targets and results
+===================
+
+Figures of the 960 MHz grade come from this run, with the same corners, OCV and uncertainty
+as the 800 MHz part (run record "Release 1.3", section "Targets and results"). Bench figures
+come from sign-off's bench check on the grade's sources, and the own checks ran on the
+grade's final levels of the same run.
+
+=====================================  ==========================  ==========================
+Target                                 Bound                       Measured
+=====================================  ==========================  ==========================
+sign-off                               SIGNOFF PASS at both        PASS, 28 and 29 checks
+                                       levels, release bars
+``clk`` setup, SS, routed              1.0417 ns                   +43.3 ps engine, +48.9 ps
+                                                                   top
+hold, FF and SS, routed                10 ps uncertainty           engine +15.2, +46.3 ps;
+                                                                   top +17.5, +46.7 ps
+ports, every mode                      the 800 MHz part's          sign-off's port budgets
+                                       absolute budgets            and skew pass; views
+                                                                   within 2 ps of the block
+throughput, workload and 4x4 TUs       36 and 41.1 cycles a group  34 and 40.87
+function                               1.3's on the grade's        bench, equiv, rtl pass;
+                                       sources                     coverage 99.4% and 99.2%
+                                                                   (top); mutants 100% and
+                                                                   95% (top), 86.7% and 100%
+                                                                   (engine)
+isolation simulation, final top        passes                      9 of 9 (own check)
+power at TT, workload                  10.5 mW an engine, 46.4 mW  9.62 mW, 42.33 mW
+                                       the block
+static IR drop                         0.6% engine, 1.8% top,      engine 0.289% VDD, 0.241%
+                                       each net                    VSS; top 0.472% VDD,
+                                                                   0.561% VDD_SW, 0.450% VSS
+SLVT share, all levels                 35% of instances            5.2% (final netlists)
+flat timing, every mode                within 5 ps of the          setup +43.3 ps, hold
+                                       thinner level               +15.3 ps against +43.3 and
+                                                                   +15.2 ps (engine)
+engine registers against the hub's     within 10 ps at SS          -8.6 to -1.1 ps (own check)
+outline and views                      LEF equal to 1.0's; die     LEF byte for byte 1.0's;
+                                       area as locked; engine      47,709 um2; 56.5%
+                                       placed under 60%
+spares                                 every register within 20    19.17 um engine, 18.41 um
+                                       um of a spare group, 1% to  hub; 1.46% and 1.47% of
+                                       3% of cell area             cell area (final)
+scan                                   every chain shifts          14 chains (own check)
+buildability                           rebuilt 1.2 top and 1.3     40078b280e0e/3af1d563c60e
+                                       change as recorded; 800     and 496869f0f5e1/
+                                       MHz constraints as          68404ac685d6 (own checks);
+                                       released                    the lock
+=====================================  ==========================  ==========================
+
 1.3 against 1.4
 ===============
 
@@ -142,12 +192,14 @@ placed utilization, engine and top  56.4%, 50.5%                56.5%, 50.5%
 wire, engine and top                156,889 and 175,336 um      152,712 and 168,061 um
 power at TT, engine and block       7.84 and 34.71 mW           9.62 and 42.33 mW
 power at TT, VDD and VDD_SW         19.04 and 15.67 mW          23.08 and 19.25 mW
+power goals, engine and block       8.77 and 38.7 mW            10.5 and 46.4 mW
 IR drop, engine VDD and VSS         0.250%, 0.199%              0.289%, 0.241%
 IR drop, top VDD, VDD_SW and VSS    0.489%, 0.457%, 0.360%      0.472%, 0.561%, 0.450%
 mean clk arrival, engine and top    198.9 and 299.9 ps          187.8 and 280.4 ps
 clock skew, engine and top          16.7 and 12.3 ps            14.8 and 10.2 ps
 port skew, engine and top           7.6 and 6.8 ps              8.7 and 5.5 ps
 engines against the hub, SS         -8.7 to +5.0 ps             -8.6 to -1.1 ps
+outline, pins, LEF                  as 1.0                      as 1.0 (hand-off check)
 ==================================  ==========================  ==========================
 
 Latency, skew and port skew are sign-off's figures at SS; the engines against the hub come

@@ -147,8 +147,8 @@ clock report                ``FAIL func: 1 registers reached by no clock,
 power groups                fails on ``spare_g01_icg/ENA`` moved, a clock gate on no
                             clock; a moved flop or gate joins its own group
 floorplan check             ``spare_g05_nand2 is used`` (mix), ``1 scan flops on no chain``
-unconstrained endpoints     ``Warning: There is 1 unconstrained endpoint.
-(flow's placement step)     spare_g07_dff0/D``, and the step stops; the timer itself
+unconstrained endpoints     ``Warning: There is 1 unconstrained endpoint. spare_g07_dff0/D``,
+(flow's placement step)     and the step stops; the timer itself
                             drops the constant pins of unused spares, so the step leaves
                             nothing out
 ==========================  ===========================================================

@@ -1,0 +1,113 @@
+==========
+Known gaps
+==========
+
+These are the known limits of the Wanaka-CABAC block, its flow and its checks that stay
+open, with what was run and what was not.
+
+- Sign-off's ``frozen`` counts a V1 via that lands on a cell pin as a change of M1, since
+  the via has an M1 rectangle, and every connection to a cell pin in this kit needs one. The
+  change's frozen table therefore names the 73 nets whose V1 vias moved, with that reason,
+  written from the layouts by ``scripts/frozen_except.py`` and checked against them in
+  ``make signoff``. The own mask comparison shows the M1 mask unchanged (XOR 0 um2), and the
+  change routes on M2 to M7 only, but sign-off's M1 item itself does not judge those nets.
+- The new case assumes that a ``CONTROL`` and a ``STATUS`` write started on the same edge
+  land in the same cycle, and that a drop is counted in the cycle that decides it. A design
+  that counted a cycle later would fail the bench, not pass it. The case does not aim a
+  ``STATUS`` read at the cycle a flag is set, a drop while ``pwr_sw_rst_n`` is low, or a
+  drop within three cycles of ``pwr_iso_en`` rising, and the five faults are all in the flag
+  register, none in the distributor's drop path.
+- The locked bench's README does not describe ``+then``; the notes "Drop flags" beside the
+  patches do.
+- The change's own database is read from its DEF, which carries neither the core area nor
+  the routing layers; the edit writes both for it. The DEF written again from that database
+  loses the regular VSS entry that lists the spares' supply pins, so the spliced DEF is the
+  final one.
+- The patched RTL synthesizes to 10,283 cells against 10,403 for the 1.2 RTL. Sign-off's
+  ``equiv`` compares the changed layout with that netlist.
+- Dynamic voltage drop is not analysed. Sign-off's drop analysis is static, and the kit's
+  decoupling cells have no Liberty view, so neither their leakage nor their capacitance
+  could be counted; the fillers are plain fillers as before.
+- The scan stitch stops on a used spare flop whose clock is still tied, since it cannot find
+  the flop's clock; that was reasoned from the script and not run on a bad copy.
+- Each tie of a group holds 40 pins (44 at the top), which repair reports and leaves alone
+  (``dont_touch``); the ties' nets are constant, so nothing is timed on them.
+- Hub registers whose enable passes ``pwr_iso_en`` (the record serializers and output
+  stages of engines 2 and 3) keep their hold multiplexers: the enable lies on a path with a
+  max-delay exception, on which synthesis puts no gate. A structural count finds 1,233 hub
+  registers that hold without a gate, against 471 that synthesis reports as left out; the
+  rest are hold paths that synthesis does not read as enables. They cost the hub some
+  0.5 mW on the workload.
+- The clock tree draws about what it did at 1.0 (1.87 against 1.91 mW an engine), since the
+  tree builder puts buffers under the large gated banks. Gates nearer the root of each bank
+  could save more, and were not tried, since both goals are met.
+- The banks were chosen from the workload alone, and the saving counted 1.4 uW a gate; the
+  gates drew 0.52 uW each in the layout.
+- DR15 says that a register-by-register proof needs the gating hints. The project's proof
+  runs with registers free and passed on the gated engine with and without the hints, so
+  the hints were not shown to be needed there.
+- One mutant of the top's draw survives: the scan's index clear at a header (mutant 90), which
+  is equivalent by our reasoning. It leaves ``next_index`` unchanged for a SYNTAX or CONTROL
+  entry and clears it at a header. The binarizer reads ``rec_index`` only for GROUP records,
+  and a header takes it from ``head_fields``, so a stale index on the other kinds is never
+  used. A header can start while the next register still holds a record, but ``tu_active``
+  falls only once the TU's group 0 has started, so the only group that can wait there is
+  group 0, whose index is already 0. Every later group sets ``next_index`` when it starts.
+- Four mutants of the engine's own draw survive, each equivalent by our reasoning, which was
+  checked in scratch copies and not in the repository. The bit-0 copy of ``two_step`` in the
+  code unit is 0 in both designs, since ``rice + 1`` is at least 1 either way. The second
+  level select never picks a base-3 position, because the greater2 coefficient is the
+  highest bit left in the remaining map whenever it has a remaining level, and the first
+  pick takes it. In the packer, ``run_base`` is nonzero only while a byte is held, so its
+  term in ``settle_valid`` is already covered by ``held_valid``. Lane 3 of ``lane_open``
+  matters only for an unsettled entry of four whole bytes, which needs an aligned bypass
+  chunk, and after one the coder always marks the entry settled.
+- The intake's idle mutant, held equivalent until commit 88d413c, was not: an engine read
+  idle in ``STATUS`` for about three cycles while a record entered. The engines case now
+  fails it by comparing two engines given one record a cycle apart, so the same fault in all
+  four engines at once would still pass.
+- two_consumers finds the collision of two wavefront requests from the ports. It assumes a
+  slice start and a row load take under 2,000 cycles, a figure of the bench and not of the
+  specification; the case leaves 6,526 cycles of margin.
+- The SRAM fault of the power run is a stuck bit in each named SRAM's top word, which no
+  record or save uses, so only BIST sees it. Address and write-enable faults are not
+  modelled.
+- The bench cannot give engines 2 and 3 a random state before power-up. The four-state
+  isolation simulation drives every output of engines 2 and 3 unknown on the final netlist
+  and passes; the bench itself still starts them from reset.
+- Sign-off's DRC runs its deck on a drawn sample of windows: 36 of the engine's 112 and 99
+  of the top's 494, with the SRAMs as black boxes by their LEF. Other windows were not
+  checked. The top's IR check counts each engine by its own sign-off run's power (7.97 mW
+  at 1.1).
+- The top's Liberty views cannot carry path exceptions. They give the asynchronous resets no
+  arc, which is what the block asks of the chip, but time ``pwr_iso_en`` and
+  ``pwr_sw_rst_n`` as ordinary ``clk`` inputs, which is tighter than the block's bounds
+  (5.75 ns and 5.0 ns at 800 MHz, 5.54 ns and 5.0 ns at 960 MHz; the views ask 0.53 ns and
+  0.31 ns before the edge at SS). The integration notes tell the chip to time them with a
+  multicycle of five cycles at either grade. Every other port of the views matches the
+  block within 2 ps.
+- No simulation times the power sequence's wait before VDD_SW goes off: the testbench and
+  the isolation check are zero-delay, and their clamps hold from the edge that raises
+  ``pwr_iso_en``. The wait of 5 or 6 cycles rests on the constraints' bound.
+- The grade's plan estimated every group from release 1.3's slack, and the first placement
+  met them all, so the plan's levers (loop placement, own trees for the wide enables,
+  ungated port banks) and its RTL fallbacks were not tried. The grade's worst paths keep
+  43 ps (engine) and 49 ps (top) at SS.
+- The grade's SRAM power is the 800 MHz figures scaled by the clock, as the limits state;
+  their views are the same typical-only stand-ins.
+- The release run of 1.4 (c459dfb) ran no ``[[fault]]`` on the grade. Release 1.3's five
+  faults of the flags were added to the grade's configuration after it (d48c274), and
+  ``signoff run signoff/wanaka_cabac_960.toml --only faults`` there caught all five by the
+  bench at 1.0417 ns; the next full run of the grade's sign-off carries them.
+- The grade's bench patch counts the drop flags races from the reg_clk edge that samples
+  the request. That the block samples it on the edge after the one that raises ``reg_req``
+  is an assumption of the bench, as the same-cycle assumptions above are.
+- After reset, 2,775 of the top's 3,116 flops stay unknown until data reaches them: they
+  have no reset by design, and the reset check holds only the control outputs known.
+- The initValue table and the context rules come from the standard as the model's author
+  knew it. The model's own decoder checks the encoder, but nothing here was compared with
+  another decoder or with conformance streams.
+- The equivalence proof holds with the reference's x values as don't care (array reads
+  past their end); a register-by-register proof with x free ended with no answer.
+- The ECO's repair path has run only on deliberately broken copies of the engine and the
+  top; on the design itself it found nothing to fix but the engines' clock branches.
