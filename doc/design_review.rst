@@ -8,8 +8,9 @@ DR11 come from that review and rows SR1 to SR4 from a second review. Rows DR12
 to DR15 come from the review of release 1.1's register clock gating, and rows
 DR16 to DR20 from the review of release 1.2's spare cells, rows DR21 to
 DR26 from the review of release 1.3's drop flags, the first change made in
-metal only on an earlier release's base, and rows DR27 to DR30 from the review
-of release 1.4's 960 MHz grade. The fixes
+metal only on an earlier release's base, rows DR27 to DR30 from the review
+of release 1.4's 960 MHz grade, and rows DR31 to DR35 from the review of release 1.5's
+compact derivative. The fixes
 are part of the specification and the interface specification, and each row
 names the testbench run, sign-off check or estimate that covers it.
 
@@ -413,3 +414,63 @@ names the testbench run, sign-off check or estimate that covers it.
        notes for both grades. No simulation times the wait, since the
        testbench and the isolation check are zero-delay and their clamps hold
        from the edge that raises ``pwr_iso_en``.
+   * - DR31
+     - The planned engine core of 57.216 um lies on neither the lane grid
+       (multiples of 0.432 um) nor the site grid. The top floorplan rounds
+       four such lanes up to whole sites and gets a 241.866 um die, which the
+       outline check rejects, and the engine's width loop can never land on
+       57.216 um.
+     - serious
+     - The lane is 57.024 um, 132 steps: engine core 57.024 x 139.86 um, die
+       241.056 x 172.260 um, 41,524 um2 (87.0%). The next step gives
+       42,150 um2. The specification's table is worked with these figures.
+     - The derivative's floorplans at both levels; sign-off's
+       ``die_area_um2`` goal; the floorplan check's aspect and die items
+   * - DR32
+     - The released engine spare grid loses its column at 38.58 um, which
+       falls into the coefficient buffer's keep-out from 34.9 um in the
+       narrower core, and its top row. The 18 groups left leave a register
+       at (34, 138) um 24.0 um from a group, the worst site 29.7 um, and
+       spares at about 0.99% of the cells.
+     - serious
+     - The derivative's grid is derived again under release 1.2's rule:
+       12 by 20 um from (6, 12) um, 25 groups, no site farther than 18.1 um
+       from a centre.
+     - The floorplan check's spare reach and amount on the derivative's
+       engine, placed (``make check-floorplan-compact``) and final
+       (``make spare-check-compact``)
+   * - DR33
+     - The top's IR feed points live in one generated file that the 1.2
+       top, the 1.3 change and the 1.4 grade include, and its make target
+       writes that path from the current top. The derivative's VDD_SW bump
+       moves to about 110 um, so generating its points would rewrite the
+       released file, and the released levels' IR checks would read the
+       wrong feed points with no checksum to notice.
+     - moderate
+     - The derivative has a feed-point file of its own, from its own placed
+       DEF and bump map (``make power-sources-compact``). The released file
+       is locked, and the make target refuses to write it.
+     - ``signoff lock``; sign-off's ``ir`` check of every released level and
+       of the derivative
+   * - DR34
+     - The rebuilt 1.4 grade should equal its release, but no checksums were
+       recorded for it, only for the 1.2 base and the 1.3 change. The
+       derivative changes scripts that the grade shares (lane rule, spares,
+       floorplan check, make files), and a mistake there would go unseen.
+     - moderate
+     - The grade's final DEF and GDS checksums of both levels are recorded
+       from a rebuild of c459dfb, before any shared script changed, and
+       ``make signoff`` compares the rebuilt grade with them.
+     - The grade's rebuild check in ``make signoff``, which passed on the
+       rebuild of c459dfb and failed on a changed copy of each file
+   * - DR35
+     - With a wider lane ruled out by the area bound, three failed attempts
+       would leave a derivative with routing violations, which fails
+       sign-off at both levels and which no chip can take.
+     - moderate
+     - After three attempts the derivative falls back to the 57.456 um lane
+       (42,150 um2, 88.35%), and the die-area goal stands in the pending list
+       with that figure.
+     - The run records of the attempts ("Compact derivative, first layouts"
+       needed none beyond the first); sign-off at the fallback lane, had it
+       been needed

@@ -706,6 +706,81 @@ at 4.5 ns plus one period after the controller's edge (5.75 ns at 800 MHz, 5.54 
 960 MHz), so the interface specification counts that wait from the controller's edge: at
 least 5 cycles at 800 MHz and 6 at 960 MHz (design review DR30).
 
+The compact derivative
+======================
+
+Release 1.5 is release 1.3's block at 800 MHz in a smaller die, for a chip with less room.
+The outline of the 800 MHz part was fixed at RTL freeze from a 52% starting utilization,
+and its top core is only 50.5% full once placed. The derivative keeps function, sources,
+bench, clocks, modes, UPF, constraint files, pin order and every margin of the floorplan
+rule, and takes the widest lane whose 1.4:1 die is at most 88% of 47,709.5 um2, that is
+41,984 um2. Its levels are ``cabac_engine_compact`` and ``wanaka_cabac_compact``, built
+from a copy of the 1.2 sources with the drop flags patches (``make NAME-compact``).
+
+The lane rule is the 800 MHz part's: engine cores on multiples of 0.432 um, the engine
+margin of 1.08 um on each side, four lanes across the top core, the top margin of 2.16 um,
+and a die height of whole rows at 1.4:1. With core width *w* the die is
+4 (*w* + 2.16) + 4.32 um wide. At *w* = 57.024 um (132 steps) that is 241.056 um, and the
+height rounds up to 638 rows, 172.260 um, so the die is 41,524 um2 (87.0%). The next step,
+57.456 um, gives 242.784 x 173.610 um, 42,150 um2, over the bound. The engine's height
+follows as before: the top core (167.94 um) less the north channel (4.32 um) and the hub
+band (21.6 um) is 142.02 um, 526 rows, which leaves an engine core of 57.024 x 139.86 um.
+
+=====================================  =========================  =========================
+Figure                                 800 MHz part               compact derivative
+=====================================  =========================  =========================
+engine core                            61.344 x 152.28 um         57.024 x 139.86 um
+                                       (9,341 um2)                (7,975 um2)
+lane; top die                          63.504 um; 258.336 x       59.184 um; 241.056 x
+                                       184.680 um (47,709.5 um2)  172.260 um (41,524 um2)
+top core                               254.016 x 180.36 um        236.736 x 167.94 um
+                                       (45,814 um2)               (39,757 um2)
+engine placed, cells and SRAMs         56.4% (3,692 + 1,580 um2)  66.1% expected, 66.0%
+                                                                  placed
+top placed, whole design               50.5%                      58.2% expected, 58.1%
+                                                                  placed
+engine pins (348) at three M5 tracks   50.1 um of 59.3 um         50.1 um of 55.0 um
+top south pins (610) at 0.384 um       234.2 um of 252.0 um       234.2 um of 234.7 um
+bumps, 50 um grid                      5 columns, 4 rows          5 columns, 4 rows, the
+                                                                  north VDD_SW pads at
+                                                                  110.262 and 210.262 um
+engine spare grid                      15 x 20 um from            12 x 20 um from (6, 12) um,
+                                       (7.5, 3.33) um, 27 groups  25 groups
+=====================================  =========================  =========================
+
+The expected figures put release 1.3's placed cells into the new cores. The floorplan check
+holds the derivative's engine to at most 68% and its top to at most 2 points above 58%,
+which keeps the 2 points of headroom that the 800 MHz part's top has over its 52%, and
+checks that the die is the outline that this rule gives and within the bound.
+
+The released spare grid does not fit the narrower core. Its column at x = 38.58 um falls
+into the coefficient buffer's keep-out, which now begins 6.5 um west of the SRAM at
+34.9 um from the die's edge, and its top row lies above the shorter core, so only 18
+groups would remain, with a register up to 29.7 um from a group and spares under 1% of the
+cells (design review DR32). The derivative's grid follows release 1.2's rule: groups on a
+regular grid over the standard-cell area, clear of the SRAM keep-outs and 3 um from the core
+edges, every site within 20 um (Manhattan) of a group's centre, and spares 1% to 3% of the
+cell area. A pitch of 12 um across and 20 um up, from (6, 12) um, keeps 25 points and leaves
+no site farther than 18.1 um from a centre, against 18.7 um for the released grid in its
+own core. Its 25 groups are 1.52% of the cells once placed. Wider pitches leave the strip
+beside the SRAM column out of reach, and a 10 um pitch costs 32 groups for no need.
+
+The VDD_SW bumps follow the lanes: the north row's switched column stands at 110.262 um
+over E2 (61.344 to 120.528 um) and at 210.262 um over E3. The top's IR feed points are
+generated from the derivative's own placed DEF and bump map into a file of its own, since
+the 800 MHz part's file, which releases 1.2 to 1.4 use, is locked (design review DR33). The
+block draws what release 1.3 draws, so release 1.1's power goals stand: 8.77 mW an engine
+and 38.7 mW for the block at TT. The denser engine brings its drop near the 0.3% that the
+800 MHz part gives it, so the derivative shares the 2.4% as the 960 MHz grade does, 0.6% to
+the engine and 1.8% to the top, each net.
+
+The plan allowed three attempts at 57.024 um, each changed from the congestion map and the
+placed paths (placement density and padding, pin access, the SRAMs' arrangement and the
+hold-buffer room), before falling back to the 57.456 um lane and listing the die-area goal
+as missed (design review DR35). The first layout routed without overflow and met every
+path group (run record "Compact derivative, first layouts"), so no attempt beyond it was
+needed.
+
 Risks
 =====
 
