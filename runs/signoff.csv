@@ -29,6 +29,21 @@ cabac_engine_960,setup_slack_ns,0.04334
 cabac_engine_960,synth_cells,21203
 cabac_engine_960,timed_endpoints,21564
 cabac_engine_960,wire_length_um,152712
+cabac_engine_compact,bench_group_cycles,34
+cabac_engine_compact,bench_one_engine_group_cycles,15
+cabac_engine_compact,bench_small_tu_group_cycles,41
+cabac_engine_compact,cell_area_um2,4059.76
+cabac_engine_compact,core_area_um2,7975.38
+cabac_engine_compact,die_area_um2,8405.31
+cabac_engine_compact,excepted_endpoints,0
+cabac_engine_compact,exceptions,4
+cabac_engine_compact,hold_slack_ns,0.017537
+cabac_engine_compact,period_ns,1.25
+cabac_engine_compact,power_mw,7.86134
+cabac_engine_compact,setup_slack_ns,0.050619
+cabac_engine_compact,synth_cells,21132
+cabac_engine_compact,timed_endpoints,21564
+cabac_engine_compact,wire_length_um,148651
 wanaka_cabac,bench_group_cycles,34
 wanaka_cabac,bench_one_engine_group_cycles,15
 wanaka_cabac,bench_small_tu_group_cycles,41
@@ -61,6 +76,22 @@ wanaka_cabac_960,setup_slack_ns,0.048883
 wanaka_cabac_960,synth_cells,10248
 wanaka_cabac_960,timed_endpoints,22774
 wanaka_cabac_960,wire_length_um,168061
+wanaka_cabac_compact,bench_group_cycles,34
+wanaka_cabac_compact,bench_one_engine_group_cycles,15
+wanaka_cabac_compact,bench_small_tu_group_cycles,41
+wanaka_cabac_compact,cell_area_um2,2528.99
+wanaka_cabac_compact,core_area_um2,4857.82
+wanaka_cabac_compact,die_area_um2,41524.3
+wanaka_cabac_compact,excepted_endpoints,3178
+wanaka_cabac_compact,exceptions,20
+wanaka_cabac_compact,hold_slack_ns,0.018281
+wanaka_cabac_compact,max_delays_ns,12
+wanaka_cabac_compact,period_ns,1.25
+wanaka_cabac_compact,power_mw,34.891
+wanaka_cabac_compact,setup_slack_ns,0.074158
+wanaka_cabac_compact,synth_cells,10351
+wanaka_cabac_compact,timed_endpoints,22774
+wanaka_cabac_compact,wire_length_um,170193
 wanaka_cabac_drop_flags,bench_group_cycles,34
 wanaka_cabac_drop_flags,bench_one_engine_group_cycles,15
 wanaka_cabac_drop_flags,bench_small_tu_group_cycles,41
