@@ -404,6 +404,43 @@ tables follow.
 
 .. include:: handoff_ports_960.rst
 
+The compact derivative
+======================
+
+Release 1.5 is release 1.3's block at 800 MHz in a smaller die, for a chip with less room.
+Function, registers, clocks, port budgets, UPF, pin order, pin edges and layers, bump pitch
+and rails are release 1.3's. The levels are laid out anew as ``cabac_engine_compact`` and
+``wanaka_cabac_compact``, and ``make handoff-compact`` builds the same set of files as the
+800 MHz part's hand-off, less ``eco/`` and ``masks/``, into ``build/handoff_compact``. None
+of its spares is used.
+
+A chip that takes the derivative in place of release 1.3 changes these points:
+
+==========================================  =====================  =====================
+Item                                        800 MHz (1.3)          compact (1.5)
+==========================================  =====================  =====================
+die, width x height                         258.336 x 184.680 um   241.056 x 172.260 um
+die area                                    47,709.5 um2           41,524.3 um2
+south pins, first and last pin centre       12.252 to 246.108 um   3.612 to 237.468 um
+west and east pins, lowest and highest      3.372 to 22.572 um     3.372 to 22.572 um
+bump columns from                           14.582 um              10.262 um
+bump rows from                              12.960 um              12.960 um
+VDD_SW pads over E2 and E3                  114.582, 214.582 um    110.262, 210.262 um
+mean clock arrival at the top's registers,  299.9 ps               278.0 ps
+SS
+power on the workload, TT (goal)            34.71 mW (38.7)        34.89 mW (38.7)
+==========================================  =====================  =====================
+
+The south pins keep their 0.384 um pitch and order and move 8.64 um west with the die's
+centre, so the neighbour's buses land where they did relative to the middle of the block.
+The west and east pins stay in the hub band at the same heights, since the band keeps its
+21.6 um. The bump array is still five columns by four rows of 16 um pads on a 50 um grid,
+with the same net in each place, and the columns move with the switched lanes: the north
+row's VDD_SW pads stand over E2 and E3 at 110.262 and 210.262 um. Everything else the chip
+does for release 1.3 stands, including the multicycle of 5 ``clk`` cycles on
+``pwr_iso_en`` and ``pwr_sw_rst_n`` and the wait of 5 cycles from the controller's edge to
+VDD_SW off.
+
 SRAMs
 =====
 
