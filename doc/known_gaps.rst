@@ -111,3 +111,19 @@ open, with what was run and what was not.
   past their end); a register-by-register proof with x free ended with no answer.
 - The ECO's repair path has run only on deliberately broken copies of the engine and the
   top; on the design itself it found nothing to fix but the engines' clock branches.
+- The compact derivative's congestion picture is drawn from OpenROAD's own global route of
+  the engine after the tree, which spreads its wires over the layers differently from the
+  flow's router. The flow's router reports only its usage by layer and the tightest tile.
+- The count of hold buffers in front of the derivative's SRAM inputs follows only unbroken
+  chains of hold buffers from each input; a hold buffer that also drives other loads further
+  up is not counted.
+- The derivative's VDD_SW drop (0.740% in the development sign-off) is the highest of any
+  part, since the bump over E2 now stands near the lane's east edge. It is under the top's
+  1.8%, and dynamic drop is not analysed (above).
+- In the derivative's development sign-off, the mutants check proved the top's mutant 90
+  (the scan's index clear at a header, above) equivalent, as the reasoning above holds, and
+  caught every other mutant of the top's draw. The 800 MHz part's runs still list it as a
+  survivor; no change was made to the design or the draw.
+- The floorplan check's area bound never fails alone on a bad copy, because the outline rule
+  gives the largest die within the bound, so a die above the bound is also off the outline.
+  The aspect item likewise fails only with the die item.
