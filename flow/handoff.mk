@@ -20,8 +20,9 @@ HANDOFF_MODES_wanaka_cabac = $(TOP_MODES)
 #   HANDOFF_TOP_STEP="make final-top" HANDOFF_TOP_VIEWS_STEP="make views-top"
 #   HANDOFF_TOP_CHAINS=build/wanaka_cabac/scan/chains.txt HANDOFF_TOP_USED= HANDOFF_TOP_NETS=
 #   HANDOFF_MASKS= HANDOFF_TITLE="Wanaka-CABAC hand-off"
-# The 960 MHz grade's hand-off (make handoff-960) is made from the grade's own final top, in a
-# folder of its own, with neither spares used nor masks.
+# The 960 MHz grade's hand-off (make handoff-960) and the compact derivative's of release 1.5
+# (make handoff-compact) are made from the level's own final top, in a folder of its own, with
+# neither spares used nor masks.
 ifeq ($(GRADE),)
 HANDOFF_TOP_FINAL ?= $(BUILD)/drop_flags/final
 HANDOFF_TOP_DB ?= $(BUILD)/drop_flags/layout/wanaka_cabac.odb
@@ -37,7 +38,11 @@ HANDOFF_TOP_VIEWS ?= $(TOP_DIR)/views
 HANDOFF_TOP_SIGNOFF ?= $(TOP_LEVEL)
 HANDOFF_TOP_STEP ?= make final-top-$(GRADE)
 HANDOFF_TOP_VIEWS_STEP ?= make views-top-$(GRADE)
+ifeq ($(GRADE),compact)
+HANDOFF_TITLE ?= Wanaka-CABAC hand-off of release 1.5, the compact derivative
+else
 HANDOFF_TITLE ?= Wanaka-CABAC hand-off of the $(GRADE) MHz grade
+endif
 HANDOFF_TOP_CHAINS ?= $(TOP_DIR)/scan/chains.txt
 HANDOFF_TOP_USED ?=
 HANDOFF_TOP_NETS ?=
@@ -85,6 +90,18 @@ HANDOFF_TOLERANCE ?= 2
 RELEASE ?= 1.0
 RELEASE_PINS ?= doc/release_$(subst .,_,$(RELEASE))_pins.tsv
 
+# The compact derivative has an outline of its own (specification, "The compact derivative"),
+# so its LEF is held to the release's pins in all but position: the same pins, layers and
+# sizes on the same edges in the same order, and its own SIZE.
+ifeq ($(GRADE),compact)
+HANDOFF_OUTLINE := 241.056 172.26
+release_pins_check = python3 scripts/check_pins_against_release.py --table $(RELEASE_PINS) --lef $(1) --macro wanaka_cabac \
+	--order-only --size $(HANDOFF_OUTLINE)
+else
+HANDOFF_OUTLINE := 258.336 184.68
+release_pins_check = python3 scripts/check_pins_against_release.py --table $(RELEASE_PINS) --lef $(1) --macro wanaka_cabac
+endif
+
 # Inputs whose bounds are path exceptions, which the views cannot carry: the port table shows
 # them, and the exceptions table judges them.
 HANDOFF_EXCEPTION_PORTS := pwr_iso_en pwr_sw_rst_n
@@ -109,6 +126,11 @@ handoff_check = (start=$$(date +%s); ( $(3) ) > $(2) 2>&1; status=$$?; \
 	  "$$(( $$(date +%s) - $$start ))" "$(patsubst $(HANDOFF)/%,%,$(2))" >> $(HANDOFF_RECORD); \
 	tail -n 2 $(2); exit $$status)
 
+# Wall times of the hand-off's steps. The derivative's hand-off writes nothing in the build
+# folder outside its own two folders, so its times stay in its work folder.
+HANDOFF_TIMES = $(if $(filter compact,$(GRADE)),$(HANDOFF_WORK)/run_times.txt,$(BUILD)/run_times.txt)
+handoff_stamp = echo "$(1) $$(( $$(date +%s) - $(2) )) s" >> $(HANDOFF_TIMES)
+
 .PHONY: handoff handoff-collect handoff-generate handoff-checks handoff-ports-doc
 handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
@@ -116,9 +138,9 @@ handoff:
 	  $(if $(HANDOFF_MASKS),masks) $(if $(HANDOFF_TOP_NETS),eco))
 	: > $(HANDOFF_RECORD)
 	: > $(HANDOFF_FILES)
-	start=$$(date +%s); $(MAKE) --no-print-directory handoff-collect && $(call stamp,handoff-collect,$$start)
-	start=$$(date +%s); $(MAKE) --no-print-directory handoff-generate && $(call stamp,handoff-generate,$$start)
-	-start=$$(date +%s); $(MAKE) --no-print-directory -k handoff-checks; $(call stamp,handoff-checks,$$start)
+	start=$$(date +%s); $(MAKE) --no-print-directory handoff-collect && $(call handoff_stamp,handoff-collect,$$start)
+	start=$$(date +%s); $(MAKE) --no-print-directory handoff-generate && $(call handoff_stamp,handoff-generate,$$start)
+	-start=$$(date +%s); $(MAKE) --no-print-directory -k handoff-checks; $(call handoff_stamp,handoff-checks,$$start)
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --files $(HANDOFF_FILES) --record $(HANDOFF_RECORD) \
 	  --title "$(HANDOFF_TITLE)"; manifest=$$?; \
 	cat $(HANDOFF_RECORD); \
@@ -192,11 +214,25 @@ handoff-checks: handoff-check-build handoff-check-signoff handoff-check-pins han
   handoff-check-exceptions handoff-check-spef handoff-check-sdc handoff-check-power handoff-check-ir \
   handoff-check-spares $(if $(HANDOFF_MASKS),handoff-check-masks)
 
-# Reach, amount, mix and clock leaves of the spare groups in the final databases
+comma := ,
+
+# Reach, amount, mix and clock leaves of the spare groups in the final databases. The
+# derivative's check runs the spare items of the floorplan check as make spare-check does, on
+# the same databases, but keeps its log in the work folder and never starts the layout steps
+# that spare-check depends on.
 .PHONY: handoff-check-spares
 handoff-check-spares:
+ifeq ($(GRADE),compact)
+	-$(call handoff_check,spares,$(HANDOFF)/checks/spares.txt,\
+	  FLOW_DIR=flow CHECK_PIN_ORDER=doc/pin_order.txt CHECK_ONLY_SPARES=1 \
+	  CHECK_ENGINE_DB=$(ENGINE_DIR)/eco.odb CHECK_ENGINE_CHAINS=$(ENGINE_DIR)/scan/chains.txt \
+	  CHECK_TOP_DB=$(HANDOFF_TOP_DB) CHECK_TOP_CHAINS=$(HANDOFF_TOP_CHAINS) CHECK_TOP_USED=$(HANDOFF_TOP_USED) \
+	  $(call layout,scripts/check_floorplan.tcl,$(HANDOFF_WORK)/spare_check.log); \
+	  status=$$?; grep -E '^(PASS|FAIL) |^[0-9]+ passed$(comma) [0-9]+ failed$$' $(HANDOFF_WORK)/spare_check.log; exit $$status)
+else
 	-$(call handoff_check,spares,$(HANDOFF)/checks/spares.txt,$(MAKE) --no-print-directory spare-check \
 	  SPARE_TOP_DB=$(HANDOFF_TOP_DB) SPARE_TOP_CHAINS=$(HANDOFF_TOP_CHAINS) SPARE_TOP_USED=$(HANDOFF_TOP_USED))
+endif
 
 # Kept masks of the change, every layer in the table, and the same cell placements
 .PHONY: handoff-check-masks
@@ -225,11 +261,55 @@ handoff-check-pins:
 	  python3 scripts/check_lef_pins.py --lef $(HANDOFF)/lef/wanaka_cabac.lef --macro wanaka_cabac \
 	    --order $(HANDOFF)/pin_order.txt --supplies $(HANDOFF_NETS_wanaka_cabac) --supply-layers M8 M9 --strap-layer M9)
 	-$(call handoff_check,release-pins,$(HANDOFF)/checks/release_pins.txt,\
-	  python3 scripts/check_pins_against_release.py --table $(RELEASE_PINS) \
-	    --lef $(HANDOFF)/lef/wanaka_cabac.lef --macro wanaka_cabac)
+	  $(call release_pins_check,$(HANDOFF)/lef/wanaka_cabac.lef))
 	-$(call handoff_check,pin-order-file,$(HANDOFF)/checks/pin_order_file.txt,\
-	  python3 scripts/write_pin_order.py --rtl rtl/wanaka_cabac.v --out $(HANDOFF_WORK)/pin_order.txt && \
-	  cmp $(HANDOFF)/pin_order.txt $(HANDOFF_WORK)/pin_order.txt && echo "pin order: as the RTL's ports give")
+	  $(HANDOFF_PIN_ORDER_CHECK))
+
+# The derivative's ports are those of its patched copy of the sources, whose file names that
+# copy in its title line, so only the pin lines are compared.
+ifeq ($(GRADE),compact)
+HANDOFF_PIN_ORDER_CHECK = python3 scripts/write_pin_order.py --rtl $(GRADE_SRC)/rtl/wanaka_cabac.v --out $(HANDOFF_WORK)/pin_order.txt && \
+	grep -v '^\#' $(HANDOFF)/pin_order.txt > $(HANDOFF_WORK)/pin_order_handed.txt && \
+	grep -v '^\#' $(HANDOFF_WORK)/pin_order.txt | cmp - $(HANDOFF_WORK)/pin_order_handed.txt && \
+	echo "pin order: as the ports of $(GRADE_SRC)/rtl/wanaka_cabac.v give"
+else
+HANDOFF_PIN_ORDER_CHECK = python3 scripts/write_pin_order.py --rtl rtl/wanaka_cabac.v --out $(HANDOFF_WORK)/pin_order.txt && \
+	cmp $(HANDOFF)/pin_order.txt $(HANDOFF_WORK)/pin_order.txt && echo "pin order: as the RTL's ports give"
+endif
+
+# The release pins check on bad copies of the top's LEF, each of which must fail by the line
+# that names its fault: two neighbours on the south edge swapped, a south pin moved to the
+# north edge, and a SIZE one row taller. The good LEF must pass first.
+HANDOFF_PINS_FAULTS = $(HANDOFF_WORK)/pins_faults
+ifeq ($(GRADE),compact)
+HANDOFF_PINS_FAULT_swap = ^FAIL south edge order, west to east: place 1 holds ss0_ready, the release has ss0_valid there
+HANDOFF_PINS_FAULT_north = ^FAIL pin ss3_last: on the north edge, release has it on the south edge$$
+HANDOFF_PINS_FAULT_taller = ^FAIL outline SIZE: $(word 1,$(HANDOFF_OUTLINE)) BY [0-9.]+, the derivative.s outline is $(word 1,$(HANDOFF_OUTLINE)) BY $(word 2,$(HANDOFF_OUTLINE))$$
+else
+HANDOFF_PINS_FAULT_swap = ^FAIL pin ss0_valid port 1: M5 RECT .* moved by [0-9.]+ 0 to
+HANDOFF_PINS_FAULT_north = ^FAIL pin ss3_last port 1: M5 RECT .* moved by 0 [0-9.]+ to
+HANDOFF_PINS_FAULT_taller = ^FAIL outline SIZE: $(word 1,$(HANDOFF_OUTLINE)) BY [0-9.]+, release has
+endif
+
+# pins_fault NAME,FAULT: the bad copy, the check on it, and the line that its log must hold
+pins_fault = \
+	python3 scripts/lef_pin_fault.py --lef $(HANDOFF_TOP_VIEWS)/wanaka_cabac.lef --macro wanaka_cabac \
+	  --out $(HANDOFF_PINS_FAULTS)/$(1).lef $(2) && \
+	{ ! $(call release_pins_check,$(HANDOFF_PINS_FAULTS)/$(1).lef) > $(HANDOFF_PINS_FAULTS)/$(1).log || \
+	  { echo "$(1): the bad copy passed, see $(HANDOFF_PINS_FAULTS)/$(1).log"; exit 1; }; } && \
+	{ grep -E '$(HANDOFF_PINS_FAULT_$(1))' $(HANDOFF_PINS_FAULTS)/$(1).log || \
+	  { echo "$(1): $(HANDOFF_PINS_FAULTS)/$(1).log holds no line like $(HANDOFF_PINS_FAULT_$(1))"; exit 1; }; }
+
+.PHONY: handoff-pins-faults
+handoff-pins-faults:
+	rm -rf $(HANDOFF_PINS_FAULTS)
+	mkdir -p $(HANDOFF_PINS_FAULTS)
+	$(call release_pins_check,$(HANDOFF_TOP_VIEWS)/wanaka_cabac.lef) > $(HANDOFF_PINS_FAULTS)/good.log; \
+	  status=$$?; tail -n 1 $(HANDOFF_PINS_FAULTS)/good.log; exit $$status
+	$(call pins_fault,swap,--swap ss0_valid ss0_ready)
+	$(call pins_fault,north,--north ss3_last)
+	$(call pins_fault,taller,--taller 0.27)
+	@echo "release pins faults: 3 bad copies of $(HANDOFF_TOP_VIEWS)/wanaka_cabac.lef, each failed by its line"
 
 release-pins:
 	@test -n "$(RELEASE_HANDOFF)" || { echo "release-pins: set RELEASE_HANDOFF to the hand-off folder of release $(RELEASE)"; exit 1; }

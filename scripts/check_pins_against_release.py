@@ -7,7 +7,7 @@ from collections import Counter
 from decimal import Decimal
 from pathlib import Path
 
-from write_lef_pin_table import LefError, number, read_lef, shape_key
+from write_lef_pin_table import LefError, natural, number, read_lef, shape_key
 
 
 def read_table(path):
@@ -148,12 +148,178 @@ def compare(release, design):
     return differences
 
 
+# Order-only comparison, for a derivative in an outline of its own
+
+EDGES = ("south", "west", "east", "north")
+ALONG = {"south": "west to east", "north": "west to east", "west": "south to north", "east": "south to north"}
+
+
+def size_of(outline):
+    words = outline.get("SIZE", "").split()
+    if len(words) != 3 or words[1] != "BY":
+        raise LefError(f"SIZE not understood: {outline.get('SIZE', 'not given')}")
+    return Decimal(words[0]), Decimal(words[2])
+
+
+def supply(pin):
+    return pin["USE"] in ("POWER", "GROUND")
+
+
+def without_array(definition):
+    """A generated via's rule and cuts without its array size and enclosure, which follow the
+    length of the straps it joins and where they end."""
+    return " ; ".join(part for part in definition.split(" ; ") if not part.startswith(("ROWCOL ", "ENCLOSURE ")))
+
+
+def port_sizes(port, definitions):
+    """Each shape of a signal pin's port as its layer and size, or its via's definition."""
+    sizes = []
+    for shape in port:
+        if shape[0] == "via":
+            sizes.append(("via", definitions[shape[1]]))
+        else:
+            x0, y0, x1, y1 = (Decimal(value) for value in shape[2:])
+            sizes.append(("rect", shape[1], number(str(x1 - x0)), number(str(y1 - y0))))
+    return sorted(sizes)
+
+
+def port_layers(port, definitions):
+    """A supply port's layers with the narrow side of each strap and its via rules.
+
+    Straps, rails and via arrays run across the die, so their length and number follow the
+    outline and only their widths and layers are the release's."""
+    kinds = set()
+    for shape in port:
+        if shape[0] == "via":
+            kinds.add(("via", without_array(definitions[shape[1]])))
+        else:
+            x0, y0, x1, y1 = (Decimal(value) for value in shape[2:])
+            kinds.add(("rect", shape[1], number(str(min(x1 - x0, y1 - y0)))))
+    return sorted(kinds)
+
+
+def describe_size(size):
+    if size[0] == "via":
+        return f"VIA {size[1].split(' ; ')[0]}"
+    return f"{size[1]} {size[2]} x {size[3]}"
+
+
+def place_on_edge(pin, width, height):
+    """The one edge that a signal pin's shapes touch and its place along that edge."""
+    touched = {}
+    for port in pin["ports"]:
+        for shape in port:
+            if shape[0] != "rect":
+                continue
+            x0, y0, x1, y1 = (Decimal(value) for value in shape[2:])
+            for edge, touches, centre in (("south", y0 == 0, x0 + x1), ("north", y1 == height, x0 + x1),
+                                          ("west", x0 == 0, y0 + y1), ("east", x1 == width, y0 + y1)):
+                if touches:
+                    touched.setdefault(edge, []).append(centre / 2)
+    if len(touched) != 1:
+        return (f"the {' and '.join(sorted(touched))} edges" if touched else "no edge"), None
+    edge, centres = touched.popitem()
+    return edge, min(centres)
+
+
+def compare_order(release, design, size):
+    differences = []
+    if design["macro"] != release["macro"]:
+        differences.append(f"macro {design['macro']}, release has {release['macro']}")
+    wanted = f"{number(size[0])} BY {number(size[1])}"
+    given = " ".join(number(word) if word != "BY" else word for word in design["outline"].get("SIZE", "").split())
+    if given != wanted:
+        differences.append(f"outline SIZE: {design['outline'].get('SIZE', 'not given')}, the derivative's outline "
+                           f"is {wanted}")
+    for keyword in sorted((set(release["outline"]) | set(design["outline"])) - {"SIZE"}):
+        old = release["outline"].get(keyword, "not given")
+        new = design["outline"].get(keyword, "not given")
+        if old != new:
+            differences.append(f"outline {keyword}: {new}, release has {old}")
+
+    old_pins, new_pins = release["pins"], design["pins"]
+    differences += [f"pin {name} missing" for name in sorted(set(old_pins) - set(new_pins), key=natural)]
+    differences += [f"pin {name} extra, not in the release" for name in sorted(set(new_pins) - set(old_pins), key=natural)]
+
+    old_width, old_height = size_of(release["outline"])
+    new_width, new_height = size_of(design["outline"])
+    old_edges = {edge: [] for edge in EDGES}
+    new_edges = {edge: [] for edge in EDGES}
+    for name in sorted(set(old_pins) & set(new_pins), key=natural):
+        old, new = old_pins[name], new_pins[name]
+        for keyword in ("DIRECTION", "USE"):
+            if old[keyword] != new[keyword]:
+                differences.append(f"pin {name}: {keyword} {new[keyword]}, release has {old[keyword]}")
+        for keyword in sorted(set(old["properties"]) | set(new["properties"])):
+            if old["properties"].get(keyword) != new["properties"].get(keyword):
+                differences.append(f"pin {name}: {keyword} {new['properties'].get(keyword, 'not given')}, "
+                                   f"release has {old['properties'].get(keyword, 'not given')}")
+        if len(old["ports"]) != len(new["ports"]):
+            differences.append(f"pin {name}: {len(new['ports'])} ports, release has {len(old['ports'])}")
+            continue
+
+        if supply(old):
+            old_kinds = sorted(port_layers(port, release["definitions"]) for port in old["ports"])
+            new_kinds = sorted(port_layers(port, design["definitions"]) for port in new["ports"])
+            if old_kinds != new_kinds:
+                old_flat = {kind for kinds in old_kinds for kind in kinds}
+                new_flat = {kind for kinds in new_kinds for kind in kinds}
+                gone = ", ".join(" ".join(kind[1:]) for kind in sorted(old_flat - new_flat)) or "none"
+                added = ", ".join(" ".join(kind[1:]) for kind in sorted(new_flat - old_flat)) or "none"
+                differences.append(f"pin {name}: strap layers and widths differ from the release's by port "
+                                   f"(missing: {gone}; extra: {added})")
+            continue
+
+        old_sizes = sorted(port_sizes(port, release["definitions"]) for port in old["ports"])
+        new_sizes = sorted(port_sizes(port, design["definitions"]) for port in new["ports"])
+        if old_sizes != new_sizes:
+            differences.append(f"pin {name}: shapes {'; '.join(', '.join(map(describe_size, port)) for port in new_sizes)}, "
+                               f"release has {'; '.join(', '.join(map(describe_size, port)) for port in old_sizes)}")
+        old_edge, old_place = place_on_edge(old, old_width, old_height)
+        new_edge, new_place = place_on_edge(new, new_width, new_height)
+        if old_place is None:
+            differences.append(f"pin {name}: on {old_edge} in the release table")
+        elif new_place is None:
+            differences.append(f"pin {name}: on {new_edge}, release has it on the {old_edge} edge")
+        elif new_edge != old_edge:
+            differences.append(f"pin {name}: on the {new_edge} edge, release has it on the {old_edge} edge")
+        else:
+            old_edges[old_edge].append((old_place, name))
+            new_edges[new_edge].append((new_place, name))
+
+    # Order of the pins that are on the same edge in both
+    for edge in EDGES:
+        for places in (old_edges[edge], new_edges[edge]):
+            places.sort(key=lambda item: (item[0], natural(item[1])))
+        placed = new_edges[edge]
+        same_place = [f"{first} and {second}" for (a, first), (b, second) in zip(placed, placed[1:]) if a == b]
+        if same_place:
+            differences.append(f"{edge} edge: pins at the same place: {', '.join(same_place[:5])}")
+        old_order = [name for _, name in old_edges[edge]]
+        new_order = [name for _, name in new_edges[edge]]
+        if old_order != new_order:
+            moved = sum(1 for a, b in zip(old_order, new_order) if a != b)
+            at = next(index for index, (a, b) in enumerate(zip(old_order, new_order)) if a != b)
+            differences.append(f"{edge} edge order, {ALONG[edge]}: place {at + 1} holds {new_order[at]}, "
+                               f"the release has {old_order[at]} there ({moved} of {len(old_order)} pins out of "
+                               f"the release's order)")
+    counts = ", ".join(f"{edge} {len(new_edges[edge])}" for edge in EDGES if new_edges[edge])
+    return differences, counts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--table", required=True, help="pin table of the release")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--macro", required=True)
+    parser.add_argument("--order-only", action="store_true",
+                        help="hold the pins to the release in all but position: edge and order along it, "
+                             "layers and sizes; the outline must be --size")
+    parser.add_argument("--size", nargs=2, type=Decimal, metavar=("WIDTH", "HEIGHT"),
+                        help="the outline of a derivative in um, with --order-only")
     options = parser.parse_args()
+    if options.order_only != (options.size is not None):
+        parser.error("--order-only and --size go together")
 
     title, release = read_table(options.table)
     print(f"table: {options.table}, {title.lstrip('# ')}")
@@ -164,7 +330,14 @@ def main():
         print(f"FAIL {error}")
         return 1
 
-    differences = compare(release, design)
+    if options.order_only:
+        try:
+            differences, counts = compare_order(release, design, options.size)
+        except LefError as error:
+            print(f"FAIL {error}")
+            return 1
+    else:
+        differences = compare(release, design)
     for difference in differences:
         print(f"FAIL {difference}")
 
@@ -175,6 +348,12 @@ def main():
         print(f"release pins: {len(differences)} difference{'s' if len(differences) > 1 else ''} "
               f"from {options.table}")
         return 1
+    if options.order_only:
+        print(f"release pins: SIZE {design['outline']['SIZE']} as given, the other outline statements, and every pin's "
+              f"direction, use, ports and layers as {options.table} gives; the signal pins' shape sizes, edges and "
+              f"order along each edge ({counts}) as the release's, their positions not compared; the supply pins' "
+              f"strap widths as the release's, their lengths and number following the outline")
+        return 0
     print(f"release pins: outline and every pin shape, direction and use as {options.table} gives")
     return 0
 
