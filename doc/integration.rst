@@ -428,6 +428,7 @@ bump rows from                              12.960 um              12.960 um
 VDD_SW pads over E2 and E3                  114.582, 214.582 um    110.262, 210.262 um
 mean clock arrival at the top's registers,  299.9 ps               278.0 ps
 SS
+views' setup of ``pwr_iso_en``, SS          531.4 ps               523.4 ps
 power on the workload, TT (goal)            34.71 mW (38.7)        34.89 mW (38.7)
 ==========================================  =====================  =====================
 
@@ -438,8 +439,16 @@ The west and east pins stay in the hub band at the same heights, since the band 
 with the same net in each place, and the columns move with the switched lanes: the north
 row's VDD_SW pads stand over E2 and E3 at 110.262 and 210.262 um. Everything else the chip
 does for release 1.3 stands, including the multicycle of 5 ``clk`` cycles on
-``pwr_iso_en`` and ``pwr_sw_rst_n`` and the wait of 5 cycles from the controller's edge to
-VDD_SW off.
+``pwr_iso_en`` and ``pwr_sw_rst_n`` (6.25 - 0.52 = 5.73 ns for the controller's 4.5 ns) and
+the wait of 5 cycles from the controller's edge to VDD_SW off.
+
+The port budgets are release 1.3's, and the block meets them with less room on the
+substream readies. The views ask the coefficient bus inputs to settle 279.0 ps before the
+edge at SS, against 272.5 ps, and the substream readies 292.7 ps, against 208.4 ps, since the
+block's worst path from a ready into its output stage is longer in the narrower band (slack
++67.9 ps against +132.5 ps in the flow's own timing). The derivative's port tables follow.
+
+.. include:: handoff_ports_compact.rst
 
 SRAMs
 =====

@@ -94,12 +94,11 @@ E2's substream to its output stage      +477.4, +574.7  +448.0, +568.0  +379.6, 
 ======================================  ==============  ==============  ==============  ==============
 
 The engine's worst path after routing runs from the scan unit's ``rec_sig`` to the
-binarizer's ``phase`` register (+38.5 ps). The narrower core lengthens the wires between the
-scan unit and the binarizer, and repair at placement left that path for the tree step. The top's
-worst path is substream 2's ready into its output stage's skid buffer (+67.9 ps): the south
-pins keep their 0.384 um pitch, so the ready pins of the east substreams now stand about 17 um
-further from the band's registers than before in relation to the die, and the release keeps
-the same port budget.
+binarizer's ``phase`` register (+38.5 ps, sign-off +50.6 ps), in no group of its own. It
+appears only after the tree, where the path meets with room, so it was not traced further. The top's
+worst path is substream 2's ready into its output stage's skid buffer (+67.9 ps against
++132.5 ps at 1.3), under the same port budget; the cause in the narrower band was not traced
+further, since the path meets with room.
 
 Levers
 ======
