@@ -375,6 +375,25 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - 9.62 and 42.33 mW; 43 of 43 steps; hand-offs 25 of 25 and 24 of 24
+   * - compact derivative, first layouts: both levels from synthesis to GDS at the 57.024 um
+       lane (die 241.056 x 172.260 um)
+     - e865017
+     - post-route ECO
+     - +38.5, +73.9
+     - 0
+     - +18.3, +18.7
+     - 0
+     - 0
+     - 66.0% and 58.1% placed; 41,524 um2
+   * - compact derivative, development sign-off with --record
+     - 64d4ae7
+     - SIGNOFF PASS
+     - +50.6, +74.2
+     - 0
+     - +17.5, +18.3
+     - 0
+     - 0
+     - 7.86 and 34.89 mW; flat +50.6, +17.5 ps; engines -7.6 to +0.7 ps
 
 The records in this folder tell the cause and fix behind each group of rows: "First
 synthesis and the choice of RAW_BITS", "First placement of both levels and drop estimate",
@@ -382,4 +401,4 @@ synthesis and the choice of RAW_BITS", "First placement of both levels and drop 
 off", "Top's first route, open", "Top routed and signed off", "Hold margin at the
 boundary and the ECO", "Release 1.0", "Register clock gating, measured", "Register clock
 gating, first layouts", "Release 1.1", "Spare cells, first layouts", "Release 1.2", "Drop flags, first routed change",
-"Release 1.3", "960 MHz grade, first layouts" and "Release 1.4". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
+"Release 1.3", "960 MHz grade, first layouts", "Release 1.4" and "Compact derivative, first layouts". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
