@@ -241,7 +241,7 @@ spare-check: $(ENGINE_DIR)/eco.def $(TOP_DIR)/eco.def
 # one. Every bad copy must fail its item by a line that gives the measure or the fault, which a
 # check that could not run does not. The copy without an inner group must still pass the reach,
 # and a used spare flop, on no chain, must fail the chain check.
-SPARE_FAULT_DIR = $(BUILD)/spare_faults
+SPARE_FAULT_DIR = $(BUILD)/spare_faults$(GRADE_SUFFIX)
 FLOOR_CHECK_VARS = FLOW_DIR=flow FLOW_DIE_AREA_MAX=$(DIE_AREA_MAX) CHECK_PIN_ORDER=doc/pin_order.txt \
 	CHECK_ENGINE_CHAINS=$(ENGINE_DIR)/scan/chains.txt CHECK_TOP_CHAINS=$(TOP_DIR)/scan/chains.txt
 
@@ -249,7 +249,7 @@ FLOOR_CHECK_VARS = FLOW_DIR=flow FLOW_DIE_AREA_MAX=$(DIE_AREA_MAX) CHECK_PIN_ORD
 # the check on it with the list of spares that a change used, and the line that the check's log
 # must hold
 spare_fault = \
-	FLOW_DIR=flow SPARE_FAULT=$(3) SPARE_FAULT_CELL="$(4)" SPARE_FAULT_IN=$(BUILD)/$(2)/place.odb \
+	FLOW_DIR=flow SPARE_FAULT=$(3) SPARE_FAULT_CELL="$(4)" SPARE_FAULT_IN=$(if $(filter cabac_engine,$(2)),$(ENGINE_DIR),$(TOP_DIR))/place.odb \
 	  SPARE_FAULT_OUT=$(SPARE_FAULT_DIR)/$(1).odb \
 	  $(call layout,scripts/spare_faults.tcl,$(SPARE_FAULT_DIR)/$(1)_make.log) && \
 	{ $(FLOOR_CHECK_VARS) \
