@@ -394,6 +394,18 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - 7.86 and 34.89 mW; flat +50.6, +17.5 ps; engines -7.6 to +0.7 ps
+   * - release 1.5: make signoff under the release bars (800 MHz engine, 1.2 top, change,
+       both grade levels and both derivative levels), make handoff, handoff-960 and
+       handoff-compact
+     - 64d4ae7
+     - SIGNOFF PASS
+     - +50.6, +74.2
+     - 0
+     - +17.5, +18.3
+     - 0
+     - 0
+     - 7.86 and 34.89 mW; 41,524 um2; 62 of 62 steps in 132 minutes; hand-offs 25, 24 and 24
+       of as many checks
 
 The records in this folder tell the cause and fix behind each group of rows: "First
 synthesis and the choice of RAW_BITS", "First placement of both levels and drop estimate",
@@ -401,4 +413,4 @@ synthesis and the choice of RAW_BITS", "First placement of both levels and drop 
 off", "Top's first route, open", "Top routed and signed off", "Hold margin at the
 boundary and the ECO", "Release 1.0", "Register clock gating, measured", "Register clock
 gating, first layouts", "Release 1.1", "Spare cells, first layouts", "Release 1.2", "Drop flags, first routed change",
-"Release 1.3", "960 MHz grade, first layouts", "Release 1.4" and "Compact derivative, first layouts". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
+"Release 1.3", "960 MHz grade, first layouts", "Release 1.4", "Compact derivative, first layouts" and "Release 1.5". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
