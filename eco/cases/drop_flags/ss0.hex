@@ -1,72 +1,72 @@
-79466aaa1b4585653
-78ffffd8861e410dd
-78163608018c9ff80
-7a0a3fffebedf25a5
-713a0b4ffc9e7ffff
-7fffcd0a2f88ae854
-76014a120f6eafcfe
-7f8d5ef8c1fff3ee0
-7ac8fffc2b01c984b
-763fff4c2dfb7ff3c
-75fe8923f8a111121
-7f1fb64d1d6ffd704
-703e6238a27cb214a
-7bfe685e9b33235ff
-7f857ffed73ff8061
-7ff8fc0004471d6d3
-7669f4ef5d62bffe0
-7ffffe3aa49091530
-7305441ffcaaa0cff
-7e2d105214befdd7f
-7ff743ffb0807c800
-789b70273a413154d
-710339e4fffecad5f
-efb5927fcf483f600
-7b4da97e88fee7019
-764e16d0017fdb90a
-76684000582bcd8af
-74851780000b84edc
-7320051a69c7a725c
-7cc511253e07fcf80
-70007fcf410092e7f
-77e9055505cf15fc4
-7492500b11bfb1f8a
-700ff2e50495bf2fe
-73faff8953fb20122
-704f33a28566a1663
-7540f86ed9dbcbffd
-7b021ffe660033794
-7dff8623031e1ea4d
-7208e37488c4e1ab8
-73bf7a4bfff0a5416
-7dacc9ec0484fffe2
-7c21f42419005ad68
-75dda15896837aa61
-7e407682a1410467e
-76244d080229d07a7
-7b410bd94400c9bff
-7fffffd432af49010
-7680a600fc695e6cb
-744b04000e40218b4
-7a00200da5e11d7b0
-7438051523f57c158
-7c0065d68fb307032
-700073a92644cf315
-7ffe7d7fe46000023
-77d256f91ef037480
-71326fc65000a0a5c
-767cd3d4900601196
-7f101e0a02936658c
-78fe01489218e882a
-7b877e788f34a0ea9
-78154a91f67092853
-7c47bc50284454a33
-7c649a008009413e4
-761ca1429173127b2
-71e1a208026c2b88a
-77b4d1040e0a0371a
-72ce5a13a0406018d
-74e4663869a208704
-7e473c36400c10021
-7673af8fe03ffe1ac
-d0c6c23ee7f600000
+7bf0a554368b0aca7
+71ffffb10c1082f05
+7f3105d82006327fe
+702828ffffafb7c8b
+7ac4e82d3ff279fff
+7fffff3428be22ba1
+75196bd45563e75f9
+7fdf1ab9b307ffcfb
+782b23fff0acbbd50
+796c7ffe985bf6ffe
+778bfd1247f142222
+743e3f6cda3adffae
+70807cc47144f9642
+7957fcd0bd366646b
+7fff0afffdae7ff00
+7c3ff1f8000b6aab4
+71308777f7aeb15ff
+7f07ffff1d524848a
+798182a20ffe55506
+77ff1688290a5f7ee
+7bfffba1ffd8403e4
+70044db8159d2098a
+7a68819cf27fff656
+faffdac93fe7a41fb
+737f58cd11fdce032
+7c9c2da002ffb7214
+7cd08000b0579b15e
+790a2f00001709db8
+76400a34d38f4e4b9
+798a224a7c0ff9f00
+7000ff9e820179624
+712380ac873c57f11
+7249402c46fec7e28
+703fcb941256fcbf8
+7febfe254fec80488
+713cce8a159a9b180
+70026ad31fef2fff6
+7c087ff99800cde53
+77fe188c0c787a934
+78238dd2222d5ba64
+733f3e97ffe14a82d
+7b5993d80909fffc5
+7843e8483200b5ad0
+7bbb42b12d06f54c3
+7c80ed05428208cfc
+7c489a100453a0f4f
+768217b2880591fdf
+7fffffa8655e92020
+7d014c01f8d2bcd96
+789608001c8043169
+7400401b4bc23af60
+78700a2a47eaf82b1
+7800cbad1f660e064
+7003735021b33cc57
+7ff9f5ff91800008d
+7f495be47bc0dd200
+74c9bf19400282971
+79f34f5240180465b
+7c4078280a4d99632
+73f8052249ab9ba62
+75de24c479a50754c
+70aa548fb3849429e
+723de2814222a519e
+7324d004004a09f23
+70e50a148b9893d90
+7f0d1040819a5df4b
+7da6882070501b8d1
+7672d09d020300c6a
+772331c34d1043827
+7239e1b200608010b
+739d7c7f01fff0d60
+c63611f73fb000000
