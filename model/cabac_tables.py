@@ -46,13 +46,12 @@ GREATER1 = 90
 GREATER2 = 114
 FREE_START = 120
 
-# initValue per init type (0 = I, 1 = P, 2 = B), typed in from H.265 (RExt) clause 9.3.2.2,
-# tables for transform_skip_flag, explicit_rdpcm_flag, explicit_rdpcm_dir_flag,
-# last_sig_coeff_x/y_prefix, coded_sub_block_flag, sig_coeff_flag, coeff_abs_level_greater1_flag
-# and coeff_abs_level_greater2_flag. The standard gives explicit_rdpcm contexts for init types 1
-# and 2 only, so type 0 uses the same 139. The two transform-skip sig_coeff_flag contexts of RExt
-# (141/111 for I, 140/140 for P and B) are the least certain entries. Contexts 120..191 belong to
-# the CTU pipeline, which names its own indices, so they start from 154 (equiprobable at any QP).
+# initValue per init type (0 = I, 1 = P, 2 = B), typed in from H.265 (RExt) clause 9.3.2.2.
+# The standard gives explicit_rdpcm contexts for init types 1 and 2 only, so type 0 keeps 154
+# there. The two transform-skip sig_coeff_flag contexts of RExt (141/111 for I, 140/140 for P
+# and B) are the least certain entries. Contexts 120 to 172 stand for the CU and PU syntax
+# elements that the interface specification lists under "Slice initialization"; 125, 159 to 172
+# and 173 to 191 have no initValue in the standard and start from 154.
 LAST_PREFIX_INIT = [
     [110, 110, 124, 125, 140, 153, 125, 127, 140, 109, 111, 143, 127, 111, 79, 108, 123, 63],
     [125, 110, 94, 110, 95, 79, 125, 111, 110, 78, 110, 111, 111, 95, 94, 108, 123, 108],
@@ -80,10 +79,29 @@ SIG_COEFF_INIT = [
 GREATER1_INIT = [
     [140, 92, 137, 138, 140, 152, 138, 139, 153, 74, 149, 92, 139, 107, 122, 152, 140, 179,
      166, 182, 140, 227, 122, 197],
-    [154, 196, 196, 167, 154, 152, 167, 182, 182, 134, 149, 136, 153, 121, 136, 122, 169, 208,
-     166, 167, 154, 152, 167, 182],
-    [154, 196, 167, 167, 154, 152, 167, 182, 182, 134, 149, 136, 153, 121, 136, 137, 169, 194,
+    [154, 196, 196, 167, 154, 152, 167, 182, 182, 134, 149, 136, 153, 121, 136, 137, 169, 194,
      166, 167, 154, 167, 137, 182],
+    [154, 196, 167, 167, 154, 152, 167, 182, 182, 134, 149, 136, 153, 121, 136, 122, 169, 208,
+     166, 167, 154, 152, 167, 182],
+]
+
+EXPLICIT_RDPCM_INIT = [
+    [154, 154, 154, 154],
+    [139, 139, 139, 139],
+    [139, 139, 139, 139],
+]
+
+# Contexts 120 to 158 in index order, 154 where the standard gives no value
+PIPELINE_SYNTAX_INIT = [
+    [153, 200, 139, 141, 157, 154, 154, 154, 154, 154, 184, 154, 154, 154, 184, 63, 154, 154,
+     154, 154, 154, 154, 154, 154, 154, 154, 154, 153, 138, 138, 111, 141, 94, 138, 182, 154,
+     154, 154, 154],
+    [153, 185, 107, 139, 126, 154, 197, 185, 201, 149, 154, 139, 154, 154, 154, 152, 79, 110,
+     122, 95, 79, 63, 31, 31, 153, 153, 168, 124, 138, 94, 153, 111, 149, 107, 167, 154, 154,
+     140, 198],
+    [153, 160, 107, 139, 126, 154, 197, 185, 201, 134, 154, 139, 154, 154, 183, 152, 79, 154,
+     137, 95, 79, 63, 31, 31, 153, 153, 168, 224, 167, 122, 153, 111, 149, 92, 167, 154, 154,
+     169, 198],
 ]
 
 GREATER2_INIT = [
@@ -97,13 +115,15 @@ def build_init_values():
     table = []
     for init_type in range(3):
         values = [154] * CONTEXT_COUNT
-        values[TRANSFORM_SKIP:TRANSFORM_SKIP + 6] = [139] * 6
+        values[TRANSFORM_SKIP:TRANSFORM_SKIP + 2] = [139] * 2
+        values[EXPLICIT_RDPCM:EXPLICIT_RDPCM + 4] = EXPLICIT_RDPCM_INIT[init_type]
         values[LAST_X_PREFIX:LAST_X_PREFIX + 18] = LAST_PREFIX_INIT[init_type]
         values[LAST_Y_PREFIX:LAST_Y_PREFIX + 18] = LAST_PREFIX_INIT[init_type]
         values[CODED_SUB_BLOCK:CODED_SUB_BLOCK + 4] = CODED_SUB_BLOCK_INIT[init_type]
         values[SIG_COEFF:SIG_COEFF + 44] = SIG_COEFF_INIT[init_type]
         values[GREATER1:GREATER1 + 24] = GREATER1_INIT[init_type]
         values[GREATER2:GREATER2 + 6] = GREATER2_INIT[init_type]
+        values[FREE_START:FREE_START + 39] = PIPELINE_SYNTAX_INIT[init_type]
         assert len(values) == CONTEXT_COUNT
         table.append(values)
     return table

@@ -99,6 +99,30 @@ def check_last_position():
         assert value == position and suffix < (1 << length) or length == 0 and suffix == 0
 
 
+# One row of five regular bins (0, 1, 1, 0, 0) on one context, and the two bytes that the
+# standard's initValue gives. The decoder reads the model's own table, so only rows worked
+# out from the standard catch a wrong entry.
+KNOWN_ROWS = [
+    (26, 0, 122, bytes([0x7E, 0xF8])),
+    (30, 1, 105, bytes([0xC8, 0xA4])),
+    (30, 0, 3, bytes([0xE0, 0xFC])),
+]
+
+
+def check_known_rows():
+    for slice_qp, init_type, context, expected in KNOWN_ROWS:
+        system = System()
+        system.push(0, CONTROL, gen_cases.slice_record(gen_cases.slice_flags(slice_qp, init_type)))
+        system.push(0, CONTROL, pack_row_start(0))
+        system.push(0, SYNTAX, pack_syntax([("regular", context, bin_value) for bin_value in (0, 1, 1, 0, 0)]))
+        system.push(0, CONTROL, CTU_END)
+        system.push(0, CONTROL, ROW_END)
+        rows = system.engines[0].rows
+        if rows != [expected]:
+            raise AssertionError(f"context {context} at init type {init_type}: {[row.hex() for row in rows]}, "
+                                 f"expected {expected.hex()}")
+
+
 def check_decoder_catches_corruption(rng):
     """The round trip must fail when one substream bit is flipped."""
     flags = random_slice(rng)
@@ -123,7 +147,7 @@ def main():
     rng = random.Random(20250)
     passed = 0
     failed = 0
-    checks = [("last position code", check_last_position)]
+    checks = [("last position code", check_last_position), ("known rows", check_known_rows)]
     checks += [(f"corruption {k}", lambda: check_decoder_catches_corruption(rng)) for k in range(20)]
     checks += [(f"round trip {k}", lambda: trial(rng)) for k in range(TRIALS)]
     for name, check in checks:
