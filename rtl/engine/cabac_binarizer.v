@@ -593,7 +593,7 @@ module cabac_binarizer #(
 
   assign control_op_slice = job_word[3:0] == OP_SLICE_START;
   assign control_op_row = job_word[3:0] == OP_ROW_START;
-  assign ctl_valid = (job_kind == JOB_CONTROL) & (phase == 3'd0) & ~item_held & level_idle;
+  assign ctl_valid = (job_kind == JOB_CONTROL) & job_present[0] & (phase == 3'd0) & ~item_held & level_idle;
   assign ctl_op = control_op_slice ? 2'd0 : (control_op_row ? 2'd1 : 2'd2);
   assign ctl_data = job_word[23:4];
 
