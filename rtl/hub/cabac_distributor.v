@@ -2,7 +2,7 @@
 // A two-entry input register at the pins keeps coef_ready a flop at full rate. The head record
 // moves into its engine's serializer once that serializer is empty, or is dropped and counted
 // when its engine is disabled or isolated. The bus stalls while an enabled, powered engine is
-// in reset.
+// in reset, and a record held for such an engine is lost without a count.
 module cabac_distributor (
   input  wire         clk,
   input  wire         reset_n,
@@ -16,6 +16,7 @@ module cabac_distributor (
   input  wire [1:0]   coef_engine,
   input  wire [1:0]   coef_kind,
   output wire [3:0]   coef_room,
+  output wire [3:0]   engine_pending,
 
   output wire [3:0]   grp_valid,
   input  wire [3:0]   grp_ready,
@@ -39,7 +40,10 @@ module cabac_distributor (
   wire [3:0] serializer_open;
   wire [3:0] serializer_busy;
   wire       accept;
+  wire [3:0] lose_engine;
   wire       head_drop;
+  wire       head_lose;
+  wire       spare_keep;
   wire       head_move;
   wire       head_free;
   wire       blocked;
@@ -48,7 +52,13 @@ module cabac_distributor (
   assign accept = coef_valid & ready;
   assign head_drop = head_valid & drop_engine[head_engine];
   assign head_move = head_valid & ~drop_engine[head_engine] & serializer_open[head_engine];
-  assign head_free = ~head_valid | head_drop | head_move;
+  assign head_free = ~head_valid | head_drop | head_lose | head_move;
+
+  // A record taken while the synchronized reset of its engine arrives belongs to a row that the
+  // reset ends, so it is lost whole. A record for a disabled engine is still dropped and counted.
+  assign lose_engine = ~drop_engine & ~engine_reset_n;
+  assign head_lose = head_valid & lose_engine[head_engine];
+  assign spare_keep = spare_valid & ~lose_engine[spare_engine];
   assign blocked = |(engine_enable & ~engine_isolated & ~engine_reset_n);
 
   // next state of the input register
@@ -59,14 +69,14 @@ module cabac_distributor (
 
   always @(*) begin
     if (head_free) begin
-      head_valid_next = spare_valid | accept;
+      head_valid_next = spare_keep | accept;
       head_engine_next = spare_valid ? spare_engine : coef_engine;
       spare_valid_next = 1'b0;
       spare_engine_next = spare_engine;
     end else begin
       head_valid_next = 1'b1;
       head_engine_next = head_engine;
-      spare_valid_next = spare_valid | accept;
+      spare_valid_next = spare_keep | accept;
       spare_engine_next = spare_valid ? spare_engine : coef_engine;
     end
   end
@@ -123,6 +133,13 @@ module cabac_distributor (
 
   assign coef_ready = ready;
   assign coef_room = room;
+
+  // records held for each engine, for its idle flag
+  generate
+    for (engine = 0; engine < 4; engine = engine + 1) begin : gen_pending
+      assign engine_pending[engine] = (head_valid & (head_engine == engine)) | (spare_valid & (spare_engine == engine)) | serializer_busy[engine];
+    end
+  endgenerate
 
   // serializers and drop counters
   generate
