@@ -121,6 +121,8 @@ module wanaka_cabac (
   wire [3:0]   engine_enable;
   wire [3:0]   engine_isolated;
   wire         isolated;
+  wire [3:0]   engine_pending;
+  wire [3:0]   status_idle;
   wire         access_valid;
   wire         access_write;
   wire [7:0]   access_addr;
@@ -413,6 +415,7 @@ module wanaka_cabac (
     .coef_engine     (coef_engine),
     .coef_kind       (coef_kind),
     .coef_room       (coef_room),
+    .engine_pending  (engine_pending),
     .grp_valid       (grp_valid),
     .grp_ready       (engine_grp_ready),
     .grp_data        (grp_data),
@@ -421,6 +424,10 @@ module wanaka_cabac (
   );
 
   // substreams
+  // An engine reads idle only once the hub holds nothing of it, so that software can power
+  // engines 2 and 3 down without losing a record or the last word of a row.
+  assign status_idle = engine_idle & ~engine_pending & stage_ready & ~{ss3_valid, ss2_valid, ss1_valid, ss0_valid};
+
   cabac_output_stage #(
     .WIDTH (68)
   ) u_output_stage_0 (
@@ -526,7 +533,7 @@ module wanaka_cabac (
     .access_rdata      (access_rdata),
     .engine_enable     (engine_enable),
     .bist_start        (bist_start),
-    .engine_idle       (engine_idle),
+    .engine_idle       (status_idle),
     .engine_in_reset   (~engine_reset_n),
     .switched_isolated (isolated),
     .bist_busy         (bist_busy),
