@@ -78,9 +78,10 @@ Clocks and budgets
 ===================  ==========================================================================
 Input                What the chip provides
 ===================  ==========================================================================
-``clk``              800 MHz (1.25 ns) in operation, or 960 MHz (1.0417 ns) in that grade, at
-                     least four times ``reg_clk``, and 100 MHz in scan shift
-``reg_clk``          100 MHz, asynchronous to ``clk``, also in scan shift
+``clk``              800 MHz (1.25 ns) in operation, or 960 MHz (1.0417 ns) in that grade, and
+                     100 MHz in scan shift
+``reg_clk``          at most 100 MHz and at most a quarter of ``clk``, asynchronous to ``clk``
+                     (interface specification, "Ports"), and 100 MHz in scan shift
 ``rst_n``            asynchronous, low for at least 8 ``clk`` cycles with ``clk`` running
 ``reg_rst_n``        asynchronous, low for at least 4 ``reg_clk`` cycles with ``reg_clk``
                      running

@@ -20,7 +20,9 @@ Port                       Dir  Clock        Use
 =========================  ===  ===========  ==================================
 ``clk``                    in                800 MHz, or 960 MHz in that grade
 ``rst_n``                  in   async        reset of the ``clk`` logic
-``reg_clk``                in                100 MHz, asynchronous to ``clk``
+``reg_clk``                in                at most 100 MHz and at most a
+                                             quarter of ``clk``, asynchronous
+                                             to ``clk``
 ``reg_rst_n``              in   async        reset of the ``reg_clk`` logic
 ``coef_valid``             in   ``clk``      a record is offered
 ``coef_ready``             out  ``clk``      the record is taken, one ready
@@ -92,7 +94,8 @@ Bits   TU_HEADER field                Meaning
 =====  =============================  ======================================
 [2:0]  ``log2_size``                  2 to 5
 [4:3]  ``c_idx``                      0 Y, 1 Cb, 2 Cr
-[6:5]  ``scan_idx``                   0 diagonal, 1 horizontal, 2 vertical
+[6:5]  ``scan_idx``                   0 diagonal, 1 horizontal, 2
+                                      vertical, at every ``log2_size``
 [7]    ``transform_skip_flag``        value
 [8]    ``cu_transquant_bypass_flag``  value
 [9]    ``code_transform_skip``        transform_skip_flag is coded
@@ -109,7 +112,8 @@ other syntax elements, already binarized by the pipeline.
 =========  =======  ==========================================================
 Entry      [15:14]  Fields
 =========  =======  ==========================================================
-end        0        this entry and all later ones are ignored
+end        0        this entry and all later ones are ignored, whatever they
+                    hold
 regular    1        [8] bin, [7:0] context index (0 to 191)
 bypass     2        [10:8] count - 1 (1 to 8 bins), [7:0] bins with the first
                     in bit [count - 1], coded one bin a cycle without alignment
@@ -155,10 +159,13 @@ The pipeline must keep these rules:
    sent.
 2. Engines are served in turns of at most one TU. The pipeline does not start
    a second TU for an engine while another engine whose ``coef_room`` bit is
-   high has records waiting.
+   high has records ready to send.
 3. ``coef_valid`` rises with a record for engine k only in a cycle where
    ``coef_room[k]`` is high. Once raised it stays with that record until the
-   record is taken, even if ``coef_room[k]`` falls.
+   record is taken, even if ``coef_room[k]`` falls. Rule 3 ends at a reset.
+   The pipeline takes back a record on offer for an engine that the reset
+   restarts (every engine for ``rst_n``, engines 2 and 3 for
+   ``pwr_sw_rst_n``) and starts it again with ``SLICE_START``.
 4. No ``ssK_ready`` waits on another substream or on the bus.
 5. The wavefront fields follow the rules of `Wavefront rows`_, and enables
    and isolation change only as `Engines`_ states.
@@ -259,7 +266,10 @@ Remaining level. The prefix is truncated Rice with cMax = 4 x 2^cRiceParam.
 After a prefix of four ones the suffix is Exp-Golomb of order cRiceParam + 1,
 or with ``extended_precision_processing`` the limited Exp-Golomb binarization
 of H.265 clause 9.3.3 with ``log2_transform_range`` and a longest prefix
-extension of 28 - ``log2_transform_range``.
+extension of 28 - ``log2_transform_range``. Without
+``extended_precision_processing`` the suffix is not limited, so every 20-bit
+coefficient can be coded. With it, each coefficient must lie between -2^R and
+2^R - 1, where R is ``log2_transform_range``.
 
 Slice initialization. Each context takes the initial state of the standard
 (H.265 clause 9.3.2.2) from its initValue and Clip3(0, 51, ``slice_qp``), with
@@ -334,7 +344,9 @@ Wavefront rows
 A row starts from the slice-initial contexts in the context store when
 ``from_save`` is 0. When it is 1, the engine asks engine ``src`` for the save
 of row ``row - 1`` (modulo 4096) and codes nothing of the row until all 49
-words have arrived. After the row's second ``CTU_END``, an engine whose row
+words have arrived. The row takes its contexts and StatCoeff from the save,
+also when the save's row belonged to an earlier slice, and every other setting
+from its own slice's ``SLICE_START``. After the row's second ``CTU_END``, an engine whose row
 has ``save_read`` set saves its working set and tags the save with the row. A
 row without ``save_read`` writes no save, and a row of one CTU must not set it.
 
@@ -482,7 +494,8 @@ overwrites the SRAMs, so the pipeline starts the engines again with
 Resets
 ======
 
-Each reset is synchronized inside the block. ``rst_n`` and ``pwr_sw_rst_n``
+Each reset is synchronized inside the block, and acts within four cycles of
+its own clock after the pin falls. ``rst_n`` and ``pwr_sw_rst_n``
 must stay low for at least 8 ``clk`` cycles and ``reg_rst_n`` for at least 4
 ``reg_clk`` cycles, with the clock running. The three resets may be asserted
 alone, and the table gives what each does then.
@@ -492,8 +505,11 @@ Reset             Effect when asserted alone
 ================  ============================================================
 ``rst_n``         Resets all ``clk`` logic, registers included. While it is
                   active ``coef_ready``, ``coef_room`` and all ``ssK_valid``
-                  are low and no access is acknowledged. Records in flight and
-                  partly sent rows are lost, and the pipeline starts all
+                  are low and no access is performed, but the acknowledge of
+                  an access performed before the reset can still reach
+                  ``reg_ack`` within four ``reg_clk`` cycles after ``rst_n``
+                  falls, even once a short reset has ended. Records in flight
+                  and partly sent rows are lost, and the pipeline starts all
                   engines again with ``SLICE_START``. The block waits 32
                   ``clk`` cycles after the synchronized reset ends before it
                   performs an access. An access that ``reg_ack`` has not yet
@@ -522,7 +538,9 @@ Reset             Effect when asserted alone
                   reset. Engines 0 and 1 go on, except that a row which reads
                   a save from engine 2 or 3, or supplies one to it, during the
                   reset waits until ``rst_n``. The drop counters and flags
-                  keep their values.
+                  keep their values. ``ROWS_2`` and ``ROWS_3`` restart from 0.
+                  A record for a disabled engine is dropped and counted as at
+                  any other time.
 ================  ============================================================
 
 A record offered in the first cycle after a reset ends is taken when
