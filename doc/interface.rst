@@ -401,6 +401,10 @@ reset it therefore reads 4'b1111, or 4'b0011 if that copy showed isolation in
 the last cycle of the reset. An enable bit may change only while that engine
 is idle (``STATUS.engine_idle``) and the pipeline holds no record for it.
 
+``engine_idle[k]`` is high while engine k holds no record, has no word of its
+rows left to deliver, the word at ``ssK`` included, and has no save waiting to
+be read. It falls within three cycles of the bus taking a record for engine k.
+
 A record for an engine that is disabled or isolated when it leaves the hub's
 input register, one or more cycles after the hub takes it from the bus, is
 dropped and counted in ``DROPPED_K``, and produces no output. Such
