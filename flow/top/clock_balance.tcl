@@ -6,6 +6,8 @@
 # 20 to 37 ps ahead of the hub's at SS. The ECO therefore delays each engine's branch by what
 # flat timing measured. The buffers go in front of the engine's clock gate, whose input is an
 # ordinary cell pin, so the delay timed for them here is the delay that flat timing sees.
+# Where the tree builder has put a root buffer between the gate and the engine's pin, the
+# buffers go in front of that root buffer instead.
 
 # Delay that an engine may stay apart from the hub's registers
 set balance_window 4.0
@@ -14,6 +16,18 @@ set balance_window 4.0
 set balance_masters {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 if {[info exists ::env(FLOW_BALANCE_MASTERS)] && [llength $::env(FLOW_BALANCE_MASTERS)]} {
   set balance_masters $::env(FLOW_BALANCE_MASTERS)
+}
+
+# The clock input of the cell that drives an engine's clock pin: a clock gate's CLK or a
+# buffer's A
+proc clock_input {inst} {
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "clock balance: [$inst getName] ([[$inst getMaster] getName]) has neither CLK nor A"
 }
 
 proc mid_arrival {pin scene} {
@@ -27,7 +41,7 @@ proc mid_arrival {pin scene} {
 # build_chain ENGINE GATE LENGTH: buffers in series in front of the gate's clock pin
 proc build_chain {engine gate length} {
   set block [ord::get_db_block]
-  set gate_clock [$gate findITerm CLK]
+  set gate_clock [clock_input $gate]
   set master [[ord::get_db] findMaster [lindex $::balance_masters 0]]
   set chain {}
   for {set index 0} {$index < $length} {incr index} {
@@ -50,7 +64,7 @@ proc build_chain {engine gate length} {
 # remove_chain GATE SOURCE CHAIN: the gate's clock pin back on the source net
 proc remove_chain {gate source chain} {
   set block [ord::get_db_block]
-  set gate_clock [$gate findITerm CLK]
+  set gate_clock [clock_input $gate]
   $gate_clock disconnect
   foreach name $chain {
     set inst [$block findInst $name]
@@ -131,7 +145,7 @@ proc balance_engines {leads} {
   dict for {engine lead} $leads {
     set pin [[$balance_block findInst $engine] findITerm clk]
     set gate [[[$pin getNet] getFirstOutput] getInst]
-    set gate_clock [$gate findITerm CLK]
+    set gate_clock [clock_input $gate]
     if {abs($lead) <= $balance_window} {
       puts [format "clock balance: %s %.1f ps from the hub's registers, within %.1f ps" $engine [expr {-$lead}] $balance_window]
       continue
@@ -144,7 +158,7 @@ proc balance_engines {leads} {
     # Buffers in front of the gate
     # Every chain of one to three buffers from the list is timed, and the one whose delay comes
     # nearest the lead is kept.
-    set gate_pin [get_pins -of_objects [get_cells [$gate getName]] -filter "name == CLK"]
+    set gate_pin [get_pins [$gate getName]/[[$gate_clock getMTerm] getName]]
     set source [$gate_clock getNet]
     set best_error $lead
     set best {}
