@@ -3,7 +3,6 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/checks.mk
 include flow/handoff.mk
-include flow/drop_flags.mk
 include flow/grade.mk
 include flow/compact.mk
 
@@ -25,52 +24,40 @@ SIGNOFF_RECORD ?= --record
 timed = start=$$(date +%s); $(2); status=$$?; \
 	printf '%s\t%s\t%s\n' "$(1)" "$$(( $$(date +%s) - $$start ))" "$$status" >> $(RUN_RECORD); \
 	exit $$status
-FINAL_ENGINE_NETLIST = $(BUILD)/cabac_engine/final/cabac_engine.v
-FINAL_TOP_NETLIST = $(BUILD)/drop_flags/final/wanaka_cabac.v
 
-# The engine, the 1.2 top and the drop flags change on it, each built and signed off in turn,
-# then both levels of the 960 MHz grade and both levels of the compact derivative, each
-# release's rebuild compared with its recorded checksums. The own checks read the changed top,
-# the layout that release 1.3 hands over, and the final levels of the grade and of the
-# derivative, and name in their logs the files they read.
+# Each part's engine and top, each built and signed off in turn: the 800 MHz part, the 960 MHz
+# grade and the compact derivative. The own checks read each part's final levels and name in
+# their logs the files they read.
 .PHONY: signoff
 signoff:
 	mkdir -p $(BUILD)
 	printf 'commit\t%s\t%s threads\n' "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo +changes)" "$(THREADS)" > $(RUN_RECORD)
 	$(call timed,flow-engine,$(MAKE) final-engine views-engine)
 	$(call timed,signoff-engine,signoff run signoff/cabac_engine.toml -j $(THREADS) $(SIGNOFF_RECORD))
-	$(call timed,flow-top,$(MAKE) final-top views-top)
+	$(call timed,flow-top,$(MAKE) sources final-top views-top)
 	$(call timed,signoff-top,signoff run signoff/wanaka_cabac.toml -j $(THREADS) $(SIGNOFF_RECORD))
-	-$(call timed,base-rebuild,$(MAKE) base-rebuild-check)
-	$(call timed,flow-drop-flags,$(MAKE) synth-drop-flags final-drop-flags views-drop-flags)
-	$(call timed,signoff-drop-flags,signoff run signoff/wanaka_cabac_drop_flags.toml -j $(THREADS) $(SIGNOFF_RECORD))
-	-$(call timed,change-rebuild,$(MAKE) change-rebuild-check)
 	$(call timed,flow-engine-960,$(MAKE) final-engine-960 views-engine-960)
 	$(call timed,signoff-engine-960,signoff run signoff/cabac_engine_960.toml -j $(THREADS) $(SIGNOFF_RECORD))
 	$(call timed,flow-top-960,$(MAKE) final-top-960 views-top-960)
 	$(call timed,signoff-top-960,signoff run signoff/wanaka_cabac_960.toml -j $(THREADS) $(SIGNOFF_RECORD))
-	-$(call timed,grade-rebuild,$(MAKE) grade-rebuild-check)
 	$(call timed,flow-engine-compact,$(MAKE) final-engine-compact views-engine-compact)
 	$(call timed,signoff-engine-compact,signoff run signoff/cabac_engine_compact.toml -j $(THREADS) $(SIGNOFF_RECORD))
 	$(call timed,flow-top-compact,$(MAKE) final-top-compact views-top-compact)
 	$(call timed,signoff-top-compact,signoff run signoff/wanaka_cabac_compact.toml -j $(THREADS) $(SIGNOFF_RECORD))
-	-$(call timed,drop-flags-nets,$(MAKE) drop-flags-nets-check)
-	-$(call timed,drop-flags-masks,$(MAKE) drop-flags-masks)
-	-$(call timed,check-floorplan,$(MAKE) check-floorplan $(DROP_FLAGS_CHECK_VARS))
-	-$(call timed,spare-check,$(MAKE) spare-check $(DROP_FLAGS_CHECK_VARS))
-	-$(call timed,pin-order,$(MAKE) pin-order-check PIN_ORDER_RTL=$(DROP_FLAGS_SRC)/rtl/wanaka_cabac.v)
-	-$(call timed,scan-shift,$(MAKE) scan-check-engine scan-check-drop-flags)
+	-$(call timed,check-floorplan,$(MAKE) check-floorplan)
+	-$(call timed,spare-check,$(MAKE) spare-check)
+	-$(call timed,pin-order,$(MAKE) pin-order-check PIN_ORDER_RTL=$(PART_SRC)/rtl/wanaka_cabac.v)
+	-$(call timed,scan-shift,$(MAKE) scan-check-final)
 	-$(call timed,equivalence-engine,$(MAKE) equiv-engine)
-	-$(call timed,slvt-share,$(MAKE) slvt-share SLVT_TOP_NETLIST=$(FINAL_TOP_NETLIST) SLVT_ENGINE_NETLIST=$(FINAL_ENGINE_NETLIST))
-	-$(call timed,isolation,$(MAKE) isolation-check CHECK_TOP_NETLIST=$(FINAL_TOP_NETLIST) CHECK_ENGINE_NETLIST=$(FINAL_ENGINE_NETLIST))
-	-$(call timed,reset,$(MAKE) reset-check CHECK_TOP_NETLIST=$(FINAL_TOP_NETLIST) CHECK_ENGINE_NETLIST=$(FINAL_ENGINE_NETLIST))
-	-$(call timed,reset-gates,$(MAKE) reset-gates RESET_GATES_NETLIST=$(FINAL_ENGINE_NETLIST))
+	-$(call timed,slvt-share,$(MAKE) slvt-share-final)
+	-$(call timed,isolation,$(MAKE) isolation-check-final)
+	-$(call timed,reset,$(MAKE) reset-check-final)
+	-$(call timed,reset-gates,$(MAKE) reset-gates)
 	-$(call timed,flat-timing-engine,$(MAKE) flat-timing FLAT_LEVEL=cabac_engine)
-	-$(call timed,flat-timing-top,$(MAKE) flat-timing-drop-flags)
-	-$(call timed,clock-tree-report,$(MAKE) clock-tree-report-drop-flags)
-	-$(call timed,changed-paths,$(MAKE) changed-paths-drop-flags)
+	-$(call timed,flat-timing-top,$(MAKE) flat-timing)
+	-$(call timed,clock-tree-report,$(MAKE) clock-tree-report FLAT_CORNERS=SS)
 	-$(call timed,ir-maps-engine,$(MAKE) ir-maps LEVEL=cabac_engine)
-	-$(call timed,ir-maps-top,$(MAKE) ir-maps LEVEL=wanaka_cabac_drop_flags)
+	-$(call timed,ir-maps-top,$(MAKE) ir-maps LEVEL=wanaka_cabac)
 	-$(call timed,check-floorplan-960,$(MAKE) check-floorplan-960)
 	-$(call timed,spare-check-960,$(MAKE) spare-check-960)
 	-$(call timed,pin-order-960,$(MAKE) pin-order-check PIN_ORDER_RTL=$(GRADE_960_SRC)/rtl/wanaka_cabac.v)

@@ -1,37 +1,37 @@
 {
  "top": "wanaka_cabac",
  "files": [
-  "rtl/wanaka_cabac.v",
-  "rtl/hub/cabac_distributor.v",
-  "rtl/hub/cabac_memory_bist.v",
-  "rtl/hub/cabac_output_stage.v",
-  "rtl/hub/cabac_power_control.v",
-  "rtl/hub/cabac_register_bridge.v",
-  "rtl/hub/cabac_registers.v",
-  "rtl/hub/cabac_wavefront_link.v",
-  "rtl/engine/cabac_backend.v",
-  "rtl/engine/cabac_bin_code.v",
-  "rtl/engine/cabac_bin_compare.v",
-  "rtl/engine/cabac_bin_group.v",
-  "rtl/engine/cabac_bin_level.v",
-  "rtl/engine/cabac_bin_select.v",
-  "rtl/engine/cabac_binarizer.v",
-  "rtl/engine/cabac_bist_collar.v",
-  "rtl/engine/cabac_coder.v",
-  "rtl/engine/cabac_coef_ram.v",
-  "rtl/engine/cabac_context.v",
-  "rtl/engine/cabac_ctx_ram.v",
-  "rtl/engine/cabac_engine.v",
-  "rtl/engine/cabac_init.v",
-  "rtl/engine/cabac_init_rom.v",
-  "rtl/engine/cabac_intake.v",
-  "rtl/engine/cabac_last_position.v",
-  "rtl/engine/cabac_packer.v",
-  "rtl/engine/cabac_scan.v",
-  "rtl/engine/cabac_scan_position.v",
-  "rtl/common/cabac_clamp.v",
-  "rtl/common/cabac_clock_gate.v",
-  "rtl/common/cabac_sync.v"
+  "build/src/rtl/wanaka_cabac.v",
+  "build/src/rtl/hub/cabac_distributor.v",
+  "build/src/rtl/hub/cabac_memory_bist.v",
+  "build/src/rtl/hub/cabac_output_stage.v",
+  "build/src/rtl/hub/cabac_power_control.v",
+  "build/src/rtl/hub/cabac_register_bridge.v",
+  "build/src/rtl/hub/cabac_registers.v",
+  "build/src/rtl/hub/cabac_wavefront_link.v",
+  "build/src/rtl/engine/cabac_backend.v",
+  "build/src/rtl/engine/cabac_bin_code.v",
+  "build/src/rtl/engine/cabac_bin_compare.v",
+  "build/src/rtl/engine/cabac_bin_group.v",
+  "build/src/rtl/engine/cabac_bin_level.v",
+  "build/src/rtl/engine/cabac_bin_select.v",
+  "build/src/rtl/engine/cabac_binarizer.v",
+  "build/src/rtl/engine/cabac_bist_collar.v",
+  "build/src/rtl/engine/cabac_coder.v",
+  "build/src/rtl/engine/cabac_coef_ram.v",
+  "build/src/rtl/engine/cabac_context.v",
+  "build/src/rtl/engine/cabac_ctx_ram.v",
+  "build/src/rtl/engine/cabac_engine.v",
+  "build/src/rtl/engine/cabac_init.v",
+  "build/src/rtl/engine/cabac_init_rom.v",
+  "build/src/rtl/engine/cabac_intake.v",
+  "build/src/rtl/engine/cabac_last_position.v",
+  "build/src/rtl/engine/cabac_packer.v",
+  "build/src/rtl/engine/cabac_scan.v",
+  "build/src/rtl/engine/cabac_scan_position.v",
+  "build/src/rtl/common/cabac_clamp.v",
+  "build/src/rtl/common/cabac_clock_gate.v",
+  "build/src/rtl/common/cabac_sync.v"
  ],
  "inc": [],
  "clocks": [
@@ -66,11 +66,12 @@
  "bench": {
   "top": "wanaka_cabac_tb",
   "files": [
-   "tb/wanaka_cabac_tb.sv"
+   "build/src/tb/wanaka_cabac_tb.sv"
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "tests/cases",
+   "eco/cases"
   ],
   "seconds": 40,
   "plusargs": [
@@ -81,7 +82,7 @@
    "+test=picture",
    "+test=engines",
    "+test=power +sram_fault=u_engine_0.u_store_ram,u_engine_1.u_coef_ram,u_engine_2.u_save_ram,u_engine_3.u_coef_ram",
-   "+test=resets",
+   "+test=resets +then=drop_flags",
    "+test=mixed",
    "+test=stalls",
    "+test=corners",

@@ -1,4 +1,8 @@
-# Release 1.3: the drop flags change, made in metal only on the release 1.2 top
+# Release 1.3's drop flags change, made in metal only on the release 1.2 top, and the rebuilds
+# of releases 1.2, 1.3 and 1.4 against their recorded checksums. The Makefile does not include
+# this file: the 800 MHz part is now laid out with the drop flags in its RTL, and the rebuilds
+# need the sources of those releases. It runs with the rest of the tree at commit 461a216
+# (make signoff there).
 
 DROP_FLAGS_DIR := $(BUILD)/drop_flags
 DROP_FLAGS_SRC := $(DROP_FLAGS_DIR)/src
@@ -202,3 +206,41 @@ changed-paths-drop-flags:
 change-picture: $(DROP_FLAGS_FINAL)/wanaka_cabac.gds $(TOP_FINAL)/wanaka_cabac.gds scripts/change_picture.py
 	$(PYTHON_EXE) scripts/change_picture.py $(TOP_FINAL)/wanaka_cabac.gds $(DROP_FLAGS_FINAL)/wanaka_cabac.gds \
 	  wanaka_cabac $(DROP_FLAGS_FINAL)/spares_used.tsv doc/images/drop_flags_change.png
+
+# Rebuild of the grade against release 1.4: the final DEF and GDS of both grade levels against
+# the checksums recorded from a rebuild of the release's commit, then changed copies of each,
+# which must fail. make grade-record writes the table from the final files of a build folder as
+# they stand (BUILD=, GRADE_RECORD_COMMIT= the commit that built them), without building.
+GRADE_RECORD := doc/release_1_4_grade.tsv
+GRADE_FAULTS := $(BUILD)/grade_960_faults
+GRADE_ENGINE_FINAL := $(BUILD)/cabac_engine_960/final
+GRADE_TOP_FINAL := $(BUILD)/wanaka_cabac_960/final
+
+# level_rebuild_check RECORD,RELEASE,LEVEL,DEF,GDS,FAULTS: rebuild_check for one level's rows
+level_rebuild_check = \
+	python3 scripts/check_base_rebuild.py --record $(1) --release $(2) --level $(3) --def $(4) --gds $(5) && \
+	mkdir -p $(6) && \
+	sed '1s/^/\# changed copy\n/' $(4) > $(6)/$(3)_changed.def && \
+	python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[len(data) // 2] ^= 1; \
+	  open(sys.argv[2], "wb").write(data)' $(5) $(6)/$(3)_changed.gds && \
+	! python3 scripts/check_base_rebuild.py --record $(1) --release $(2) --level $(3) --def $(6)/$(3)_changed.def --gds $(5) \
+	  > $(6)/$(3)_def.log && \
+	grep '^FAIL rebuild $(3)_def: ' $(6)/$(3)_def.log && \
+	! python3 scripts/check_base_rebuild.py --record $(1) --release $(2) --level $(3) --def $(4) --gds $(6)/$(3)_changed.gds \
+	  > $(6)/$(3)_gds.log && \
+	grep '^FAIL rebuild $(3)_gds: ' $(6)/$(3)_gds.log
+
+.PHONY: grade-rebuild-check grade-record
+grade-rebuild-check: grade-sources
+	$(GRADE_960_MAKE) final-engine final-top
+	$(call level_rebuild_check,$(GRADE_RECORD),1.4,engine,$(GRADE_ENGINE_FINAL)/cabac_engine.def,$(GRADE_ENGINE_FINAL)/cabac_engine.gds,$(GRADE_FAULTS))
+	$(call level_rebuild_check,$(GRADE_RECORD),1.4,top,$(GRADE_TOP_FINAL)/wanaka_cabac.def,$(GRADE_TOP_FINAL)/wanaka_cabac.gds,$(GRADE_FAULTS))
+
+GRADE_RECORD_COMMIT ?= $(shell git rev-parse --short HEAD)
+grade-record:
+	{ echo "# Checksums of release 1.4's final grade levels, written by make grade-record from a rebuild of $(GRADE_RECORD_COMMIT)"; \
+	  echo "# The stream step writes the GDS without time stamps."; \
+	  printf 'engine_def\t%s\t%s\n' "$$(sha256sum $(GRADE_ENGINE_FINAL)/cabac_engine.def | cut -d' ' -f1)" "final DEF of cabac_engine_960"; \
+	  printf 'engine_gds\t%s\t%s\n' "$$(sha256sum $(GRADE_ENGINE_FINAL)/cabac_engine.gds | cut -d' ' -f1)" "GDS of cabac_engine_960"; \
+	  printf 'top_def\t%s\t%s\n' "$$(sha256sum $(GRADE_TOP_FINAL)/wanaka_cabac.def | cut -d' ' -f1)" "final DEF of wanaka_cabac_960"; \
+	  printf 'top_gds\t%s\t%s\n' "$$(sha256sum $(GRADE_TOP_FINAL)/wanaka_cabac.gds | cut -d' ' -f1)" "merged GDS of wanaka_cabac_960"; } > $(GRADE_RECORD)

@@ -33,10 +33,14 @@ PLACE_DENSITY ?= 0.68
 # Setup repair at global placement: off for the 800 MHz part, whose layouts are released
 PLACE_REPAIR ?= $(if $(GRADE),1,0)
 
+# Every part's top is built from a copy of the sources with release 1.3's drop flags patches
+# (make sources, grade-sources or compact-sources), and each grade's engine from its copy.
 SOURCE_ENGINE_RTL := $(wildcard rtl/engine/*.v) $(wildcard rtl/common/*.v)
 SOURCE_TOP_RTL := rtl/wanaka_cabac.v $(wildcard rtl/hub/*.v) $(sort $(wildcard rtl/common/*.v) $(SOURCE_ENGINE_RTL))
 ENGINE_RTL ?= $(if $(GRADE),$(addprefix $(GRADE_SRC)/,$(SOURCE_ENGINE_RTL)),$(SOURCE_ENGINE_RTL))
-TOP_RTL ?= $(if $(GRADE),$(addprefix $(GRADE_SRC)/,$(SOURCE_TOP_RTL)),$(SOURCE_TOP_RTL))
+TOP_RTL ?= $(addprefix $(GRADE_SRC)/,$(SOURCE_TOP_RTL))
+DROP_FLAGS_PATCHES := eco/drop_flags_rtl.patch eco/drop_flags_tb.patch
+PART_SRC := $(BUILD)/src
 
 SRAMS := fakeram_256x128 fakeram7_64x28
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
@@ -82,6 +86,22 @@ $(OUTLINE_SETTINGS): FORCE
 content = $(patsubst %,$(BUILD)/content/%.md5,$(1))
 $(BUILD)/content/%.md5: FORCE
 	@mkdir -p $(@D); md5sum $* | cmp -s - $@ || md5sum $* > $@
+$(BUILD)/content/$(PART_SRC)/%.md5: $(PART_SRC)/applied.txt FORCE
+	@mkdir -p $(@D); md5sum $(PART_SRC)/$* | cmp -s - $@ || md5sum $(PART_SRC)/$* > $@
+
+# Sources of the 800 MHz part: the RTL and bench with the drop flags patches, applied without
+# fuzz
+.PHONY: sources
+sources: $(PART_SRC)/applied.txt
+$(PART_SRC)/applied.txt: $(call content,$(SOURCE_TOP_RTL) tb/wanaka_cabac_tb.sv $(DROP_FLAGS_PATCHES))
+	rm -rf $(PART_SRC)
+	mkdir -p $(PART_SRC)
+	cp -r rtl tb $(PART_SRC)/
+	for patch in $(DROP_FLAGS_PATCHES); do \
+	  patch -p1 -F0 --no-backup-if-mismatch -r - -d $(PART_SRC) < $$patch || \
+	    { echo "$$patch does not apply"; exit 1; }; \
+	done
+	md5sum $(DROP_FLAGS_PATCHES) > $@
 
 # A step that fails, or whose log check fails, leaves no target behind to pass the next run.
 .DELETE_ON_ERROR:

@@ -11,50 +11,28 @@ HANDOFF_NETS_wanaka_cabac := VDD VDD_SW VSS
 HANDOFF_MODES_cabac_engine = $(ENGINE_MODES)
 HANDOFF_MODES_wanaka_cabac = $(TOP_MODES)
 
-# Top of the hand-off: release 1.3, the drop flags change made in metal only on the release 1.2
-# top. The router's sessions read HANDOFF_TOP_DB with its extraction beside it, and the final DEF,
-# netlist and extraction are copies of the files of the same name beside it. Release 1.2's
-# hand-off is made with
-#   HANDOFF_TOP_FINAL=build/wanaka_cabac/final HANDOFF_TOP_DB=build/wanaka_cabac/eco.odb
-#   HANDOFF_TOP_VIEWS=build/wanaka_cabac/views HANDOFF_TOP_SIGNOFF=wanaka_cabac
-#   HANDOFF_TOP_STEP="make final-top" HANDOFF_TOP_VIEWS_STEP="make views-top"
-#   HANDOFF_TOP_CHAINS=build/wanaka_cabac/scan/chains.txt HANDOFF_TOP_USED= HANDOFF_TOP_NETS=
-#   HANDOFF_MASKS= HANDOFF_TITLE="Wanaka-CABAC hand-off"
-# The 960 MHz grade's hand-off (make handoff-960) and the compact derivative's of release 1.5
-# (make handoff-compact) are made from the level's own final top, in a folder of its own, with
-# neither spares used nor masks.
-ifeq ($(GRADE),)
-HANDOFF_TOP_FINAL ?= $(BUILD)/drop_flags/final
-HANDOFF_TOP_DB ?= $(BUILD)/drop_flags/layout/wanaka_cabac.odb
-HANDOFF_TOP_VIEWS ?= $(BUILD)/drop_flags/views
-HANDOFF_TOP_SIGNOFF ?= wanaka_cabac_drop_flags
-HANDOFF_TOP_STEP ?= make final-drop-flags
-HANDOFF_TOP_VIEWS_STEP ?= make views-drop-flags
-HANDOFF_TITLE ?= Wanaka-CABAC hand-off of release 1.3, the drop flags change on the release 1.2 top
-else
+# Top of the hand-off: each part's own final top, in a folder of its own (make handoff,
+# handoff-960, handoff-compact), with neither spares used nor masks of a change. The router's
+# sessions read HANDOFF_TOP_DB with its extraction beside it, and the final DEF, netlist and
+# extraction are copies of the files of the same name beside it.
 HANDOFF_TOP_FINAL ?= $(TOP_DIR)/final
 HANDOFF_TOP_DB ?= $(TOP_DIR)/eco.odb
 HANDOFF_TOP_VIEWS ?= $(TOP_DIR)/views
 HANDOFF_TOP_SIGNOFF ?= $(TOP_LEVEL)
-HANDOFF_TOP_STEP ?= make final-top-$(GRADE)
-HANDOFF_TOP_VIEWS_STEP ?= make views-top-$(GRADE)
+HANDOFF_TOP_STEP ?= make final-top$(if $(GRADE),-$(GRADE))
+HANDOFF_TOP_VIEWS_STEP ?= make views-top$(if $(GRADE),-$(GRADE))
 ifeq ($(GRADE),compact)
-HANDOFF_TITLE ?= Wanaka-CABAC hand-off of release 1.5, the compact derivative
+HANDOFF_TITLE ?= Wanaka-CABAC hand-off of the compact derivative
 else
-HANDOFF_TITLE ?= Wanaka-CABAC hand-off of the $(GRADE) MHz grade
+HANDOFF_TITLE ?= Wanaka-CABAC hand-off of the $(if $(GRADE),$(GRADE),800) MHz part
 endif
+# A metal-only change's used spares and changed nets go into an eco folder when
+# HANDOFF_TOP_USED and HANDOFF_TOP_NETS name them.
 HANDOFF_TOP_CHAINS ?= $(TOP_DIR)/scan/chains.txt
 HANDOFF_TOP_USED ?=
 HANDOFF_TOP_NETS ?=
 HANDOFF_MASKS ?=
-endif
 HANDOFF_TOP_LIMITS ?= signoff/$(HANDOFF_TOP_SIGNOFF).limits.toml
-
-# The change's chain file, its used spares with their functions and its changed nets. Without a
-# list of changed nets the hand-off has no eco folder.
-HANDOFF_TOP_CHAINS ?= $(HANDOFF_TOP_FINAL)/chains.txt
-HANDOFF_TOP_USED ?= $(HANDOFF_TOP_FINAL)/spares_used.tsv
-HANDOFF_TOP_NETS ?= $(HANDOFF_TOP_FINAL)/changed_nets.tsv
 
 # Files and sign-off run of each level
 HANDOFF_FINAL_cabac_engine = $(ENGINE_DIR)/final
@@ -70,10 +48,9 @@ HANDOFF_LIMITS_wanaka_cabac = $(HANDOFF_TOP_LIMITS)
 HANDOFF_STEP_cabac_engine = make final-engine$(if $(GRADE),-$(GRADE))
 HANDOFF_STEP_wanaka_cabac = $(HANDOFF_TOP_STEP)
 
-# Masks of the changed top against the 1.2 top's, by layer. The comparison's output is kept
-# beside its table with the table's checksum, since the hand-off's check needs its placements
-# line. A table without that record is made again.
-HANDOFF_MASKS ?= $(BUILD)/drop_flags/masks.tsv
+# Masks of a metal-only change against its base, by layer, where HANDOFF_MASKS names the
+# comparison's table. The comparison's output is kept beside its table with the table's
+# checksum, since the hand-off's check needs its placements line.
 HANDOFF_MASKS_LOG = $(basename $(HANDOFF_MASKS)).log
 HANDOFF_MASK_LAYERS := M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9
 HANDOFF_MASKS_KEPT := M1 V7 M8 V8 M9 V9

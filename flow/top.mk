@@ -59,10 +59,9 @@ signoff-top: $(TOP_FINAL)/wanaka_cabac.gds
 	signoff run signoff/wanaka_cabac.toml --only $(TOP_SIGNOFF_CHECKS) $(TOP_ENGINE_VARS) -j $(THREADS) \
 	  --out $(BUILD)/signoff-top
 
-# The README's picture of the final top, drawn from its GDS with the engines' layout in it: the
-# changed top of release 1.3 unless LAYOUT_PICTURE_GDS names the 1.2 top's
+# The README's picture of the final top, drawn from its GDS with the engines' layout in it
 .PHONY: layout-picture
-LAYOUT_PICTURE_GDS ?= $(BUILD)/drop_flags/final/wanaka_cabac.gds
+LAYOUT_PICTURE_GDS ?= $(TOP_FINAL)/wanaka_cabac.gds
 LAYOUT_PICTURE ?= doc/images/layout.png
 layout-picture: $(LAYOUT_PICTURE_GDS) scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $< $(LAYOUT_PICTURE)

@@ -15,6 +15,33 @@ synth = "build/wanaka_cabac/synth/wanaka_cabac.v"
 def = "build/wanaka_cabac/final/wanaka_cabac.def"
 gds = "build/wanaka_cabac/final/wanaka_cabac.gds"
 
+# Faults of the drop flags (release 1.3's, eco/faults/), each planted in the part's patched
+# copy of the RTL
+[[fault]]
+name = "lost_set"
+build = "patch -p1 -F0 -d build/src < eco/faults/lost_set.patch"
+fails = "bench"
+
+[[fault]]
+name = "ignored_clear"
+build = "patch -p1 -F0 -d build/src < eco/faults/ignored_clear.patch"
+fails = "bench"
+
+[[fault]]
+name = "clear_beats_set"
+build = "patch -p1 -F0 -d build/src < eco/faults/clear_beats_set.patch"
+fails = "bench"
+
+[[fault]]
+name = "wrong_engine"
+build = "patch -p1 -F0 -d build/src < eco/faults/wrong_engine.patch"
+fails = "bench"
+
+[[fault]]
+name = "rst_keeps_flag"
+build = "patch -p1 -F0 -d build/src < eco/faults/rst_keeps_flag.patch"
+fails = "bench"
+
 # Release 1.1 gates the register clocks, and takes the whole block to 20% under release 1.0's
 # workload power at TT.
 [[goal]]

@@ -1,3 +1,6 @@
+# Release 1.3's drop flags change, made in metal only on the release 1.2 top. Nothing runs this
+# configuration now that the 800 MHz part is laid out with the drop flags in its RTL; it is
+# signed off with the rest of the tree at commit 461a216 (make signoff there).
 include = ["signoff/wanaka_cabac_drop_flags.limits.toml", "signoff/wanaka_cabac.power.toml"]
 design = "designs/wanaka_cabac_drop_flags.json"
 patience = 4
