@@ -479,17 +479,10 @@ tree and repair. Each hub group also carries a clock gate whose clock pin is a s
 ``clk`` and one of ``reg_clk``, with its enables tied, so that both trees reach every group.
 The integration notes say how a change uses them.
 
-Release 1.3 adds the drop flags of ``STATUS`` in metal alone, from 34 spares of the hub's
-groups 0 to 3. Each flag is one group's flop, whose inverted output holds the flag, so its
-data input is the complement of the next state: the flag is cleared by the clk reset, set
-by a counted drop, and kept unless a write to ``STATUS`` carries its bit. The counter's
-clock gate enable is the drop or the reset, which serves as the set since the reset wins
-in the same gate. The address decode of 0x02 takes 3 AO32s (as three-input ANDs), an AND2
-and an inverter from the bridge's held address, the write and read of ``STATUS`` an AO32
-and an AND2, and each flag's read an AO21 in front of ``read_data[11 + k]``. The new shift
-hops should keep the 18 ps of hold at FF that the rest of the top has; two of them reach it
-only through their group's ``BUFx4``. Every path through the change keeps 146 ps of setup
-slack at SS and 24 ps of hold at FF, flat (run record "Drop flags, first routed change").
+Release 1.3 added the drop flags of ``STATUS`` in metal alone, from 34 spares of the hub's
+groups 0 to 3 (run record "Drop flags, first routed change"). From release 1.6 every part
+takes the flags as ordinary logic from the patches of ``eco/`` and lays them out in its base
+layers, so every spare group is unused.
 
 RTL freeze
 ----------
@@ -675,7 +668,7 @@ either grade. Only ``clk`` changes, to 1.0417 ns in ``func`` and ``func_sw_off``
 ``reg_clk`` and scan shift stay at 100 MHz.
 
 The levels are ``cabac_engine_960`` and ``wanaka_cabac_960``. Their RTL and bench are a
-copy of the 1.2 sources with the patches of ``eco/`` applied, the drop flags as ordinary
+copy of the sources with the patches of ``eco/`` applied, the drop flags as ordinary
 logic and not as spares. The grade has constraint files of its own, in which every bound
 taken from the period follows 1.0417 ns: the crossing and reset bounds are 1,041.7 ps in
 every mode, the bound on ``pwr_iso_en`` is 5,541.7 ps, and the scan ports keep 40% of the
@@ -715,7 +708,7 @@ and its top core is only 50.5% full once placed. The derivative keeps function, 
 bench, clocks, modes, UPF, constraint files, pin order and every margin of the floorplan
 rule, and takes the widest lane whose 1.4:1 die is at most 88% of 47,709.5 um2, that is
 41,984 um2. Its levels are ``cabac_engine_compact`` and ``wanaka_cabac_compact``, built
-from a copy of the 1.2 sources with the drop flags patches (``make NAME-compact``).
+from a copy of the sources with the drop flags patches (``make NAME-compact``).
 
 The lane rule is the 800 MHz part's: engine cores on multiples of 0.432 um, the engine
 margin of 1.08 um on each side, four lanes across the top core, the top margin of 2.16 um,
