@@ -43,6 +43,11 @@ proc delete_group {group} {
   puts "spare faults: spare_g$group deleted, $count cells"
 }
 
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [dbu_to_um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
 proc cell_named {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
@@ -53,26 +58,68 @@ proc cell_named {name} {
 
 switch $fault {
   corner {
-    # The group nearest a corner of the core goes. The registers in that corner then lie
-    # farther than 20 um from every centre left, so the reach fails.
+    # Of the groups nearest the core's four corners, the one whose loss leaves a register
+    # farthest from every spare flop left goes. The registers of that corner then lie farther
+    # than 20 um from a spare flop, so the reach fails.
     set core [$block getCoreArea]
-    set corners {}
+    set candidates {}
     foreach x [list [$core xMin] [$core xMax]] {
       foreach y [list [$core yMin] [$core yMax]] {
-        lappend corners [list [dbu_to_um $x] [dbu_to_um $y]]
-      }
-    }
-    set best {}
-    dict for {group data} $groups {
-      lassign [dict get $data centre] x y
-      foreach corner $corners {
-        set distance [expr {abs($x - [lindex $corner 0]) + abs($y - [lindex $corner 1])}]
-        if {![llength $best] || $distance < [lindex $best 0]} {
-          set best [list $distance $group]
+        set best {}
+        dict for {group data} $groups {
+          lassign [dict get $data centre] centre_x centre_y
+          set distance [expr {abs($centre_x - [dbu_to_um $x]) + abs($centre_y - [dbu_to_um $y])}]
+          if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $group]
+          }
+        }
+        if {[lindex $best 1] ni $candidates} {
+          lappend candidates [lindex $best 1]
         }
       }
     }
-    delete_group [lindex $best 1]
+    set flops {}
+    dict for {group data} $groups {
+      dict for {suffix inst} [dict get $data members] {
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          lappend flops [list $group {*}[inst_centre $inst]]
+        }
+      }
+    }
+    set registers {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock] && [$master isSequential] && ![string match spare_* [$inst getName]]} {
+        lappend registers [inst_centre $inst]
+      }
+    }
+    set chosen {}
+    foreach candidate $candidates {
+      set worst 0.0
+      foreach register $registers {
+        lassign $register x y
+        set nearest {}
+        foreach flop $flops {
+          lassign $flop group flop_x flop_y
+          if {$group eq $candidate} {
+            continue
+          }
+          set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+          if {![llength $nearest] || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+        if {$nearest > $worst} {
+          set worst $nearest
+        }
+      }
+      puts [format "spare faults: without spare_g%s a register lies %.2f um from a spare flop" $candidate $worst]
+      if {![llength $chosen] || $worst > [lindex $chosen 0]} {
+        set chosen [list $worst $candidate]
+      }
+    }
+    delete_group [lindex $chosen 1]
   }
   inner {
     # The group nearest the middle of the grid goes. Its neighbours stand close enough that
