@@ -22,7 +22,7 @@ $(foreach kind,odb def v spef,$(ENGINE_DIR)/eco.$(kind)) &: $(ENGINE_DIR)/route.
 BALANCE_MASTERS ?= $(if $(GRADE),BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL \
 	BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL)
 $(foreach kind,odb def v spef,$(TOP_DIR)/eco.$(kind)) &: $(TOP_DIR)/route.def $(TOP_DIR)/route.v \
-  $(TOP_DIR)/route.spef $(TOP_DIR)/clock_arrival.tsv $(call content,flow/eco.tcl flow/top/clock_balance.tcl) $(TOP_READ)
+  $(TOP_DIR)/route.spef $(TOP_DIR)/clock_arrival.tsv $(call content,flow/eco.tcl flow/port_buffers.tcl flow/top/clock_balance.tcl) $(TOP_READ)
 	start=$$(date +%s); \
 	$(TOP_STAGE) FLOW_MODES="$(TOP_MODES)" FLOW_DB=$(TOP_DIR)/route.odb FLOW_CLOCK_ARRIVAL=$(TOP_DIR)/clock_arrival.tsv \
 	  FLOW_BALANCE_MASTERS="$(BALANCE_MASTERS)" \

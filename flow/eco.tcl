@@ -237,6 +237,10 @@ if {$balance} {
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+if {[info exists ::env(FLOW_ENGINE_VIEWS)]} {
+  source $::env(FLOW_DIR)/port_buffers.tcl
+  buffer_bare_ports
+}
 
 # Placement of new and changed cells
 # Every cell that kept its master and its place is locked, so that only new, resized and

@@ -21,14 +21,14 @@ $(TOP_CTS_VIEWS)/cabac_engine_%.lib: $(TOP_ENGINE_VIEWS)/cabac_engine_%.lib $(ca
 	mkdir -p $(@D)
 	python3 scripts/engine_cts_view.py $< $(TOP_ENGINE_VIEWS)/cabac_engine_$*.arrival $@
 
-$(TOP_DIR)/cts.def: $(TOP_DIR)/place.def $(call content,flow/top/cts.tcl) $(TOP_READ) \
+$(TOP_DIR)/cts.def: $(TOP_DIR)/place.def $(call content,flow/top/cts.tcl flow/port_buffers.tcl) $(TOP_READ) \
   $(foreach role,slow typical fast,$(TOP_CTS_VIEWS)/cabac_engine_$(role).lib)
 	start=$$(date +%s); \
 	$(TOP_STAGE) FLOW_ENGINE_VIEWS=$(TOP_CTS_VIEWS) FLOW_DB=$(TOP_DIR)/place.odb \
 	  $(call layout,flow/top/cts.tcl,$(TOP_DIR)/cts.log) && \
 	$(call stamp,cts-top,$$start)
 
-$(TOP_DIR)/route.def $(TOP_DIR)/route.v $(TOP_DIR)/route.spef &: $(TOP_DIR)/cts.def $(call content,flow/top/route.tcl) \
+$(TOP_DIR)/route.def $(TOP_DIR)/route.v $(TOP_DIR)/route.spef &: $(TOP_DIR)/cts.def $(call content,flow/top/route.tcl flow/port_buffers.tcl) \
   $(TOP_READ)
 	start=$$(date +%s); \
 	$(TOP_STAGE) FLOW_DB=$(TOP_DIR)/cts.odb $(call layout,flow/top/route.tcl,$(TOP_DIR)/route.log) && \

@@ -62,6 +62,8 @@ set_propagated_clock [all_clocks]
 # estimates and extracted wires.
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin 20
+source $::env(FLOW_DIR)/port_buffers.tcl
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 

@@ -20,6 +20,8 @@ global_route -congestion_report_file $out/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -hold -hold_margin 20
+source $::env(FLOW_DIR)/port_buffers.tcl
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $out/route_congestion.rpt
