@@ -38,6 +38,18 @@ module wanaka_cabac_tb;
   localparam logic [7:0] STEP_SWITCHED_RESET = 8'd8;
   localparam logic [7:0] STEP_IDLE_PAIR = 8'd9;
 
+  localparam logic [3:0] OP_SLICE_START = 4'd1;
+  localparam logic [3:0] OP_CTU_END = 4'd3;
+  localparam int CTU_IGNORED_VARIANTS = 24;
+  localparam int CTU_IGNORED_BASE = IGNORED_BASE - 4 * CTU_IGNORED_VARIANTS;
+  localparam int IDLE_AFTER_TAKE_LIMIT = 16;
+  localparam int IDLE_FALL_CYCLES = 3;
+  localparam int HELD_STATUS_READS = 3;
+  localparam int SWITCHED_LOW_CYCLES = 12;
+  localparam int SWITCHED_TAKE_FIRST = -1;
+  localparam int PAIR_FIRST_TAKE = -14;
+  localparam int PAIR_READ_EDGES = 4;
+
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CONTROL = 8'h01;
   localparam logic [7:0] ADDR_STATUS = 8'h02;
@@ -158,6 +170,12 @@ module wanaka_cabac_tb;
   bit initial_reset_done = 1'b0;
   string sram_fault = "";
   logic [11:0] fault_mask = '0;
+  bit hold_last_word = 1'b0;
+  logic [3:0] hold_last = 4'b0000;
+  logic [1:0] ctu_ops = 2'b00;
+  string ctu_ops_case = "";
+  bit status_watch = 1'b0;
+  bit switched_takes = 1'b0;
 
   // record driver
   int next_index = 0;
@@ -214,6 +232,27 @@ module wanaka_cabac_tb;
   int ready_low_cycles = 0;
   logic [3:0] held_valid = 4'b0000;
   logic [67:0] held_word [4] = '{default: '0};
+
+  // idle evidence from the ports
+  longint row_end_cycle [4] = '{default: -1};
+  bit start_save_read [4][$];
+  int saves_waiting [4][$];
+  bit save_claimed [int];
+  longint claims_total = 0;
+  int ctus_fed [4] = '{default: 0};
+  int ctu_row [4] = '{default: 0};
+  int ctu_ops_rows = 0;
+  bit watch_window = 1'b0;
+  bit watch_busy = 1'b0;
+  int probe_first [4] = '{default: 0};
+  int probe_length = 0;
+  int probe_words = 0;
+  int probe_left [4] = '{default: 0};
+  string probe_what = "";
+  bit switched_takes_done = 1'b0;
+  int owed_reads = 0;
+  int saving_reads = 0;
+  int held_last_steps = 0;
 
   task automatic fail(input string message);
     $display("%0.3f ns (clk cycle %0d): %s", $realtime, cycle, message);
@@ -305,6 +344,10 @@ module wanaka_cabac_tb;
   task automatic check_reset_outputs();
     bit window;
 
+    // saves do not survive the reset of their engine
+    for (int k = 0; k < 4; k++)
+      if (!rst_n || (k >= 2 && !pwr_sw_rst_n)) saves_waiting[k].delete();
+
     if (!rst_n) begin
       reset_edges++;
       release_edges = 0;
@@ -384,6 +427,10 @@ module wanaka_cabac_tb;
     logic [67:0] want;
 
     words_total++;
+    if (discarding[k] && probe_left[k] != 0) begin
+      check_probe_word(k, word);
+      return;
+    end
     if (discarding[k]) begin
       discarded[k]++;
       return;
@@ -401,7 +448,43 @@ module wanaka_cabac_tb;
     if (word[67]) begin
       last_words[k]++;
       row_last_word[k].push_back(cycle);
+      note_save_written(k);
     end
+  endtask
+
+  // A probe row's words are the case's first row on ss0.
+  task automatic check_probe_word(input int k, input logic [67:0] word);
+    logic [67:0] want;
+    int position;
+
+    position = probe_words - probe_left[k];
+    want = expected[position];
+    if (word !== want)
+      fail($sformatf("ss%0d probe row word %0d %s: expected last %b bytes %0d data %h, got last %b bytes %0d data %h",
+                     k, position, probe_what, want[67], want[66:64], want[63:0], word[67], word[66:64], word[63:0]));
+    probe_left[k]--;
+  endtask
+
+  // The engine writes a row's save before it codes past the row's second CTU_END. Once the row's
+  // last word is out, the save is therefore known to wait until its reader's ROW_START is taken.
+  task automatic note_save_written(input int k);
+    int position;
+    int row;
+
+    position = row_last_word[k].size() - 1;
+    if (position >= start_save_read[k].size() || !start_save_read[k][position]) return;
+    row = start_row[k][position];
+    if (save_claimed.exists(k * 4096 + row)) save_claimed.delete(k * 4096 + row);
+    else saves_waiting[k].push_back(row);
+  endtask
+
+  task automatic note_save_claimed(input int source, input int row);
+    int found [$];
+
+    claims_total++;
+    found = saves_waiting[source].find_first_index(x) with (x == row);
+    if (found.size() != 0) saves_waiting[source].delete(found[0]);
+    else save_claimed[source * 4096 + row] = 1'b1;
   endtask
 
   // record driver under the room rule
@@ -488,20 +571,32 @@ module wanaka_cabac_tb;
       start_from_save[engine].push_back(records[index][16]);
       start_source[engine].push_back(int'(records[index][18:17]));
       start_taken[engine].push_back(cycle);
+      start_save_read[engine].push_back(records[index][19]);
+      if (records[index][16])
+        note_save_claimed(int'(records[index][18:17]), (int'(records[index][15:4]) + 4095) % 4096);
     end
     if (kind == KIND_CONTROL && records[index][3:0] == OP_ROW_END) begin
       row_ends[engine]++;
       rows_since_reset[engine]++;
+      row_end_cycle[engine] = cycle;
     end
   endtask
 
   task automatic drive_ready();
     for (int k = 0; k < 4; k++) begin
       if (hold_active && k == held_stream) ss_ready[k] <= 1'b0;
+      else if (hold_last[k] && last_word_due(k)) ss_ready[k] <= 1'b0;
       else if (random_stalls) ss_ready[k] <= $urandom_range(99) >= stall_percent;
       else ss_ready[k] <= 1'b1;
     end
   endtask
+
+  // the next word of engine k ends a row whose records have all been taken
+  function automatic bit last_word_due(input int k);
+    if (discarding[k] || received[k] >= word_count[k] || !expected[k * WORD_LIMIT + received[k]][67]) return 1'b0;
+    if (row_ends[k] <= last_words[k] || engine_queue[k].size() != 0) return 1'b0;
+    return !(record_pending && records[pending_index][323:322] == 2'(k));
+  endfunction
 
   task automatic watch_progress();
     if (accepted_total != seen_accepted || words_total != seen_words) quiet = 0;
@@ -546,8 +641,39 @@ module wanaka_cabac_tb;
   endtask
 
   task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    logic [3:0] owing;
+    logic [3:0] saving;
+    int words_before [4];
+    longint claims_before;
+
+    for (int k = 0; k < 4; k++) begin
+      words_before[k] = last_words[k];
+      owing[k] = row_ends[k] > last_words[k] + 1
+                 || (row_ends[k] > last_words[k] && cycle - row_end_cycle[k] > IDLE_FALL_CYCLES);
+      saving[k] = saves_waiting[k].size() != 0;
+    end
+    claims_before = claims_total;
     reg_start(1'b0, address, 32'h0);
     reg_finish(REG_WAIT_LIMIT, data);
+    if (address != ADDR_STATUS) return;
+
+    // Engine k owed a word or held an unread save from before the request until the
+    // acknowledge, so STATUS cannot have sampled it idle.
+    for (int k = 0; k < 4; k++) begin
+      if (owing[k] && last_words[k] == words_before[k]) begin
+        owed_reads++;
+        if (data[k] !== 1'b0)
+          fail($sformatf("STATUS %h reads engine %0d idle while the last word of its row %0d is still due on ss%0d",
+                         data, k,
+                         start_row[k].size() > row_last_word[k].size() ? start_row[k][row_last_word[k].size()] : -1, k));
+      end
+      if (saving[k] && claims_total == claims_before && saves_waiting[k].size() != 0) begin
+        saving_reads++;
+        if (data[k] !== 1'b0)
+          fail($sformatf("STATUS %h reads engine %0d idle while its save of row %0d waits for a reader", data, k,
+                         saves_waiting[k][0]));
+      end
+    end
   endtask
 
   task automatic reg_write_word(input logic [7:0] address, input logic [31:0] data);
@@ -637,8 +763,10 @@ module wanaka_cabac_tb;
     logic [3:0] idle;
 
     watching = 1'b1;
+    open_watch();
     do @(posedge clk);
     while (!rows_done(which) || (record_pending && which[records[pending_index][323:322]]));
+    close_watch();
     watching = 1'b0;
 
     idle = which & powered_engines() & engine_enable;
@@ -652,15 +780,76 @@ module wanaka_cabac_tb;
   endtask
 
   // In the mixed run a CONTROL record of an unused op goes before every ROW_END, and must change nothing.
+  // With +ctu_ignored_ops, more of them open the first CTU of each row and the second (see
+  // ctu_ignored()). They go only into the case that +test names, so a case run after it keeps
+  // its own record counts.
   task automatic feed_segment(input int first, input int last);
     int engine;
+    bit control;
     for (int index = first; index < last; index++) begin
       engine = int'(records[index][323:322]);
-      if (test_name == "mixed" && records[index][321:320] == KIND_CONTROL && records[index][3:0] == OP_ROW_END)
+      control = records[index][321:320] == KIND_CONTROL;
+      if (test_name == "mixed" && control && records[index][3:0] == OP_ROW_END)
         engine_queue[engine].push_back(IGNORED_BASE + engine);
       engine_queue[engine].push_back(index);
+      if (ctu_ops == 2'b00 || test_name != ctu_ops_case || !control) continue;
+      if (records[index][3:0] == OP_ROW_START) begin
+        ctus_fed[engine] = 0;
+        ctu_row[engine] = ctu_ops_rows;
+        ctu_ops_rows++;
+        if (ctu_ops[0]) engine_queue[engine].push_back(ctu_ignored(engine, 0));
+      end
+      if (records[index][3:0] == OP_CTU_END) begin
+        ctus_fed[engine]++;
+        if (ctus_fed[engine] == 1 && ctu_ops[1]) engine_queue[engine].push_back(ctu_ignored(engine, 1));
+      end
     end
     feeding = 1'b1;
+  endtask
+
+  // Rows take turns through the twelve unused ops, at each place alternately with the other bits
+  // 0 and set, so that 24 rows put every op into both CTUs in both forms.
+  function automatic int ctu_ignored(input int engine, input int place);
+    int row;
+    int variant;
+    row = ctu_row[engine];
+    variant = (row + 6 * place) % 12 + 12 * ((row / 12 + row + place) % 2);
+    return CTU_IGNORED_BASE + CTU_IGNORED_VARIANTS * engine + variant;
+  endfunction
+
+  // Variants 0 to 11 are the ops 0 and 5 to 15 with every other bit 0, and 12 to 23 the same ops
+  // with the other bits set: all ones, or a fixed pattern that puts a ROW_START's fields in [23:4].
+  task automatic make_ctu_ignored();
+    logic [3:0] ops [12] = '{4'd0, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11, 4'd12, 4'd13, 4'd14, 4'd15};
+    logic [315:0] other;
+    for (int k = 0; k < 4; k++)
+      for (int variant = 0; variant < CTU_IGNORED_VARIANTS; variant++) begin
+        if (variant < 12) other = '0;
+        else if (variant % 2 == 0) other = '1;
+        else other = {{9{32'hA5C3_0F96}}, 8'h5A, 20'h9_9001};
+        records[CTU_IGNORED_BASE + CTU_IGNORED_VARIANTS * k + variant] = {12'b0, 2'(k), KIND_CONTROL, other,
+                                                                          ops[variant % 12]};
+      end
+  endtask
+
+  // STATUS reads while records or words flow, for the idle checks in reg_read
+  initial begin
+    logic [31:0] data;
+    forever begin
+      wait (watch_window);
+      watch_busy = 1'b1;
+      reg_read(ADDR_STATUS, data);
+      watch_busy = 1'b0;
+    end
+  end
+
+  task automatic open_watch();
+    if (status_watch) watch_window = 1'b1;
+  endtask
+
+  task automatic close_watch();
+    watch_window = 1'b0;
+    wait (!watch_busy);
   endtask
 
   task automatic wait_fed();
@@ -744,6 +933,7 @@ module wanaka_cabac_tb;
     for (int index = next_first; index < next_last; index++)
       if (records[index][323:322] < 2) engine_queue[records[index][323:322]].push_back(index);
     feeding = 1'b1;
+    if (hold_last != 4'b0000) hold_last_words("an enable change");
     drain_engines(4'b1100, "an enable change");
     set_enable(mask);
     for (int index = next_first; index < next_last; index++)
@@ -754,6 +944,7 @@ module wanaka_cabac_tb;
   endtask
 
   task automatic power_down();
+    if (hold_last != 4'b0000) hold_last_words("power-down");
     drain("power-down");
     wait_status(32'h0000_000C, 32'h0000_000C, "engines 2 and 3 idle before power-down");
     set_enable({2'b00, engine_enable[1:0]});
@@ -913,6 +1104,51 @@ module wanaka_cabac_tb;
     next_index = next_last;
   endtask
 
+  // The last word of each engine in hold_last waits at its port while STATUS must read the engine
+  // busy. The words are then let go one engine at a time, and each engine must read idle once its
+  // word has been taken.
+  task automatic hold_last_words(input string what);
+    logic [3:0] waiting;
+    logic [31:0] status;
+    int words;
+
+    watching = 1'b1;
+    do begin
+      @(posedge clk);
+      waiting = 4'b0000;
+      for (int k = 0; k < 4; k++) waiting[k] = hold_last[k] && last_word_due(k) && held_valid[k];
+    end while (waiting != hold_last);
+    watching = 1'b0;
+
+    for (int read = 0; read < HELD_STATUS_READS; read++) begin
+      reg_read(ADDR_STATUS, status);
+      if ((status[3:0] & hold_last) !== 4'b0000)
+        fail($sformatf("STATUS %h before %s: engines %b read idle while the last word of each waits at its port",
+                       status, what, status[3:0] & hold_last));
+    end
+    $display("before %s the last words of engines %b waited %0d STATUS reads at their ports", what, hold_last,
+             HELD_STATUS_READS);
+
+    for (int k = 3; k >= 0; k--) begin
+      if (!hold_last[k]) continue;
+      words = last_words[k];
+      hold_last[k] = 1'b0;
+      watching = 1'b1;
+      do @(posedge clk);
+      while (last_words[k] == words);
+      watching = 1'b0;
+      repeat (IDLE_AFTER_TAKE_LIMIT) @(posedge clk);
+      reg_read(ADDR_STATUS, status);
+      if (status[k] !== 1'b1)
+        fail($sformatf("STATUS %h before %s: engine %0d still busy in a read started %0d cycles after its last word",
+                       status, what, k, IDLE_AFTER_TAKE_LIMIT));
+      if ((status[3:0] & hold_last) !== 4'b0000)
+        fail($sformatf("STATUS %h before %s: engines %b read idle with their last words still held", status, what,
+                       status[3:0] & hold_last));
+    end
+    held_last_steps++;
+  endtask
+
   // switched reset in traffic
   task automatic switched_reset_in_traffic(input int next_first);
     int replay_first;
@@ -922,6 +1158,7 @@ module wanaka_cabac_tb;
     logic [31:0] data;
 
     drain("switched reset");
+    if (switched_takes) takes_across_switched_reset();
     next_last = segment_end(next_first);
     replay_first_segment(4'b1100, replay_first, replay_last);
     discarding = 4'b1100;
@@ -950,6 +1187,152 @@ module wanaka_cabac_tb;
     next_index = next_last;
   endtask
 
+  function automatic bit is_op(input int index, input logic [3:0] op);
+    return records[index][321:320] == KIND_CONTROL && records[index][3:0] == op;
+  endfunction
+
+  // The probe row is the case's first row on engine 0, from its SLICE_START to its ROW_END, copied
+  // for engines 2 and 3 with save_read cleared. It starts from the slice-initial contexts, so on
+  // any engine its words are the first row of ss0.
+  task automatic make_probe();
+    int source_last;
+    int rows [$];
+    logic [335:0] record;
+
+    source_last = segment_end(0);
+    for (int index = 0; index < source_last; index++) begin
+      if (records[index][323:322] != 2'd0) continue;
+      rows.push_back(index);
+      if (is_op(index, OP_ROW_END)) break;
+    end
+    if (rows.size() < 4 || !is_op(rows[0], OP_SLICE_START) || !is_op(rows[1], OP_ROW_START) || records[rows[1]][16]
+        || records[rows[2]][321:320] == KIND_CONTROL || !is_op(rows[rows.size() - 1], OP_ROW_END))
+      fail("the first row of engine 0 is not a SLICE_START, a ROW_START without a save, records and a ROW_END");
+    probe_length = rows.size();
+    for (int k = 2; k < 4; k++) begin
+      probe_first[k] = record_count + source_last + (k - 2) * probe_length;
+      if (probe_first[k] + probe_length > CTU_IGNORED_BASE) fail("no room for the probe rows");
+      for (int index = 0; index < probe_length; index++) begin
+        record = records[rows[index]];
+        record[323:322] = 2'(k);
+        if (index == 1) record[19] = 1'b0;
+        records[probe_first[k] + index] = record;
+      end
+    end
+    probe_words = 0;
+    while (probe_words < word_count[0] && !expected[probe_words][67]) probe_words++;
+    probe_words++;
+    if (probe_words > word_count[0]) fail("ss0 has no whole first row for the probe");
+  endtask
+
+  // probe rows on the engines named, their words compared
+  task automatic send_probe(input logic [3:0] which);
+    for (int k = 2; k < 4; k++) begin
+      if (!which[k]) continue;
+      probe_left[k] = probe_words;
+      for (int index = 0; index < probe_length; index++) engine_queue[k].push_back(probe_first[k] + index);
+    end
+    feeding = 1'b1;
+    wait_fed();
+    watching = 1'b1;
+    do @(posedge clk);
+    while (probe_left[2] != 0 || probe_left[3] != 0);
+    watching = 1'b0;
+  endtask
+
+  // One pulse of pwr_sw_rst_n. The pin falls between the clk edges E0 and E1, and a record for the
+  // engine goes on the bus in the cycle before edge E_offset, provided coef_ready is high in that
+  // cycle, so it is taken there. The outputs are registered, so the bench reads coef_ready and
+  // coef_room at the falling clk edge and drives the record from there. For an enabled engine the
+  // record is the one after the ROW_START of a row that both engines 2 and 3 have begun.
+  task automatic switched_take(input int engine, input int offset, output bit taken);
+    int first;
+    int last;
+    longint edge_zero;
+    logic [3:0] started;
+
+    discarding = 4'b1100;
+    started = 4'b1100 & ~{engine_drops(3), engine_drops(2), 2'b00};
+    for (int k = 2; k < 4; k++)
+      if (started[k]) for (int index = 0; index < 2; index++) engine_queue[k].push_back(probe_first[k] + index);
+    feeding = 1'b1;
+    wait_fed();
+    feeding = 1'b0;
+    for (int wait_cycles = 0; (coef_room & started) !== started; wait_cycles++) begin
+      if (wait_cycles > RELEASE_TAKE_LIMIT)
+        fail($sformatf("coef_room %b stays low for engines %b mid-row", coef_room, started));
+      @(posedge clk);
+    end
+
+    first = offset < 1 ? offset : 1;
+    last = offset > 1 ? offset : 1;
+    taken = 1'b0;
+    @(negedge clk);
+    for (int position = first; position <= last; position++) begin
+      if (position == 1) begin
+        pwr_sw_rst_n = 1'b0;
+        edge_zero = cycle;
+      end
+      if (position == offset && coef_ready === 1'b1 && (coef_room[engine] === 1'b1 || engine_drops(engine))) begin
+        offer(probe_first[engine] + 2);
+        taken = 1'b1;
+      end
+      if (position < last) @(negedge clk);
+    end
+    if (offset < 1 && !taken) fail($sformatf("coef_ready or coef_room[%0d] low before a switched reset", engine));
+    repeat (SWITCHED_LOW_CYCLES) @(posedge clk);
+    if (taken && taken_cycle[engine] != edge_zero + offset)
+      fail($sformatf("record for engine %0d offered before edge %0d of a switched reset taken at edge %0d", engine,
+                     offset, taken_cycle[engine] - edge_zero));
+    pwr_sw_rst_n <= 1'b1;
+    rows_since_reset[2] = 0;
+    rows_since_reset[3] = 0;
+    wait_status(32'h0000_00C0, 32'h0, "engines 2 and 3 leave the switched reset");
+    for (int k = 2; k < 4; k++)
+      reg_expect(ADDR_DROPPED + 8'(k), '1, 32'(dropped_since_reset[k] % 65536),
+                 $sformatf("DROPPED_%0d after a record for engine %0d taken at edge %0d of a switched reset", k, engine,
+                           offset));
+  endtask
+
+  // Records for engine 2 or 3 taken at every edge from just before the fall of pwr_sw_rst_n until
+  // coef_ready falls, one reset a record. A record for an enabled engine is lost without a count,
+  // and the probe rows that follow on both engines must code as from a fresh engine. A record for
+  // a disabled engine 3 is dropped and counted as at any other time.
+  task automatic takes_across_switched_reset();
+    bit taken;
+    int offset;
+    int after_fall [4];
+
+    make_probe();
+    for (int engine = 2; engine < 4; engine++) begin
+      after_fall[engine] = 0;
+      offset = SWITCHED_TAKE_FIRST;
+      do begin
+        switched_take(engine, offset, taken);
+        if (taken && offset >= 1) after_fall[engine]++;
+        probe_what = $sformatf("after a switched reset with a record for engine %0d taken at edge %0d", engine, offset);
+        send_probe(4'b1100);
+        offset++;
+      end while (taken);
+      if (after_fall[engine] == 0)
+        fail($sformatf("no record for engine %0d was taken after pwr_sw_rst_n fell", engine));
+      $display("switched resets with a record for engine %0d taken at edges %0d to %0d: lost, probe rows match", engine,
+               SWITCHED_TAKE_FIRST, offset - 2);
+    end
+
+    set_enable(4'b0111);
+    offset = SWITCHED_TAKE_FIRST;
+    do begin
+      switched_take(3, offset, taken);
+      offset++;
+    end while (taken);
+    set_enable(4'b1111);
+    $display("switched resets with a record for disabled engine 3 taken at edges %0d to %0d: each dropped and counted",
+             SWITCHED_TAKE_FIRST, offset - 2);
+    discarding = 4'b0000;
+    switched_takes_done = 1'b1;
+  endtask
+
   // one substream held not-ready
   task automatic hold_one_stream();
     int start_count [4];
@@ -970,14 +1353,35 @@ module wanaka_cabac_tb;
     $display("ss%0d held not-ready for %0d cycles while the others moved", held_stream, HOLD_CYCLES);
   endtask
 
-  // Two engines get the same SYNTAX record in consecutive cycles, offset cycles after the reg_clk
-  // edge before the one that starts a STATUS read. The engines are identical, so the first can
-  // never read idle while the second reads busy until both records are coded, and a record of
-  // 160 bypass bins takes at least 160 cycles.
+  // time of the latest clk rise and the clk period, in ps
+  longint clk_rise_ps = 0;
+  longint clk_period_ps = 0;
+
+  // The time is copied before the cast, because one simulator drops its fraction inside the cast.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  always @(posedge clk) begin
+    clk_period_ps = now_ps() - clk_rise_ps;
+    clk_rise_ps = now_ps();
+  end
+
+  // Two engines get the same SYNTAX record in consecutive cycles, the first taken offset - 14 clk
+  // cycles after the reg_clk edge that samples the request of a STATUS read. The engines are
+  // identical, so the first can never read idle while the second reads busy until both records
+  // are coded, and a record of 160 bypass bins takes at least 160 cycles.
   task automatic idle_pair(input int index, input int offset);
     int first;
     int engine_a;
     int engine_b;
+    int sample_edges;
+    int wait_cycles;
+    longint reg_period_ps;
+    longint begin_cycle;
+    longint sample_cycle;
     longint read_end;
     logic [31:0] status;
 
@@ -1001,27 +1405,57 @@ module wanaka_cabac_tb;
     engine_queue[engine_a].push_back(first);
     engine_queue[engine_b].push_back(first + 1);
     last_engine = (engine_a + 3) % 4;
+
+    // The read's request goes up on the third reg_clk edge from here and is sampled on the fourth.
+    // Where the clk period does not divide reg_clk's (960 MHz), the clk edges up to that edge
+    // differ by one from pair to pair, so the bench counts them from the clock times and places
+    // the record back from the sampling edge. Every offset then meets the read at the same
+    // distance at any period.
     @(posedge reg_clk);
+    reg_period_ps = now_ps();
+    @(posedge reg_clk);
+    reg_period_ps = now_ps() - reg_period_ps;
+    begin_cycle = cycle;
+    sample_edges = int'((now_ps() + PAIR_READ_EDGES * reg_period_ps - clk_rise_ps) / clk_period_ps);
+    wait_cycles = sample_edges + offset + PAIR_FIRST_TAKE - 2;
+    if (wait_cycles < 0)
+      fail($sformatf("idle pair: %0d clk cycles before the read is sampled leave no room for offset %0d",
+                     sample_edges, offset));
     fork
       begin
-        repeat (offset) @(posedge clk);
-        @(negedge clk);
+        if (wait_cycles > 0) begin
+          repeat (wait_cycles) @(posedge clk);
+          @(negedge clk);
+        end
         feeding = 1'b1;
       end
       begin
+        repeat (PAIR_READ_EDGES - 2) @(posedge reg_clk);
         reg_read(ADDR_STATUS, status);
         read_end = cycle;
+      end
+      begin
+        repeat (PAIR_READ_EDGES) @(posedge reg_clk);
+        sample_cycle = cycle;
       end
     join
     wait_fed();
 
-    if (taken_cycle[engine_b] <= taken_cycle[engine_a])
-      fail($sformatf("idle pair: engine %0d took its record before engine %0d", engine_b, engine_a));
+    if (sample_cycle - begin_cycle != sample_edges)
+      fail($sformatf("idle pair: %0d clk cycles up to the edge that samples the read, %0d counted from the clock times",
+                     sample_cycle - begin_cycle, sample_edges));
+    if (taken_cycle[engine_a] - sample_cycle != offset + PAIR_FIRST_TAKE)
+      fail($sformatf("idle pair: engine %0d took its record %0d cycles after the edge that samples the read, placed for %0d",
+                     engine_a, taken_cycle[engine_a] - sample_cycle, offset + PAIR_FIRST_TAKE));
+    if (taken_cycle[engine_b] != taken_cycle[engine_a] + 1)
+      fail($sformatf("idle pair: engine %0d took its record %0d cycles after engine %0d, not in the next cycle",
+                     engine_b, taken_cycle[engine_b] - taken_cycle[engine_a], engine_a));
     if (read_end - taken_cycle[engine_a] >= PAIR_CODING_CYCLES)
       fail($sformatf("idle pair: STATUS read ended %0d cycles after the record, too late to judge",
                      read_end - taken_cycle[engine_a]));
-    $display("idle pair %0d then %0d, offset %0d: taken at %0d and %0d, STATUS read ends at %0d, idle %b",
-             engine_a, engine_b, offset, taken_cycle[engine_a], taken_cycle[engine_b], read_end, status[3:0]);
+    $display("idle pair %0d then %0d, offset %0d: taken at %0d and %0d, %0d from the edge that samples the read, STATUS read ends at %0d, idle %b",
+             engine_a, engine_b, offset, taken_cycle[engine_a], taken_cycle[engine_b], taken_cycle[engine_a] - sample_cycle,
+             read_end, status[3:0]);
     if (status[engine_a] === 1'b1 && status[engine_b] === 1'b0)
       fail($sformatf("engine %0d reads idle while engine %0d, a cycle behind it on the same record, reads busy",
                      engine_a, engine_b));
@@ -1107,11 +1541,48 @@ module wanaka_cabac_tb;
         index = next_index;
       end else begin
         last = segment_end(index);
+        if (hold_last_word && last < record_count
+            && (records[last][335:328] == STEP_POWER_DOWN || records[last][335:328] == STEP_DISABLE_HIGH))
+          hold_last = 4'b1100;
         feed_segment(index, last);
+        open_watch();
         if (held_stream < 0 && (test_name == "stalls" || test_name == "one_engine")) hold_one_stream();
         wait_fed();
+        close_watch();
         index = last;
       end
+    end
+  endtask
+
+  // checks switched on by plusargs
+  task automatic read_checks();
+    string places;
+
+    hold_last_word = $test$plusargs("hold_last_word");
+    status_watch = $test$plusargs("status_watch");
+    switched_takes = $test$plusargs("switched_takes");
+    if ($value$plusargs("ctu_ignored_ops=%s", places)) begin
+      if (places == "first") ctu_ops = 2'b01;
+      else if (places == "second") ctu_ops = 2'b10;
+      else if (places == "both") ctu_ops = 2'b11;
+      else fail({"+ctu_ignored_ops names no place: ", places});
+    end else if ($test$plusargs("ctu_ignored_ops")) begin
+      ctu_ops = 2'b11;
+    end
+    ctu_ops_case = test_name;
+    if (ctu_ops != 2'b00) make_ctu_ignored();
+    $display("checks: hold_last_word %b status_watch %b switched_takes %b ctu_ignored_ops %b", hold_last_word,
+             status_watch, switched_takes, ctu_ops);
+  endtask
+
+  // A check that was asked for but found nothing to act on fails the run.
+  task automatic check_checks_ran();
+    if (hold_last_word && held_last_steps == 0) fail("+hold_last_word, but no step 1 or 3 followed traffic");
+    if (ctu_ops != 2'b00 && ctu_ops_rows == 0) fail("+ctu_ignored_ops, but no row was sent");
+    if (switched_takes && !switched_takes_done) fail("+switched_takes, but the case has no step 8");
+    if (status_watch) begin
+      $display("STATUS reads with a word due: %0d, with a save waiting: %0d", owed_reads, saving_reads);
+      if (owed_reads == 0) fail("+status_watch, but no STATUS read fell while a row's last word was due");
     end
   endtask
 
@@ -1177,6 +1648,7 @@ module wanaka_cabac_tb;
       $display("idle pairs led by engine %0d: %0d, with it busy and the other idle in %0d", k, pair_trials[k], pair_gaps[k]);
       if (pair_gaps[k] == 0) fail($sformatf("no STATUS read fell between the first beats of the pairs led by engine %0d", k));
     end
+    check_checks_ran();
 
     if (test_name == "two_consumers") find_collision();
 
@@ -1204,6 +1676,7 @@ module wanaka_cabac_tb;
     load_case();
     for (int k = 0; k < 4; k++)
       records[IGNORED_BASE + k] = {12'b0, 2'(k), KIND_CONTROL, 316'b0, k == 0 ? 4'd0 : k == 1 ? 4'd5 : k == 2 ? 4'd9 : 4'd15};
+    read_checks();
 
     // both domains from reset
     repeat (5) @(posedge reg_clk);
