@@ -58,17 +58,17 @@
   "seconds": 40,
   "instance": "dut.u_engine_0",
   "plusargs": [
-   "+test=workload",
-   "+test=small_tu",
-   "+test=back_to_back",
+   "+test=workload +status_watch",
+   "+test=small_tu +status_watch",
+   "+test=back_to_back +status_watch",
    "+test=one_engine",
-   "+test=picture",
-   "+test=engines",
-   "+test=power",
-   "+test=resets",
-   "+test=mixed",
-   "+test=stalls",
-   "+test=corners"
+   "+test=picture +status_watch",
+   "+test=engines +hold_last_word +status_watch",
+   "+test=power +hold_last_word +status_watch",
+   "+test=resets +switched_takes +status_watch",
+   "+test=mixed +ctu_ignored_ops +status_watch",
+   "+test=stalls +ctu_ignored_ops +status_watch",
+   "+test=corners +status_watch"
   ]
  },
  "spec": "doc/specification.rst",

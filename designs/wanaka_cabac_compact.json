@@ -75,18 +75,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=small_tu",
-   "+test=back_to_back",
+   "+test=workload +status_watch",
+   "+test=small_tu +status_watch",
+   "+test=back_to_back +status_watch",
    "+test=one_engine",
-   "+test=picture",
-   "+test=engines",
-   "+test=power +sram_fault=u_engine_0.u_store_ram,u_engine_1.u_coef_ram,u_engine_2.u_save_ram,u_engine_3.u_coef_ram",
-   "+test=resets +then=drop_flags",
-   "+test=mixed",
-   "+test=stalls",
-   "+test=corners",
-   "+test=two_consumers"
+   "+test=picture +status_watch",
+   "+test=engines +hold_last_word +status_watch",
+   "+test=power +sram_fault=u_engine_0.u_store_ram,u_engine_1.u_coef_ram,u_engine_2.u_save_ram,u_engine_3.u_coef_ram +hold_last_word +status_watch",
+   "+test=resets +then=drop_flags +switched_takes +status_watch",
+   "+test=mixed +ctu_ignored_ops +status_watch",
+   "+test=stalls +ctu_ignored_ops +status_watch",
+   "+test=corners +status_watch",
+   "+test=two_consumers +status_watch"
   ]
  },
  "spec": "doc/specification.rst",
