@@ -406,6 +406,36 @@ a run reaches global and detailed routing.
      - 0
      - 7.86 and 34.89 mW; 41,524 um2; 62 of 62 steps in 132 minutes; hand-offs 25, 24 and 24
        of as many checks
+   * - four faults repaired, first layouts: all six levels from synthesis to GDS on the
+       repaired sources (800 MHz, 960 MHz, compact)
+     - 7f21fbc
+     - post-route ECO
+     - +58.7, +149.7; +35.4, +93.2; +21.3, +117.2
+     - 0
+     - +8.6, +18.2; +15.6, +14.7; +16.6, +10.7
+     - 0
+     - 0
+     - the 800 MHz top's ECO stopped in the clock balance (root buffer in front of an engine),
+       fixed at 9dbee82; the derivative's top lost pwr_sw_rst_n's port buffer
+   * - derivative's top again with the port buffers kept through repair
+     - 1e4cebf
+     - post-route ECO
+     - +21.3, +144.1
+     - 0
+     - +16.6, +18.7
+     - 0
+     - 0
+     - the 800 MHz and 960 MHz tops byte for byte as before
+   * - first sign-off runs of the new layouts (engines whole, tops without bench and levels)
+     - 1e4cebf
+     - SIGNOFF FAIL
+     - +72.2, +129.6; +42.7, +99.8; +30.4, --
+     - 0
+     - +0.7, +17.6; +12.1, +14.3; +17.6, --
+     - 0
+     - 0
+     - record only at the 800 MHz and compact engines; the 960 MHz engine's bench failed in
+       step 9 at 1.0417 ns, fixed at 9b21ae9
 
 The records in this folder tell the cause and fix behind each group of rows: "First
 synthesis and the choice of RAW_BITS", "First placement of both levels and drop estimate",
@@ -413,4 +443,5 @@ synthesis and the choice of RAW_BITS", "First placement of both levels and drop 
 off", "Top's first route, open", "Top routed and signed off", "Hold margin at the
 boundary and the ECO", "Release 1.0", "Register clock gating, measured", "Register clock
 gating, first layouts", "Release 1.1", "Spare cells, first layouts", "Release 1.2", "Drop flags, first routed change",
-"Release 1.3", "960 MHz grade, first layouts", "Release 1.4", "Compact derivative, first layouts" and "Release 1.5". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
+"Release 1.3", "960 MHz grade, first layouts", "Release 1.4", "Compact derivative, first layouts", "Release 1.5", "Four faults repaired, first layouts"
+and "Release 1.6". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
