@@ -5,26 +5,14 @@ Known gaps
 These are the known limits of the Wanaka-CABAC block, its flow and its checks that stay
 open, with what was run and what was not.
 
-- Sign-off's ``frozen`` counts a V1 via that lands on a cell pin as a change of M1, since
-  the via has an M1 rectangle, and every connection to a cell pin in this kit needs one. The
-  change's frozen table therefore names the 73 nets whose V1 vias moved, with that reason,
-  written from the layouts by ``scripts/frozen_except.py`` and checked against them in
-  ``make signoff``. The own mask comparison shows the M1 mask unchanged (XOR 0 um2), and the
-  change routes on M2 to M7 only, but sign-off's M1 item itself does not judge those nets.
 - The new case assumes that a ``CONTROL`` and a ``STATUS`` write started on the same edge
   land in the same cycle, and that a drop is counted in the cycle that decides it. A design
   that counted a cycle later would fail the bench, not pass it. The case does not aim a
   ``STATUS`` read at the cycle a flag is set, a drop while ``pwr_sw_rst_n`` is low, or a
   drop within three cycles of ``pwr_iso_en`` rising, and the five faults are all in the flag
   register, none in the distributor's drop path.
-- The locked bench's README does not describe ``+then``; the notes "Drop flags" beside the
+- The bench's README does not describe ``+then``; the notes "Drop flags" beside the
   patches do.
-- The change's own database is read from its DEF, which carries neither the core area nor
-  the routing layers; the edit writes both for it. The DEF written again from that database
-  loses the regular VSS entry that lists the spares' supply pins, so the spliced DEF is the
-  final one.
-- The patched RTL synthesizes to 10,283 cells against 10,403 for the 1.2 RTL. Sign-off's
-  ``equiv`` compares the changed layout with that netlist.
 - Dynamic voltage drop is not analysed. Sign-off's drop analysis is static, and the kit's
   decoupling cells have no Liberty view, so neither their leakage nor their capacitance
   could be counted; the fillers are plain fillers as before.
@@ -66,6 +54,24 @@ open, with what was run and what was not.
   idle in ``STATUS`` for about three cycles while a record entered. The engines case now
   fails it by comparing two engines given one record a cycle apart, so the same fault in all
   four engines at once would still pass.
+- The bench judges ``engine_idle`` only where the ports prove an engine busy: a row whose
+  ``ROW_END`` was taken more than three cycles before a read and whose last word has not come
+  out, or a save between its row's last word and its reader's ``ROW_START``. It cannot see
+  how long an engine holds a record, so the three-cycle fall after a record is checked only
+  by the idle pairs of step 9, and that check compares two engines, so a delay that all four
+  engines share still passes it. A row that has begun but whose ``ROW_END`` has not been
+  taken is not judged, and an engine's return to idle only where the bench waits for it.
+  That a save is written before its row's last word comes out, and that an engine reads idle
+  within 16 cycles of its held last word being taken, are assumptions of the bench, not
+  figures of the specification.
+- Step 9 assumes that the block samples ``STATUS`` a fixed number of ``clk`` cycles after the
+  ``reg_clk`` edge that samples the request. That holds for the RTL in both simulators; its
+  offsets cover -14 to +9 cycles around that edge.
+- The switched-reset series (``+switched_takes``) drives ``coef_valid`` and ``pwr_sw_rst_n``
+  at the falling ``clk`` edge, so that a record is taken at a chosen edge. That is fine in
+  the zero-delay runs, on the RTL and in sign-off's gate-level runs, but later than the input
+  budget allows, so it would not hold in a timed simulation. Its probe row needs a case that
+  opens with engine 0 on ``SLICE_START`` and a row without a save.
 - two_consumers finds the collision of two wavefront requests from the ports. It assumes a
   slice start and a row load take under 2,000 cycles, a figure of the bench and not of the
   specification; the case leaves 6,526 cycles of margin.
@@ -104,9 +110,10 @@ open, with what was run and what was not.
   is an assumption of the bench, as the same-cycle assumptions above are.
 - After reset, 2,775 of the top's 3,116 flops stay unknown until data reaches them: they
   have no reset by design, and the reset check holds only the control outputs known.
-- The initValue table and the context rules come from the standard as the model's author
-  knew it. The model's own decoder checks the encoder, but nothing here was compared with
-  another decoder or with conformance streams.
+- The initValue table and the context rules are typed in from the standard. The model's own
+  decoder reads the same table, so it cannot catch a wrong entry; the model's self-test holds
+  three rows worked out by hand from the standard's values, one each for contexts 122, 105
+  and 3. Nothing here was compared with another decoder or with conformance streams.
 - The equivalence proof holds with the reference's x values as don't care (array reads
   past their end); a register-by-register proof with x free ended with no answer.
 - The ECO's repair path has run only on deliberately broken copies of the engine and the
