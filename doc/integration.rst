@@ -10,19 +10,25 @@ VSS. The ports, records, registers and sequences are specified in the interface
 specification, and the floorplan and budgets in the specification. This note tells the chip
 team how to use the block and what comes with it.
 
-Release 1.3 replaces release 1.2 as a drop-in, and is the first change made in the metal
-layers alone. It adds a sticky drop flag for each engine to ``STATUS`` (bits 14 to 11, write
-one to clear; interface specification, "Registers"), built from 34 spare cells of the hub's
-groups 0 to 3 on the final 1.2 top, with no cell added, moved, removed or resized. The
-engines, the outline, bumps, power grid, pins, pin order, LEF, UPF, constraints and port
-budgets are those of 1.2. For the chip the top's timing and power views change with the
-netlist, extraction and GDS behind them, and the masks of V1 to M7 (section "Drop flags in
-metal only"). The hub's chains 9 and 10 each gain two flops. The views' port timing of 1.3
-is in the hand-off tables below. Against 1.2 it moves by at most 5.5 ps (the latest
-substream output at SS), the register port's inputs need up to 2.2 ps more hold, and the
-views' setup on ``pwr_iso_en``, which they already time tighter than the block, grows by
-16.8 ps, since a path from it now passes a flag's read gate. All of it stays inside the
-unchanged budgets.
+Release 1.6 replaces the current release of each part as a drop-in: release 1.3 at 800 MHz,
+release 1.4 at 960 MHz and release 1.5, the compact derivative. It repairs four faults of
+function that all three had: contexts 120 to 158, contexts 2 to 5 at init type 0 and four
+greater1 contexts at init types 1 and 2 started from the wrong initValue;
+``STATUS.engine_idle`` read an engine idle while the last word of its row still waited at
+its substream output, so the power-down sequence could lose it; a CONTROL record with an
+ignored op made an engine write its wavefront save a CTU early; and a record taken as
+``pwr_sw_rst_n`` arrived reached the engine after its reset. Each part is laid out again at
+both levels with the scripts, outline, pins, bumps, grid, UPF, constraints and port budgets
+of its release, so for the chip its netlists, extraction, GDS and timing and power views
+change, and the hand-off checks each LEF against 1.0's pin table again (the derivative's in
+all but position). The views' port timing of
+each part is in its hand-off tables below. In the 800 MHz part the drop flags are now
+ordinary logic in the hub's base layers, as they already were in the other two parts, so
+none of its spares is used and its hand-off has no ``eco/`` or ``masks/`` folder.
+
+Release 1.3 added a sticky drop flag for each engine to ``STATUS`` (bits 14 to 11, write one
+to clear; interface specification, "Registers"), made at first in the metal layers alone on
+the final 1.2 top.
 
 Release 1.2 replaces release 1.1 as a drop-in. It adds groups of spare cells to the base
 layers of both levels, so that a later change of function can be made in the metal layers
@@ -195,24 +201,21 @@ output, so a chain inverts where it passes an odd number of them.
 Chain       Clock        Flops       Inverts  Where
 ==========  ===========  ==========  =======  =========================================
 0 to 7      ``clk``      2,459 each  yes      engine k on chains 2k and 2k + 1
-8           ``clk``      1,010       no       hub
-9           ``clk``      1,012       no       hub, with ``spare_g02_dff0`` and
-                                              ``spare_g03_dff0`` from release 1.3
-10          ``clk``      1,013       yes      hub, with ``spare_g01_dff0`` and
-                                              ``spare_g00_dff0`` from release 1.3
+8           ``clk``      1,011       yes      hub
+9           ``clk``      1,012       no       hub
+10          ``clk``      1,012       no       hub
 11          ``reg_clk``  79          yes      hub, register port side
 ==========  ===========  ==========  =======  =========================================
 
-At release 1.2 chain 9 held 1,010 flops and chain 10 1,011. Each chain gained two flops,
-so neither changed its inversion. The chain file of the changed top is in the hand-off
-(``eco/chains.txt``).
+The table is the 800 MHz part's. Each part stitches its hub's chains by location from its
+own layout, so their lengths and inversions differ a little between the parts, and each
+hand-off's chain file gives them.
 
 Hand-off files
 ==============
 
 ``make handoff`` builds every file below from the final databases and sign-off outputs of
-the last run in the build folder, the top's from the changed top of release 1.3, into
-``build/handoff``, and writes ``manifest.rst`` there
+the last run in the build folder into ``build/handoff``, and writes ``manifest.rst`` there
 with each file's step, commit, checksum and checks. The generated views are not kept in the
 repository.
 
@@ -242,12 +245,6 @@ File                                Contents
                                     groups included, with its centre, rail, cells (a used
                                     cell with its function) and the nearest ungated leaf
                                     net of each clock
-``eco/spares_used.tsv``             the spares that release 1.3 uses, with their functions
-``eco/changed_nets.tsv``            the 75 nets whose wiring release 1.3 changed, with the
-                                    reason for each
-``eco/chains.txt``                  the scan chains of the changed top
-``masks/masks.tsv``                 every mask of the changed top against release 1.2's,
-                                    kept or altered
 ==================================  ========================================================
 
 The hand-off checks each view as the chip will use it. The LEF's pins are compared with the
@@ -286,8 +283,7 @@ lists every group, each engine copy's groups included, with its centre, rail, ce
 nearest ungated leaf net of each clock; ``make spare-table`` writes it from the final
 databases.
 
-No spare is used in release 1.2, and release 1.3 uses 34 (section "Drop flags in metal
-only"). A metal-only change on this base must:
+No spare of any part is used in release 1.6. A metal-only change on this base must:
 
 - touch only the signal routing layers M2 to M7 and the vias V1 to V6, where V1 lands on the
   cells' M1 pins. Every layer below V1 (the cells, their M1 pins and the M1 rails), the M2
@@ -309,65 +305,6 @@ only"). A metal-only change on this base must:
 - be signed off again at both levels with the base layers held, and pass the project's own
   checks, which count a spare as a register or gate like any other once any input has left
   its tie.
-
-Drop flags in metal only
-========================
-
-Release 1.3 makes the drop flags from spares of the hub's groups 0 to 3, at the west end of
-the band beside the register bridge, the registers and the drop counters. Each flag takes
-one group's flop, whose inverted output holds the flag, with the group's NAND2, AOI21 and
-AO22 for the next state and its AO21 to put the flag into the read data of ``STATUS``. The
-address decode of 0x02 and the write and read of ``STATUS`` come from the four groups'
-AO32s, AND2s and inverters. Every group keeps its second flop and its clock gate, so every
-register of the top still lies within 20 um of an unused spare flop.
-
-=====  =======================================================  ===============================
-Group  Cells used                                               Function
-=====  =======================================================  ===============================
-0      ``dff0``, ``nand2``, ``aoi21``, ``ao22``, ``ao21``,      flag 3 (``STATUS[14]``);
-       ``inv0``; ``ao32``, ``and2``, ``inv1``                   address bits 7 to 5 and
-                                                                bit 1, address is 0x02
-1      ``dff0``, ``nand2``, ``aoi21``, ``ao22``, ``ao21``,      flag 0 (``STATUS[11]``);
-       ``inv0``; ``ao32``, ``and2``, ``inv1``                   address bits 4 to 2, the read
-                                                                and the write of ``STATUS``
-2      ``dff0``, ``nand2``, ``aoi21``, ``ao22``, ``ao21``,      flag 1 (``STATUS[12]``);
-       ``inv0``, ``buf``; ``ao32``                              address bits 7 to 2 and 0
-3      ``dff0``, ``nand2``, ``aoi21``, ``ao22``, ``ao21``,      flag 2 (``STATUS[13]``);
-       ``inv0``, ``buf``; ``ao32``                              write to ``STATUS``
-=====  =======================================================  ===============================
-
-The change script (``flow/drop_flags/edit.tcl``) finds every net it joins from register,
-pin and port names: the address, write and data registers of the register bridge, the clock
-gate of ``u_registers.read_data`` for the access strobe, the clock gate of each engine's drop
-counter for its increment (with the clk reset, whose synchronizer output also resets the
-flags), the D pins of ``read_data[14:11]``, and buffered copies of ``scan_en`` and the reset
-near each group. Each flag's flop is clocked from the ungated leaf that the group table
-names, takes ``scan_en`` and joins the nearest hop of a hub chain on ``clk``. The new shift
-hops of groups 2 and 3 pass the group's buffer, since they had 12.8 and 3.8 ps of hold at
-FF without it. ``build/handoff/eco/spares_used.tsv`` lists every spare and its function,
-and ``eco/changed_nets.tsv`` the 75 nets whose wiring changed.
-
-Only those 75 nets were routed, in a session where every other net was held as special
-wiring, and their wiring was then put back into the edited layout. Four of them are the
-clock leaves of the new flops; no other clock net changed. The masks of the changed top
-against 1.2's, from ``make drop-flags-masks``:
-
-======================  ==========================================================
-Masks                   Release 1.3 against 1.2
-======================  ==========================================================
-base layers             the same cells in the same places
-M1                      kept: the V1 vias that land on the spares' pins leave M1 as
-                        it was, since their M1 rectangles lie inside the pins
-V1, M2 to M7, V2 to V6  altered
-V7, M8, V8, M9, V9      kept
-======================  ==========================================================
-
-Sign-off's frozen check counts each new V1 via on a cell pin as a change of M1, since the
-via has an M1 rectangle. Its configuration therefore names the nets whose V1 vias moved,
-with that reason, and the own mask comparison shows that the M1 mask itself did not change.
-The next change on this base has the hub's 12 other groups whole, the second flop, clock
-gate, OAI21, NOR2, XOR2 and the unused gates of groups 0 to 3, and all 27 groups of each
-engine.
 
 The 960 MHz grade
 =================
@@ -469,8 +406,7 @@ Open items
   above, at both grades.
 - No simulation times the wait before VDD_SW goes off, since the testbench and the isolation
   check are zero-delay; the 5 and 6 cycles rest on the constraints' bound.
-- Release 1.3 used 34 spares of the hub (section "Drop flags in metal only"); the engines'
-  spares are still unused, and so are all spares of the 960 MHz grade.
+- No spare of any part is used.
 - Voltage drop is analysed statically only. The kit's decoupling cells have no Liberty
   view, so the block is filled with plain fillers.
 - The document "Known gaps" lists the rest, among them the equivalent mutants and the bench's
