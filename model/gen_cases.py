@@ -9,8 +9,8 @@ from collections import Counter
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cabac_model import (
-    CONTROL, CTU_END, GROUP, ROW_END, SYNTAX, TU_HEADER, System, pack_group, pack_header,
-    pack_row_start, pack_slice_start, pack_syntax, pack_words,
+    CONTROL, CTU_END, GROUP, ROW_END, SYNTAX, TU_HEADER, ArithmeticEncoder, Engine, System,
+    pack_group, pack_header, pack_row_start, pack_slice_start, pack_syntax, pack_words,
 )
 import cabac_decoder
 
@@ -835,6 +835,115 @@ def case_two_consumers():
     return case
 
 
+# Runs of outstanding bits
+
+class AlignmentWatch(ArithmeticEncoder):
+    """The model's encoder, noting the bits put and the top of the interval at its first
+    alignment."""
+
+    def __init__(self):
+        super().__init__()
+        self.at_alignment = None
+
+    def align(self):
+        if self.at_alignment is None:
+            self.at_alignment = (len(self.bits), self.low + self.range)
+        super().align()
+
+
+def row_model(flags, records):
+    """The model's engine after a slice start, a row start and these records."""
+    engine = Engine(0)
+    engine.take(CONTROL, slice_record(flags), None)
+    engine.take(CONTROL, pack_row_start(0), None)
+    engine.coder = AlignmentWatch()
+    for kind, data in records:
+        engine.take(kind, data, None)
+    return engine
+
+
+def straddle_bins(coder, count):
+    """Bypass bins that keep the next bit boundary inside the interval, so that every one of
+    them leaves as an outstanding bit that a carry can still reach. None where the interval
+    does not hold the boundary to begin with."""
+    low = coder.low
+    bins = []
+    for _ in range(count):
+        for value in (0, 1):
+            doubled = 2 * low + (coder.range if value else 0)
+            if 1024 - coder.range < doubled < 1024:
+                break
+        else:
+            return None
+        low = doubled - 512
+        bins.append(value)
+    return bins
+
+
+def bins_entries(bins):
+    value = 0
+    for bin_value in bins:
+        value = value << 1 | bin_value
+    return bypass_entries(value, len(bins))
+
+
+def straddle_ctu(rng, flags, run, aligned):
+    """Random CU bins, then `run` bypass bins that all stay outstanding. Without `aligned`
+    the row ends there and the flush settles the run. With it, a 4x4 TU of one escape
+    follows, and the CTU is kept only if its first aligned chunk settles the run."""
+    lead = []
+    for _ in range(rng.randint(4, 20)):
+        if rng.random() < 0.6:
+            lead.append(("regular", rng.randint(120, 191), rng.randint(0, 1)))
+        else:
+            lead += bypass_entries(rng.getrandbits(8), rng.randint(1, 8))
+    coder = row_model(flags, syntax_records(lead)).coder
+    bins = straddle_bins(coder, run)
+    if bins is None:
+        return None
+    entries = lead + bins_entries(bins)
+    if not aligned:
+        return [syntax_records(entries + terminate_entries())]
+
+    group = [0] * 16
+    level = rng.randint(1 << 16, (1 << 19) - 1)
+    group[0] = level if rng.random() < 0.5 else -level
+    tu = tu_records({"log2_size": 2, "c_idx": 0}, [group])
+
+    # While bits are outstanding the model's low counts from the carry point at 512, so
+    # the run is still open at the alignment if no bit was put and the interval reaches 512.
+    before = row_model(flags, syntax_records(entries)).coder
+    put, top = row_model(flags, syntax_records(entries) + tu).coder.at_alignment
+    if put != len(before.bits) or top <= 512:
+        return None
+    return [syntax_records(entries) + tu + syntax_records(terminate_entries())]
+
+
+def case_carry_runs():
+    rng = random.Random(1014)
+    flags = slice_flags(30, 0, sign_hiding=0, alignment=1, persistent_rice=0)
+    case = Case("carry_runs")
+    phase = Phase()
+
+    # The flush rows' runs leave about 6 and 14 bytes of 0xFF, where the held byte, the
+    # run and the flush bytes reach past a word. The aligned rows draw theirs.
+    flush_runs = list(range(52, 68)) + list(range(116, 124))
+    row = 0
+    for engine in range(4):
+        ctus = []
+        while len(ctus) < len(flush_runs) + 12:
+            aligned = len(ctus) >= len(flush_runs)
+            run = rng.randint(16, 80) if aligned else flush_runs[len(ctus)]
+            ctu = straddle_ctu(rng, flags, run, aligned)
+            if ctu is not None:
+                ctus.append(ctu)
+        for index, ctu in enumerate(ctus):
+            phase.row(engine, row, [ctu], slice_record(flags) if index == 0 else None)
+            row += 1
+    case.play(phase)
+    return case
+
+
 # Release 1.3 traffic for the drop flags, on engines 0 and 1 while engines 2 and 3 are powered down
 def case_drop_flags():
     rng = random.Random(1013)
@@ -873,7 +982,7 @@ def idle_pairs(case, flags, first_row):
 
 BUILDERS = [case_workload, case_small_tu, case_back_to_back, case_one_engine, case_picture,
             case_engines, case_power, case_resets, case_mixed, case_stalls,
-            case_corners, case_two_consumers, case_drop_flags]
+            case_corners, case_two_consumers, case_carry_runs, case_drop_flags]
 
 
 def main():
