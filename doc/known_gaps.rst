@@ -34,13 +34,24 @@ open, with what was run and what was not.
 - DR15 says that a register-by-register proof needs the gating hints. The project's proof
   runs with registers free and passed on the gated engine with and without the hints, so
   the hints were not shown to be needed there.
-- One mutant of the top's draw survives: the scan's index clear at a header (mutant 90), which
-  is equivalent by our reasoning. It leaves ``next_index`` unchanged for a SYNTAX or CONTROL
-  entry and clears it at a header. The binarizer reads ``rec_index`` only for GROUP records,
+- Mutant 90 of the top's draw, the scan's index clear at a header, survived the runs of
+  releases 1.3 and 1.4 and is equivalent by our reasoning. It leaves ``next_index`` unchanged
+  for a SYNTAX or CONTROL entry and clears it at a header. The binarizer reads ``rec_index`` only for GROUP records,
   and a header takes it from ``head_fields``, so a stale index on the other kinds is never
   used. A header can start while the next register still holds a record, but ``tu_active``
   falls only once the TU's group 0 has started, so the only group that can wait there is
   group 0, whose index is already 0. Every later group sets ``next_index`` when it starts.
+  Release 1.6's sign-off sets it aside by its own rule and draws another.
+- The release run's draw of the 800 MHz top has one surviving control mutant: in engine 2's
+  packer, the short-lead branch no longer clears ``batch_run`` (mutant 103). It is not
+  equivalent: a settled batch with a run of 0xFF bytes that spills past one word then gets
+  extra fill bytes. None of sign-off's twelve runs reaches that on engine 2. The case
+  carry_runs does on every engine and fails on the mutant (in both simulators, on scratch
+  copies), and CI runs it, but it is not among sign-off's twelve runs, so sign-off's draw
+  still counts the mutant as a survivor.
+- The corners case's packer seeds were chosen to leave a held byte and a 0xFF byte when the
+  first aligned chunk arrives. With the regenerated cases no batch of the corners run has a
+  run of 0xFF bytes, so it no longer reaches that state; carry_runs does.
 - Four mutants of the engine's own draw survive, each equivalent by our reasoning, which was
   checked in scratch copies and not in the repository. The bit-0 copy of ``two_step`` in the
   code unit is 0 in both designs, since ``rice + 1`` is at least 1 either way. The second
@@ -85,11 +96,16 @@ open, with what was run and what was not.
   of the top's 494, with the SRAMs as black boxes by their LEF. Other windows were not
   checked. The top's IR check counts each engine by its own sign-off run's power (7.97 mW
   at 1.1).
+- The 800 MHz engine keeps only +0.7 ps of hold at FF in its own sign-off, on the
+  ``grp_data`` inputs into the coefficient buffer, where the port budget counts the input
+  from the tree's mean arrival with no delay. The flow's repair, on its own extraction, saw
+  +8.6 ps there. At the top the hub's serializer drives those inputs, and flat timing gives
+  the same paths 18.1 ps. The other engines keep +12.1 ps (960 MHz) and +17.6 ps (compact).
 - The top's Liberty views cannot carry path exceptions. They give the asynchronous resets no
   arc, which is what the block asks of the chip, but time ``pwr_iso_en`` and
   ``pwr_sw_rst_n`` as ordinary ``clk`` inputs, which is tighter than the block's bounds
-  (5.75 ns and 5.0 ns at 800 MHz, 5.54 ns and 5.0 ns at 960 MHz; the views ask 0.53 ns and
-  0.31 ns before the edge at SS). The integration notes tell the chip to time them with a
+  (5.75 ns and 5.0 ns at 800 MHz, 5.54 ns and 5.0 ns at 960 MHz). The views ask 0.39 ns
+  (800 MHz), 0.35 ns (960 MHz) and 0.48 ns (compact) before the edge at SS. The integration notes tell the chip to time them with a
   multicycle of five cycles at either grade. Every other port of the views matches the
   block within 2 ps.
 - No simulation times the power sequence's wait before VDD_SW goes off: the testbench and
@@ -127,10 +143,6 @@ open, with what was run and what was not.
 - The derivative's VDD_SW drop (0.740% in the development sign-off) is the highest of any
   part, since the bump over E2 now stands near the lane's east edge. It is under the top's
   1.8%, and dynamic drop is not analysed (above).
-- In the derivative's development sign-off, the mutants check proved the top's mutant 90
-  (the scan's index clear at a header, above) equivalent, as the reasoning above holds, and
-  caught every other mutant of the top's draw. The 800 MHz part's runs still list it as a
-  survivor; no change was made to the design or the draw.
 - The floorplan check's area bound never fails alone on a bad copy, because the outline rule
   gives the largest die within the bound, so a die above the bound is also off the outline.
   The aspect item likewise fails only with the die item.
