@@ -101,6 +101,10 @@ open, with what was run and what was not.
   from the tree's mean arrival with no delay. The flow's repair, on its own extraction, saw
   +8.6 ps there. At the top the hub's serializer drives those inputs, and flat timing gives
   the same paths 18.1 ps. The other engines keep +12.1 ps (960 MHz) and +17.6 ps (compact).
+- The post-route ECO balances the engines' clock branches by flat timing on the flow's own
+  extraction, in steps of one buffer (about 17 ps). In the 800 MHz part it measured
+  ``u_engine_2`` 8.7 ps ahead of the hub and added nothing, while flat timing on sign-off's
+  extraction finds 10.8 ps, over the specification's 10 ps (``signoff/pending``).
 - The top's Liberty views cannot carry path exceptions. They give the asynchronous resets no
   arc, which is what the block asks of the chip, but time ``pwr_iso_en`` and
   ``pwr_sw_rst_n`` as ordinary ``clk`` inputs, which is tighter than the block's bounds
