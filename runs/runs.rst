@@ -436,6 +436,26 @@ a run reaches global and detailed routing.
      - 0
      - record only at the 800 MHz and compact engines; the 960 MHz engine's bench failed in
        step 9 at 1.0417 ns, fixed at 9b21ae9
+   * - release 1.6, development sign-off with --record of all six levels, and own checks
+     - 3e55926
+     - SIGNOFF PASS
+     - +72.2, +129.6; +42.7, +99.8; +30.4, +140.2
+     - 0
+     - +0.7, +17.6; +12.1, +14.3; +17.6, +17.2
+     - 0
+     - 0
+     - 35.35, 41.53 and 34.69 mW; the clock report fails in the 800 MHz part (u_engine_2
+       10.8 ps ahead) and the derivative (u_engine_0 10.1 ps ahead)
+   * - release 1.6: make signoff under the release bars from a clean checkout, stopped after
+       the 800 MHz levels and finished by a script with the same commands
+     - 3e55926
+     - SIGNOFF PASS
+     - as the development sign-off
+     - 0
+     - as the development sign-off
+     - 0
+     - 0
+     - all six levels byte for byte the development build's; make handoff 24 of 24
 
 The records in this folder tell the cause and fix behind each group of rows: "First
 synthesis and the choice of RAW_BITS", "First placement of both levels and drop estimate",
