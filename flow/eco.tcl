@@ -402,7 +402,8 @@ if {$left} {
 }
 set balance_lines {}
 if {[llength $leads]} {
-  lappend balance_lines "" {*}$lead_lines "clock buffers added in front of the engines' gates: [llength $balanced]"
+  lappend balance_lines "" {*}$lead_lines {*}$::balance_notes \
+    "clock buffers added in front of the engines' clock drivers: [llength $balanced]"
 }
 write_summary [list "$result, $added cells added, $removed removed, $resized resized, $moved moved" \
   "$::env(FLOW_TOP) as routed and after repair, worst slack in ps and limit violations" "" \

@@ -1,13 +1,12 @@
 # Engine clock branches against the hub's registers, from flat timing of both levels
 
-# The top's tree builder balances each engine by its view, whose clock pin carries the wire to
-# the engine's root buffer as one lumped load, and whose clock tree paths give the latest
-# register rather than the mean. Flat timing of the routed levels put the engines' registers
-# 20 to 37 ps ahead of the hub's at SS. The ECO therefore delays each engine's branch by what
-# flat timing measured. The buffers go in front of the engine's clock gate, whose input is an
-# ordinary cell pin, so the delay timed for them here is the delay that flat timing sees.
-# Where the tree builder has put a root buffer between the gate and the engine's pin, the
-# buffers go in front of that root buffer instead.
+# The top's tree builder balances each engine by a view whose clock tree path is the mean
+# arrival of the engine's registers, with the wire to the engine's root buffer as one lumped
+# load, so flat timing of the routed levels still finds each engine some picoseconds from the
+# hub's registers at SS. The ECO changes each engine's branch by what flat timing measured:
+# the cell that drives the engine's clock pin (a clock gate, or the root buffer that the tree
+# builder put after it) takes another master, or buffers go in front of it. The delay is timed
+# here at the engine's clock pin, whose arrival flat timing carries into the engine.
 
 # Delay that an engine may stay apart from the hub's registers
 set balance_window 4.0
@@ -135,8 +134,42 @@ proc balance_needed {leads} {
   return 0
 }
 
-# balance_engines LEADS: a chain of buffers in front of the clock gate of every engine that is
-# ahead by more than the window. Returns the buffers added.
+# balance_note TEXT: a line of the log and of the ECO's summary
+set balance_notes {}
+proc balance_note {text} {
+  puts "clock balance: $text"
+  lappend ::balance_notes $text
+}
+
+# pin_slew PIN: the pin's rising slew, the largest of the scenes, which is the slow corner's
+proc pin_slew {pin} {
+  get_property $pin slew_max_rise
+}
+
+# driver_swaps DRIVER: the masters that may stand in for the cell that drives an engine's clock
+# pin, from the library's equivalent cells, without the delay cells (*xp*)
+proc driver_swaps {driver} {
+  set master [[$driver getMaster] getName]
+  set lib_cell [lindex [get_lib_cells */$master] 0]
+  set swaps {}
+  foreach cell [sta::find_equiv_cells $lib_cell] {
+    set name [get_name $cell]
+    if {$name ne $master && ![string match *xp* $name]
+        && [[ord::get_db] findMaster $name] ne "NULL"} {
+      lappend swaps $name
+    }
+  }
+  lsort -unique $swaps
+}
+
+# balance_engines LEADS: for every engine whose registers are further from the hub's than the
+# window, the change of its clock branch whose delay at the engine's clock pin comes nearest the
+# lead. The changes timed are each equivalent master for the cell that drives the pin (steps of
+# 1 to 5 ps), as long as the pin's slew at SS grows by no more than balance_slew_growth, so that
+# the engine's own tree gets an edge like the one its view was timed with; and, for a lead, a
+# chain of one to three buffers of the list in front of that cell (17 ps or more each). Returns
+# the buffers added; swapped drivers are counted by the ECO as resized.
+set balance_slew_growth 1.2
 proc balance_engines {leads} {
   set db [ord::get_db]
   set balance_block [ord::get_db_block]
@@ -147,47 +180,66 @@ proc balance_engines {leads} {
     set gate [[[$pin getNet] getFirstOutput] getInst]
     set gate_clock [clock_input $gate]
     if {abs($lead) <= $balance_window} {
-      puts [format "clock balance: %s %.1f ps from the hub's registers, within %.1f ps" $engine [expr {-$lead}] $balance_window]
+      balance_note [format "%s %.1f ps from the hub's registers, within %.1f ps" $engine [expr {-$lead}] $balance_window]
       continue
     }
-    if {$lead < 0} {
-      puts [format "clock balance: %s %.1f ps after the hub's registers, left as it is" $engine [expr {-$lead}]]
-      continue
+    set engine_pin [get_pins $engine/clk]
+    set base [mid_arrival $engine_pin SS]
+    set base_slew [pin_slew $engine_pin]
+    set original [[$gate getMaster] getName]
+    set best_error [expr {abs($lead)}]
+    set best {}
+
+    # Other masters for the driver
+    foreach master [driver_swaps $gate] {
+      $gate swapMaster [$db findMaster $master]
+      set delay [expr {[mid_arrival $engine_pin SS] - $base}]
+      set slew [pin_slew $engine_pin]
+      if {$slew <= $::balance_slew_growth * $base_slew && abs($lead - $delay) < $best_error - 0.05} {
+        set best_error [expr {abs($lead - $delay)}]
+        set best [list swap $master $delay]
+      }
+    }
+    $gate swapMaster [$db findMaster $original]
+
+    # Buffers in front of the driver, for an engine ahead of the hub
+    if {$lead > 0} {
+      set source [$gate_clock getNet]
+      foreach length {1 2 3} {
+        set chain [build_chain $engine $gate $length]
+        foreach masters [master_choices $length] {
+          foreach name $chain master $masters {
+            [$balance_block findInst $name] swapMaster [$db findMaster $master]
+          }
+          set delay [expr {[mid_arrival $engine_pin SS] - $base}]
+          if {abs($lead - $delay) < $best_error - 0.05} {
+            set best_error [expr {abs($lead - $delay)}]
+            set best [list chain $masters $delay]
+          }
+        }
+        remove_chain $gate $source $chain
+      }
     }
 
-    # Buffers in front of the gate
-    # Every chain of one to three buffers from the list is timed, and the one whose delay comes
-    # nearest the lead is kept.
-    set gate_pin [get_pins [$gate getName]/[[$gate_clock getMTerm] getName]]
-    set source [$gate_clock getNet]
-    set best_error $lead
-    set best {}
-    foreach length {1 2 3} {
-      set chain [build_chain $engine $gate $length]
-      foreach masters [master_choices $length] {
-        foreach name $chain master $masters {
-          [$balance_block findInst $name] swapMaster [$db findMaster $master]
-        }
-        set delay [expr {[mid_arrival $gate_pin SS] - [mid_arrival [get_pins [lindex $chain 0]/A] SS]}]
-        if {abs($lead - $delay) < $best_error - 0.05} {
-          set best_error [expr {abs($lead - $delay)}]
-          set best [list $masters $delay]
-        }
-      }
-      remove_chain $gate $source $chain
-    }
     if {![llength $best]} {
-      puts [format "clock balance: %s left %.1f ps ahead, since no buffer comes nearer" $engine $lead]
+      balance_note [format "%s left %.1f ps from the hub's registers, since no change comes nearer" $engine [expr {-$lead}]]
       continue
     }
-    lassign $best masters delay
-    set chain [build_chain $engine $gate [llength $masters]]
-    foreach name $chain master $masters {
-      [$balance_block findInst $name] swapMaster [$db findMaster $master]
+    lassign $best kind masters
+    if {$kind eq "swap"} {
+      $gate swapMaster [$db findMaster $masters]
+      set what "[$gate getName] as $masters for $original"
+    } else {
+      set chain [build_chain $engine $gate [llength $masters]]
+      foreach name $chain master $masters {
+        [$balance_block findInst $name] swapMaster [$db findMaster $master]
+      }
+      lappend balance_cells {*}$chain
+      set what "[join $masters " + "] in front of [$gate getName]"
     }
-    set delay [expr {[mid_arrival $gate_pin SS] - [mid_arrival [get_pins [lindex $chain 0]/A] SS]}]
-    puts [format "clock balance: %s gets %s, %.1f ps at SS against a lead of %.1f ps" $engine [join $masters " + "] $delay $lead]
-    lappend balance_cells {*}$chain
+    set delay [expr {[mid_arrival $engine_pin SS] - $base}]
+    balance_note [format "%s gets %s, %.1f ps at its clock pin at SS against a lead of %.1f ps" \
+      $engine $what $delay $lead]
   }
   return $balance_cells
 }
