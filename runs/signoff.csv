@@ -47,7 +47,7 @@ cabac_engine_compact,wire_length_um,153014
 wanaka_cabac,bench_group_cycles,34
 wanaka_cabac,bench_one_engine_group_cycles,15
 wanaka_cabac,bench_small_tu_group_cycles,41
-wanaka_cabac,cell_area_um2,2440.93
+wanaka_cabac,cell_area_um2,2441.13
 wanaka_cabac,core_area_um2,5212.41
 wanaka_cabac,die_area_um2,47709.5
 wanaka_cabac,excepted_endpoints,3178
@@ -55,11 +55,11 @@ wanaka_cabac,exceptions,20
 wanaka_cabac,hold_slack_ns,0.017574
 wanaka_cabac,max_delays_ns,12
 wanaka_cabac,period_ns,1.25
-wanaka_cabac,power_mw,35.351
-wanaka_cabac,setup_slack_ns,0.129638
+wanaka_cabac,power_mw,35.356
+wanaka_cabac,setup_slack_ns,0.130042
 wanaka_cabac,synth_cells,10199
 wanaka_cabac,timed_endpoints,22774
-wanaka_cabac,wire_length_um,175810
+wanaka_cabac,wire_length_um,175814
 wanaka_cabac_960,bench_group_cycles,34
 wanaka_cabac_960,bench_one_engine_group_cycles,15
 wanaka_cabac_960,bench_small_tu_group_cycles,41
@@ -79,19 +79,19 @@ wanaka_cabac_960,wire_length_um,170687
 wanaka_cabac_compact,bench_group_cycles,34
 wanaka_cabac_compact,bench_one_engine_group_cycles,15
 wanaka_cabac_compact,bench_small_tu_group_cycles,41
-wanaka_cabac_compact,cell_area_um2,2458.61
+wanaka_cabac_compact,cell_area_um2,2459.4
 wanaka_cabac_compact,core_area_um2,4857.82
 wanaka_cabac_compact,die_area_um2,41524.3
 wanaka_cabac_compact,excepted_endpoints,3178
 wanaka_cabac_compact,exceptions,20
-wanaka_cabac_compact,hold_slack_ns,0.017194
+wanaka_cabac_compact,hold_slack_ns,0.017182
 wanaka_cabac_compact,max_delays_ns,12
 wanaka_cabac_compact,period_ns,1.25
-wanaka_cabac_compact,power_mw,34.6915
-wanaka_cabac_compact,setup_slack_ns,0.140215
+wanaka_cabac_compact,power_mw,34.697
+wanaka_cabac_compact,setup_slack_ns,0.137518
 wanaka_cabac_compact,synth_cells,10254
 wanaka_cabac_compact,timed_endpoints,22774
-wanaka_cabac_compact,wire_length_um,170383
+wanaka_cabac_compact,wire_length_um,170437
 wanaka_cabac_drop_flags,bench_group_cycles,34
 wanaka_cabac_drop_flags,bench_one_engine_group_cycles,15
 wanaka_cabac_drop_flags,bench_small_tu_group_cycles,41
