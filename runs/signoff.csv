@@ -63,19 +63,19 @@ wanaka_cabac,wire_length_um,175814
 wanaka_cabac_960,bench_group_cycles,34
 wanaka_cabac_960,bench_one_engine_group_cycles,15
 wanaka_cabac_960,bench_small_tu_group_cycles,41
-wanaka_cabac_960,cell_area_um2,2407.45
+wanaka_cabac_960,cell_area_um2,2408.38
 wanaka_cabac_960,core_area_um2,5212.41
 wanaka_cabac_960,die_area_um2,47709.5
 wanaka_cabac_960,excepted_endpoints,3178
 wanaka_cabac_960,exceptions,20
-wanaka_cabac_960,hold_slack_ns,0.014259
+wanaka_cabac_960,hold_slack_ns,0.013503
 wanaka_cabac_960,max_delays_ns,11.5834
 wanaka_cabac_960,period_ns,1.0417
-wanaka_cabac_960,power_mw,41.528
-wanaka_cabac_960,setup_slack_ns,0.099845
+wanaka_cabac_960,power_mw,41.5361
+wanaka_cabac_960,setup_slack_ns,0.098595
 wanaka_cabac_960,synth_cells,10270
 wanaka_cabac_960,timed_endpoints,22774
-wanaka_cabac_960,wire_length_um,170687
+wanaka_cabac_960,wire_length_um,170716
 wanaka_cabac_compact,bench_group_cycles,34
 wanaka_cabac_compact,bench_one_engine_group_cycles,15
 wanaka_cabac_compact,bench_small_tu_group_cycles,41
