@@ -101,10 +101,14 @@ open, with what was run and what was not.
   from the tree's mean arrival with no delay. The flow's repair, on its own extraction, saw
   +8.6 ps there. At the top the hub's serializer drives those inputs, and flat timing gives
   the same paths 18.1 ps. The other engines keep +12.1 ps (960 MHz) and +17.6 ps (compact).
-- The post-route ECO balances the engines' clock branches by flat timing on the flow's own
-  extraction, in steps of one buffer (about 17 ps). In the 800 MHz part it measured
-  ``u_engine_2`` 8.7 ps ahead of the hub and added nothing, while flat timing on sign-off's
-  extraction finds 10.8 ps, over the specification's 10 ps (``signoff/pending``).
+- The post-route ECO balances the engines' clock branches in one pass, by flat timing of the
+  routed levels on the flow's own extraction, and times each change at the engine's clock pin
+  before any wire is routed again. The rerouted nets then move every branch that shares them:
+  in the compact derivative the registers of ``u_engine_3``, whose branch the ECO left as it
+  was, came out 11.1 ps later than before the ECO, and the hub's 4.0 ps later. Sign-off's extraction also reads the engines about
+  2 ps further ahead of the hub than the flow's. The final clock reports stand within the
+  specification's 10 ps, the derivative's with the least room (-7.3 to +4.1 ps); no second
+  pass checks the ECO's result before sign-off.
 - The top's Liberty views cannot carry path exceptions. They give the asynchronous resets no
   arc, which is what the block asks of the chip, but time ``pwr_iso_en`` and
   ``pwr_sw_rst_n`` as ordinary ``clk`` inputs, which is tighter than the block's bounds
@@ -128,7 +132,7 @@ open, with what was run and what was not.
 - The grade's bench patch counts the drop flags races from the reg_clk edge that samples
   the request. That the block samples it on the edge after the one that raises ``reg_req``
   is an assumption of the bench, as the same-cycle assumptions above are.
-- After reset, 2,775 of the top's 3,116 flops stay unknown until data reaches them: they
+- After reset, 2,807 of the top's 3,152 flops stay unknown until data reaches them: they
   have no reset by design, and the reset check holds only the control outputs known.
 - The initValue table and the context rules are typed in from the standard. The model's own
   decoder reads the same table, so it cannot catch a wrong entry; the model's self-test holds
@@ -137,7 +141,9 @@ open, with what was run and what was not.
 - The equivalence proof holds with the reference's x values as don't care (array reads
   past their end); a register-by-register proof with x free ended with no answer.
 - The ECO's repair path has run only on deliberately broken copies of the engine and the
-  top; on the design itself it found nothing to fix but the engines' clock branches.
+  top. On the design itself it found nothing to fix at the engines; at the tops, where it
+  runs for the engines' clock branches, its repair steps added 7, 6 and 1 cells (800 MHz,
+  960 MHz, compact) with no miss to mend.
 - The compact derivative's congestion picture is drawn from OpenROAD's own global route of
   the engine after the tree, which spreads its wires over the layers differently from the
   flow's router. The flow's router reports only its usage by layer and the tightest tile.
