@@ -99,7 +99,7 @@ Input                What the chip provides
 The block was signed off with 30 ps of setup and 10 ps of hold uncertainty on both clocks,
 5% OCV on cells and wires, a BUFx4 driver and a 5 fF load at every port. Its port budgets
 count from the mean clock arrival of its registers, 302.2 ps after the ``clk`` pin at SS in
-the 800 MHz part (280.2 ps in the 960 MHz grade, 284.0 ps in the compact derivative), and the
+the 800 MHz part (282.0 ps in the 960 MHz grade, 287.3 ps in the compact derivative), and the
 views' arcs include that latency. A
 chip tree that balances the block's ``clk`` pin with its own registers therefore clocks the
 block's registers that much late, and should tap the block's clock about that much earlier.
@@ -324,21 +324,21 @@ For the chip the grade differs in these points:
 Item                                        800 MHz (1.6)          960 MHz (1.6)
 ==========================================  =====================  =====================
 ``clk`` in operation                        1.25 ns                1.0417 ns
-mean clock arrival at the top's registers,  302.2 ps               280.2 ps
+mean clock arrival at the top's registers,  302.2 ps               282.0 ps
 SS (sign-off)
 wait from the controller's edge that        5 cycles               6 cycles
 raises ``pwr_iso_en`` to VDD_SW off
 multicycle on ``pwr_iso_en`` and            5 cycles               5 cycles
 ``pwr_sw_rst_n``
-views' setup of ``pwr_iso_en``, SS          386.2 ps               351.8 ps
-power on the workload, TT (goal)            35.35 mW (38.7)        41.53 mW (46.4)
+views' setup of ``pwr_iso_en``, SS          386.2 ps               350.4 ps
+power on the workload, TT (goal)            35.36 mW (38.7)        41.54 mW (46.4)
 ==========================================  =====================  =====================
 
 The port budgets are the same in picoseconds, so the grade's views ask less of the chip
-wherever the block's own paths are faster: its coefficient bus inputs must settle 106.6 ps
-before the edge at SS, against 214.9 ps at 800 MHz, and the substream readies 58.3 ps, against
-124.7 ps. With the multicycle of five cycles the controller keeps 5 x 1,041.7 - 351.8 =
-4,856.7 ps for its 4.5 ns, where four cycles would leave it 3,815.0 ps. The grade's port
+wherever the block's own paths are faster: its coefficient bus inputs must settle 105.2 ps
+before the edge at SS, against 214.9 ps at 800 MHz, and the substream readies 56.9 ps, against
+124.7 ps. With the multicycle of five cycles the controller keeps 5 x 1,041.7 - 350.4 =
+4,858.1 ps for its 4.5 ns, where four cycles would leave it 3,816.4 ps. The grade's port
 tables follow.
 
 .. include:: handoff_ports_960.rst
@@ -365,10 +365,10 @@ west and east pins, lowest and highest      3.372 to 22.572 um     3.372 to 22.5
 bump columns from                           14.582 um              10.262 um
 bump rows from                              12.960 um              12.960 um
 VDD_SW pads over E2 and E3                  114.582, 214.582 um    110.262, 210.262 um
-mean clock arrival at the top's registers,  302.2 ps               284.0 ps
+mean clock arrival at the top's registers,  302.2 ps               287.3 ps
 SS
-views' setup of ``pwr_iso_en``, SS          386.2 ps               476.8 ps
-power on the workload, TT (goal)            35.35 mW (38.7)        34.69 mW (38.7)
+views' setup of ``pwr_iso_en``, SS          386.2 ps               474.8 ps
+power on the workload, TT (goal)            35.36 mW (38.7)        34.70 mW (38.7)
 ==========================================  =====================  =====================
 
 The south pins keep their 0.384 um pitch and order and move 8.64 um west with the die's
@@ -378,12 +378,12 @@ The west and east pins stay in the hub band at the same heights, since the band 
 with the same net in each place, and the columns move with the switched lanes: the north
 row's VDD_SW pads stand over E2 and E3 at 110.262 and 210.262 um. Everything else the chip
 does for the 800 MHz part stands, including the multicycle of 5 ``clk`` cycles on
-``pwr_iso_en`` and ``pwr_sw_rst_n`` (6.25 - 0.48 = 5.77 ns for the controller's 4.5 ns) and
+``pwr_iso_en`` and ``pwr_sw_rst_n`` (6.25 - 0.47 = 5.78 ns for the controller's 4.5 ns) and
 the wait of 5 cycles from the controller's edge to VDD_SW off.
 
 The port budgets are the 800 MHz part's, and the block meets them with less room on the
-substream readies. The views ask the coefficient bus inputs to settle 200.5 ps before the
-edge at SS, against 214.9 ps, and the substream readies 192.5 ps, against 124.7 ps, since the
+substream readies. The views ask the coefficient bus inputs to settle 198.4 ps before the
+edge at SS, against 214.9 ps, and the substream readies 190.5 ps, against 124.7 ps, since the
 block's worst path from a ready into its output stage is longer in the narrower band. The derivative's port tables follow.
 
 .. include:: handoff_ports_compact.rst
@@ -407,10 +407,6 @@ Open items
 - No simulation times the wait before VDD_SW goes off, since the testbench and the isolation
   check are zero-delay; the 5 and 6 cycles rest on the constraints' bound.
 - No spare of any part is used.
-- In the 800 MHz part ``u_engine_2``'s registers are clocked 10.8 ps ahead of the hub's at SS,
-  and in the derivative ``u_engine_0``'s 10.1 ps, beyond the specification's 10 ps. Flat
-  timing of the final layouts meets setup and hold with that skew (+72.2 and +15.7 ps, +35.1
-  and +17.2 ps), and both views carry it.
 - Voltage drop is analysed statically only. The kit's decoupling cells have no Liberty
   view, so the block is filled with plain fillers.
 - The document "Known gaps" lists the rest, among them the equivalent mutants and the bench's

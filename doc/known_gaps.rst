@@ -113,7 +113,7 @@ open, with what was run and what was not.
   arc, which is what the block asks of the chip, but time ``pwr_iso_en`` and
   ``pwr_sw_rst_n`` as ordinary ``clk`` inputs, which is tighter than the block's bounds
   (5.75 ns and 5.0 ns at 800 MHz, 5.54 ns and 5.0 ns at 960 MHz). The views ask 0.39 ns
-  (800 MHz), 0.35 ns (960 MHz) and 0.48 ns (compact) before the edge at SS. The integration notes tell the chip to time them with a
+  (800 MHz), 0.35 ns (960 MHz) and 0.47 ns (compact) before the edge at SS. The integration notes tell the chip to time them with a
   multicycle of five cycles at either grade. Every other port of the views matches the
   block within 2 ps.
 - No simulation times the power sequence's wait before VDD_SW goes off: the testbench and
