@@ -456,6 +456,27 @@ a run reaches global and detailed routing.
      - 0
      - 0
      - all six levels byte for byte the development build's; make handoff 24 of 24
+   * - tops again with the engines' clock branches balanced by the drivers' masters;
+       development sign-off with --record of the three tops
+     - 05de147
+     - SIGNOFF PASS
+     - +130.0; +98.6; +137.5
+     - 0
+     - +17.6; +13.5; +17.2
+     - 0
+     - 0
+     - engines against the hub -2.5 to +3.0, -1.8 to +6.1 and -7.3 to +4.1 ps at SS; clock
+       report passes in every part
+   * - release 1.6, balanced tops: the steps of make signoff under the release bars from a
+       clean checkout, the three parts side by side
+     - 4b5a0de
+     - SIGNOFF PASS
+     - as the development sign-off
+     - 0
+     - as the development sign-off
+     - 0
+     - 0
+     - all six levels byte for byte the development build's
 
 The records in this folder tell the cause and fix behind each group of rows: "First
 synthesis and the choice of RAW_BITS", "First placement of both levels and drop estimate",
@@ -464,4 +485,4 @@ off", "Top's first route, open", "Top routed and signed off", "Hold margin at th
 boundary and the ECO", "Release 1.0", "Register clock gating, measured", "Register clock
 gating, first layouts", "Release 1.1", "Spare cells, first layouts", "Release 1.2", "Drop flags, first routed change",
 "Release 1.3", "960 MHz grade, first layouts", "Release 1.4", "Compact derivative, first layouts", "Release 1.5", "Four faults repaired, first layouts"
-and "Release 1.6". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
+"Release 1.6" and "Release 1.6, balanced tops". ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.
